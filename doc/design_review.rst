@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design began, by working concrete
+cases through it. Findings R1 to R11 came from the first review and were fixed in the plan. The
+second review raised five further cases, S1 to S5, against the fixed plan. Runs are named as in
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Rows 0 to 49 are pinned and the first span is 900 to 905. With no span in flight, the
+       merger reads row 50 before the span is found and sends the accumulate values.
+     - high
+     - The scheduler publishes a settled row, and the merger reads only below it and below the
+       oldest span that is found but not finished.
+     - ``pinned_head``, ``random``
+   * - R2
+     - Spans of 16 between 16 pinned positions give 1,152 spans. Idle cycles and five-cycle
+       read-modify-writes on the mask port need over 10,000 cycles.
+     - high
+     - Write combiner writing every row once, early hand-off of the next span, and a defined
+       workload with a second short-span run under the same bound.
+     - ``workload``, ``short_spans``
+   * - R3
+     - A gate closed while the unit is idle gives its flops no edge during a synchronous reset,
+       so ``m_axis_tvalid`` at 1 from a random start survives it.
+     - high
+     - Every gate is held open while its unit's reset register, on the ungated clock, is set.
+       The minimum reset length counts that edge.
+     - ``resets`` from random starts in the whole sign-off run, four-state reset simulation
+   * - R4
+     - A core reset at beat 4,000 offsets every later read by 4,000 beats.
+     - high
+     - A framing error abandons the read and the sector. The input drops through the next
+       ``tlast`` and waits for ``tuser``, as it does after a core reset.
+     - ``framing``, ``resets``
+   * - R5
+     - Read 1 runs at 64 rows, SECTOR is then set to 256, and read 2 adds to counts never
+       written.
+     - medium
+     - The sector length is latched on the first read and held for the sector.
+     - ``config``
+   * - R6
+     - Behind the synchronizer and the reset register, the stream handshake outputs stay live
+       for about four edges after the reset falls, and are random at power-up.
+     - medium
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``pready`` are gated by the raw reset at the port,
+       and the release cycle is specified.
+     - ``resets``, gate-level runs from random starts
+   * - R7
+     - With the core held in reset, an APB read waits for the whole reset, and a write started
+       during the reset takes effect when it ends.
+     - medium
+     - The core reset state is synchronized into ``pclk``. The bridge then answers ``pslverr`` and
+       withdraws its request, and the core side waits to see the request low.
+     - ``resets``
+   * - R8
+     - The pipelined best-state tree gives its result two steps late and selects a survivor bit
+       of another position.
+     - medium
+     - The 16 oldest survivor bits are delayed with the tree, and the span-end flush waits for
+       it.
+     - ``workload``, ``random``
+   * - R9
+     - Sign-off builds one lane count, so two and four lanes would go untested.
+     - medium
+     - The signed-off bench uses spans that finish out of order and share rows. A make target
+       outside sign-off runs the bench at 2, 3 and 4 lanes.
+     - ``shared_rows``, the lane-count target
+   * - R10
+     - Without case analysis, ``scan_en`` and chains ending in the south are timed at 1 GHz and
+       miss by 60 to 180 ps.
+     - high
+     - ``scan_en`` is 0 by case analysis in ``func``, every port has 2.0 ns in ``shift``, and
+       every chain starts and ends near the north edge.
+     - the whole sign-off run in both modes, the early sign-off in CI
+   * - R11
+     - The expected-sample table crosses about 500 um to the southern lane and feeds the
+       branch-metric arithmetic in the same cycle, about 1.0 ns at SS.
+     - medium
+     - Each lane registers its own copy of the table.
+     - placed timing at the slow corner
+   * - S1
+     - Six combiner rows held by shared rows waiting for long spans, while those spans need an
+       entry for their next row, hang the rerun.
+     - high
+     - Rows of one span bypass the combiner. Shared rows are bounded by 4 x LANES + 1, and the
+       combiner has that many entries.
+     - ``shared_rows``, with the case of the review
+   * - S2
+     - 4,608 spans of four positions between four pinned positions need 12,288 lane steps with
+       three lanes, 15,360 cycles with idle cycles.
+     - high
+     - Open. Moving the trailing pinned steps into a pipelined tail of 8, 4, 2 and 1 selects
+       would cover it.
+     - the four-position throughput measurement outside sign-off, listed as a pending miss
+   * - S3
+     - The raw reset gates change synchronous handshake outputs at any point of the cycle.
+     - medium
+     - The SoC asserts and releases each reset synchronously, and the gates are timed as
+       single-cycle paths within the port budgets.
+     - ``resets``, the whole sign-off run in both modes
+   * - S4
+     - Recovery from an early ``tlast`` drops through the next ``tlast`` and loses the next good
+       sector.
+     - medium
+     - A ``tlast`` on the erroneous beat ends the dropping, and a ``tuser`` on it starts a new
+       sector at once.
+     - ``framing``
+   * - S5
+     - After a core reset in mid-output, the decoder cannot find the start of the next result.
+     - medium
+     - ``m_axis_tuser`` marks the first beat of every result.
+     - ``resets``, ``framing``
+
+The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
+flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that
+figure.

@@ -1,0 +1,559 @@
+Lilacwood-PRD specification
+===========================
+
+Lilacwood-PRD is the pinned-bit retry detector of a hard-disk read channel. When the LDPC
+decoder fails a sector, firmware rereads it up to eight times, and every read passes through
+this block on its way from the primary detector to the decoder. The block counts the hard
+decisions of each position over the reads of a sector, pins every position on which enough
+reads agree to its majority value, and runs a 16-state Viterbi detector again over the disputed
+spans only, with the samples of the latest read. The decoder receives a decision and a pinned
+flag for every position.
+
+The block is flat, in ASAP7, with about 50,000 standard cells and six ``fakeram7_2048x39``
+SRAMs. The datapath runs on ``clk`` at 1.0 GHz and the APB slave on ``pclk`` at 200 MHz. The top
+module is ``prd_top`` and the sign-off level is ``prd``. Ports, registers and everything that is
+observable at the boundary are specified in the Lilacwood-PRD interface document.
+
+Sector and memories
+-------------------
+
+A sector holds P positions, 36,864 by default and always a multiple of 144. It is stored as
+P / 18 rows of 18 positions, so position p lies in row p / 18 and column p mod 18. Every SRAM
+is addressed by row, and one address reaches the same 18 positions in all six memories. Bits
+38 to 36 of every word are written as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - SRAM
+     - instance
+     - word r
+   * - count 0
+     - ``u_count0``
+     - count of ones of columns 0 to 8, column c at bits 4c+3 to 4c
+   * - count 1
+     - ``u_count1``
+     - count of ones of columns 9 to 17, column c at bits 4(c-9)+3 to 4(c-9)
+   * - mask
+     - ``u_mask``
+     - columns 0 to 17, flag of column c at bit 2c+1 and value at bit 2c
+   * - sample k (k = 0, 1, 2)
+     - ``u_sample0`` to ``u_sample2``
+     - 6-bit samples of columns 6k to 6k+5, column 6k+j at bits 6j+5 to 6j
+
+The counts persist over the reads of a sector. The samples are those of the latest read. The
+mask holds, after the accumulate pass, the pinned flag and pinned value of each position, or
+for a disputed position the latest hard decision. After the rerun it holds the decision of
+every disputed position, so the mask is also the output store.
+
+Each ``prd_sram`` registers the request (``ce``, ``we``, address, write data) beside the macro
+pins and registers the read data beside the pins again. A request made in cycle c reaches
+the pins in c+1, and its read data is valid in cycle c+3. Requests to one memory are served in
+order, so a read issued after a write to the same row returns the new word.
+
+Operation
+---------
+
+Every read of a sector is handled in two passes, the accumulate pass while the read streams
+in and the rerun after its last beat. The thresholds, taps and sector length are sampled when
+the first beat of a read is accepted. The sector length is taken only on the first read of a
+sector and held until the sector ends, because later reads must add to the same rows.
+
+Accumulate pass
+~~~~~~~~~~~~~~~
+
+``prd_in_assembler`` packs the input beats (four positions each) into rows, two rows for every
+nine beats, and takes one beat in every cycle without stalling. For each row ``prd_vote`` reads
+both count words, adds the new hard decisions, and writes the two count words, the mask word
+and the three sample words. The first read of a sector writes the counts without reading them.
+Two count accesses for every row leave each count port idle more than half of the time.
+
+Let n be the number of reads voted in the sector, including the current one, and T(n) the
+threshold programmed for n. With c1 the count of ones and c0 = n - c1, a position is pinned
+to 1 when c1 >= T(n) and c1 > c0, pinned to 0 when c0 >= T(n) and c0 > c1, and disputed
+otherwise. Ties are never pinned, and a threshold of 0 pins every position that is not a tie.
+This rule is one combinational module, ``prd_pin_rule``, used by the accumulator and again
+behind the count read path of the lanes.
+
+The read count saturates at 15. A read that arrives when n is already 15 is not voted, so the
+counts and n stay as they are and the OVERFLOW flag is set. Its samples are still written,
+the mask is rewritten from the unchanged counts and its hard decisions, and the read is rerun
+and sent like any other.
+
+Spans
+~~~~~
+
+A span starts at the first disputed position that follows a run of at least four pinned
+positions. The first span of a sector starts at position 0 unless positions 0 to 3 are all
+pinned. A span ends at its last disputed position L before the next run of at least four
+pinned positions, or at the sector end. Pinned runs shorter than four stay inside the span. A
+lane steps from the span's first position S to L+4, taking the four trailing pinned positions
+with it, or to P-1 when the span reaches the sector end.
+
+Scheduler
+~~~~~~~~~
+
+``prd_scheduler`` reads one mask word in each cycle that the mask port gives it, decodes 18 flags
+at a time and skips pinned runs. It hands spans in sector order to the first free lane. A lane takes its
+next span while the current one is still running, fetches ahead, and starts the new span
+within two cycles of the end of the last one.
+
+The scheduler publishes a settled row. Every row below it has been read from the mask,
+decoded, and had each of its spans handed to a lane. Because a lane steps only through
+positions that the scheduler has already decoded, every row is read by the scheduler before a
+decision is written into it.
+
+Fetch and lanes
+~~~~~~~~~~~~~~~
+
+Each lane has its own ``prd_fetch``, which reads the count and sample words of the rows of its
+span ahead of the lane, derives flags and values from the counts with ``prd_pin_rule``,
+and presents one step per cycle. The mask port is never used for this, because it is kept for
+the scheduler, the decision writes and the merger. A span of k steps needs at most k / 18 + 2
+rows, so even spans of one position keep each count and sample port under one access per
+cycle with three lanes.
+
+Write combiner
+~~~~~~~~~~~~~~
+
+Decisions reach the mask through ``prd_combiner``, which writes every row at most once. The mask
+word is always written whole. Pinned columns take their flag and value from the pin rule, and
+disputed columns take the lane decision.
+
+A row whose disputed positions all belong to one span is assembled by that lane's row builder
+and written as soon as it is complete. It never takes a combiner entry. A row that holds
+positions of two or more spans takes an entry and is written when the last of those spans is
+done. Such a row is either a first or last row of a span that has been handed to a lane and
+is not finished, or the one row that the last handed span shares with the next, unhanded span.
+A lane holds at most two handed, unfinished spans (one running and one waiting), each with two
+boundary rows, so at most 4 x LANES + 1 shared rows can be open at once. The combiner has
+exactly 4 x LANES + 1 entries (13 for three lanes) and therefore can never be full when a
+shared row needs one. No lane ever waits for an entry, and the rerun cannot hang on the
+combiner.
+
+With the combiner, the mask port carries at most three accesses for every row in a rerun (the
+scheduler read, one write and the merger read), which is 6,144 for a full sector whatever the
+spans look like.
+
+Output merger
+~~~~~~~~~~~~~
+
+``prd_merger`` reads mask words in row order and turns rows of 18 positions into beats of 16
+positions, so eight rows give nine beats. It reads a row only when the row lies below both the
+settled row and the first row of the oldest span that has been found but is not finished. A
+span counts as finished once every row write it owes has been issued to the mask port. Because
+the port serves requests in order, the merger never reads a row before its decisions are in
+it, and never reads a row whose spans have not yet been found. The next read is accepted once
+the last beat of the result has been sent.
+
+Trellis
+-------
+
+The reference model runs one trellis over the whole sector. The lanes must equal it bit for bit,
+for every lane count and every arrangement of spans. The rules below define it.
+
+State and branches
+   The state s is the last four bits, with s[0] the newest. Branch j is five bits {p, s'}, where
+   s' is the new state and j[k] is the bit k steps old, so j[0] is the new bit. The predecessor
+   of s' through p is s = (p << 3) | (s' >> 1). The lower predecessor is the one with p = 0.
+
+Expected samples
+   e_j is the sum over k = 0 to 4 of h_k (2 j[k] - 1), with the five taps h_k read as 6-bit two's
+   complement numbers. Nine signed bits hold every e_j. ``prd_target`` computes the table of 32
+   once per read from the sampled taps, and every lane registers its own copy.
+
+Branch metric
+   bm_j = min((x - e_j)^2, 63), where x is the 6-bit signed sample of the position.
+
+Validity
+   A branch is invalid when its position is pinned and j[0] differs from the pinned value.
+   Invalid branches are excluded, not penalized.
+
+Path metric and compare
+   Path metrics are 10 bits modulo 1024 with a validity bit. The candidate through p has the
+   metric pm[s] + bm_j modulo 1024 and is valid when s is valid and the branch is valid. A valid
+   candidate beats an invalid one. Between two valid candidates, a beats b when (a - b) modulo
+   1024, read as a 10-bit signed number, is negative. Equal metrics, and two invalid candidates,
+   go to p = 0.
+
+Survivors
+   Survivors are kept by register exchange, 48 bits for each state, with bit 0 the newest. The
+   survivor of s' is the survivor of its chosen predecessor shifted up by one, with s'[0] as the
+   new bit 0.
+
+Best state and decisions
+   The best state is the valid state with the smallest metric under the same compare, ties to
+   the lower state number. After step t, bit 47 of the best state's survivor is the decision for
+   position t-47, so the decision delay is 47 steps.
+
+Whole-sector reference
+   Before position 0 all 16 states are valid with metric 0. Every position t = 0 to P-1 is one
+   step. For 47 <= t < P-1 the step decides position t-47. After the last step the survivor of
+   the best valid state gives positions P-48 to P-1, bit i for position P-1-i. A pinned
+   position always decides to its pinned value.
+
+Spans in a lane
+   At S only the state formed by the four pinned positions before S is valid, with metric 0. A
+   span at position 0 starts with all 16 states valid at metric 0. The lane emits one decision
+   for each step t before its last step when t-47 >= S. At the last step it takes the 48 newest
+   decisions from the survivor of the end state. That state is the only valid state after four
+   trailing pinned steps, or the best valid state at the sector end. Decisions for positions
+   below S are ignored.
+
+Splitting the sector into spans changes no decision. Four pinned positions leave exactly one
+valid state in the whole-sector trellis, because every valid path must carry the pinned bits
+and the state is those four bits. Starting a span at that state with metric 0 only subtracts a
+common offset from every later metric, and the modulo compare works on differences, so every
+later comparison, tie and best state is the same. At the far end, every valid path at any later
+step passes through the single valid state after the four trailing pinned steps, so the
+reference's decisions up to that point are the bits of that state's survivor, which is what
+the lane flushes. Ten bits are enough for the modulo compare because any valid state can be
+reached from the best one in four steps over valid branches, so valid metrics never spread by
+more than 4 x 63 = 252, and one more branch keeps the spread below 512.
+
+Lane pipeline
+-------------
+
+A lane is ``prd_lane``. Its step input is registered, and the branch metrics and branch validity
+of the next step are computed from the lane's own copy of the expected-sample table and
+registered one cycle ahead of the add-compare-select. The sample and the pinned flag therefore
+fan out to the 32 branches outside the loop, and the loop itself holds only the 10-bit add, the
+modulo compare, the select with validity and the fan-out to the metric and survivor bits. The
+metric and survivor bank is clocked only on real steps, which keeps a hold multiplexer out of
+the loop. A bubble leaves the trellis as it was.
+
+The best state is found by a comparison tree of four levels, split over two register stages
+outside the loop. The 16 oldest survivor bits are delayed by the same two stages, and the
+decision is selected from that delayed copy, so it belongs to the same step as the tree's
+result. After a sector-end step the lane takes no step for two cycles, which keeps the
+survivors in place until the tree gives the end state.
+
+Throughput
+----------
+
+The rerun time is counted from the cycle after the last input beat of a read is accepted to
+the cycle in which the last output beat is accepted. The testbench prints it as
+``FIGURE rerun_cycles`` and the lane count, read from the CONFIG register, as ``FIGURE lanes``.
+The specification's bound is rerun_cycles x LANES <= 30,000 for the workload sector, which is
+10,000 cycles with three lanes.
+
+With N lanes, D disputed positions and S spans, a rerun takes at most about (D + 6S) / N
+cycles. Four steps of every span are its trailing pinned positions, and two cycles a span bound
+the idle cycles between spans. The scan start, the lane imbalance at the end of the sector and
+the merger's tail come on top. The mask port needs at most 6,144 cycles of the budget, so it
+limits no lane count.
+
+The workload sector has 36,864 positions. Starting with a pinned run, it alternates disputed
+spans with lengths uniform from 1 to 512 and pinned runs with lengths uniform from 4 to 509
+until the sector is full, so about half the positions are disputed. It is built from three
+reads with T(n) = n, and positions on which the reads disagree are disputed. It has about 72
+spans and 18,400 disputed positions. The estimate for three lanes is about 6,300 cycles, and the
+end imbalance adds at most one span of 512 steps, which leaves the budget with margin.
+
+The short-span run uses spans uniform from 1 to 64 and pinned runs uniform from 4 to 64, about
+550 spans. The estimate for three lanes is about 7,100 cycles with the idle cycles counted,
+and the testbench holds it to the same bound.
+
+Four-position spans
+~~~~~~~~~~~~~~~~~~~
+
+A sector of four-position spans between four-position pinned runs is half disputed and has
+spans far below 512, yet the design misses the bound on it. It has 4,608 spans, and each costs
+eight lane steps, which gives 12,288 lane steps a lane with three lanes, and about 15,360 cycles
+with the two idle cycles of each span. This shortfall is open. It is measured by the testbench
+outside sign-off and listed as a pending miss with its measured figure.
+
+The change that would cover it takes the four trailing pinned steps out of the loop. Each pinned
+step halves the valid states, so the tail reduces to a pipelined stage of 8, 4, 2 and 1 selects
+with the same tie order, and the lane can start its next span right after L. The same sector
+would then need 4,608 x 4 / 3 = 6,144 lane steps, and about 9,216 cycles by the same estimate
+with the idle cycles.
+
+Clocks, modes and constraints
+-----------------------------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 200 MHz, and the two are asynchronous. Setup uncertainty
+is 30 ps and hold uncertainty 8 ps on both. Timing is signed off at SS, 0.63 V and 100 C with
+5% OCV on cells and wires, and hold also at FF.
+
+There are two modes. In ``func`` both clocks have their own periods and ``scan_en`` is held at 0
+by case analysis. ``scan_in`` and ``scan_out`` carry no functional data there, so their paths are
+excluded, with that reason written beside the exception. In ``shift`` both clocks run at 10 ns,
+``scan_en`` is held at 1, and every port has 2.0 ns each way, which is the tester's budget.
+Capture at the shift rate needs no mode of its own, because its setup is covered by ``func`` and
+its hold does not depend on the period. The constraints that the layout flow reads leave
+``scan_en`` without case analysis, so that hold repair also sees the shift paths.
+
+The only timing exceptions in ``func`` are the crossings between the two clocks and the scan
+exclusions above. Only the request, the acknowledge and the core reset state cross through
+synchronizers. The address, write data and read data they qualify are held stable while the
+request or acknowledge is asserted. Each crossing path is bounded by ``set_max_delay`` with a
+written reason. Static configuration (taps, thresholds and the expected-sample table) is timed
+as ordinary single-cycle paths.
+
+Timing budgets
+--------------
+
+Port budgets are measured against the mean clock arrival at the port registers. The margin
+left inside the block is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - ports
+     - input delay
+     - output delay
+     - left inside the block
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tready``
+     - 400 ps
+     - 400 ps
+     - 570 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tready``
+     - 450 ps
+     - 450 ps
+     - 520 ps
+   * - ``rst_n``
+     - 400 ps
+     -
+     - see below
+   * - APB inputs and outputs
+     - 2.5 ns
+     - 2.5 ns
+     - 2.47 ns
+   * - ``presetn``
+     - 2.0 ns
+     -
+     - see below
+   * - every port in ``shift``
+     - 2.0 ns
+     - 2.0 ns
+     - 7.97 ns
+
+The handshake outputs are gated by their raw reset at the port, and these gates are ordinary
+single-cycle paths. From ``rst_n`` to ``s_axis_tready`` the path has 1000 - 400 - 400 - 30 = 170 ps,
+and to ``m_axis_tvalid`` on the far edge 1000 - 400 - 450 - 30 = 120 ps, which covers the 84 um
+crossing and one gate. ``presetn`` gets 2.0 ns rather than the bus budget, because with 2.5 ns on
+both sides the path to ``pready`` would have no time at all. It leaves 5000 - 2000 - 2500 - 30 =
+470 ps.
+
+The add-compare-select loop closes in one cycle without any exception. Its path at SS is
+estimated as follows, which leaves about 400 ps of slack. A project script reports the worst
+slack on the loop paths after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part of the loop (estimate)
+     - delay
+   * - clock to output of a scan flop
+     - 100 ps
+   * - 10-bit add
+     - 150 ps
+   * - modulo compare
+     - 150 ps
+   * - select and validity
+     - 40 ps
+   * - fan-out to 11 metric and 48 survivor bits
+     - 60 ps
+   * - setup
+     - 30 ps
+   * - setup uncertainty
+     - 30 ps
+   * - 5% derate
+     - 30 ps
+   * - total
+     - about 600 ps
+
+The SRAM Liberty view is typical only, so the SRAMs get a 10% derate at every corner, and all
+SRAM figures are estimates. The view gives 218 ps from clock to read data and 50 ps of setup,
+or about 240 ps and 55 ps with the derate. With the request and read-data registers beside the
+pins, the macro's own paths use less than 350 ps of the cycle. A fetched word then has a full
+cycle from its read-data register to a lane or to the accumulator, up to 400 um away. After
+the clock to output of the flop, the setup, the uncertainty and the derate, about 800 ps remain
+for that wire and the logic behind it.
+
+Cells are ASAP7 RVT, LVT and SLVT. SLVT cells stay at or below 35% of the cell count, which a
+project script checks.
+
+Resets
+------
+
+Both resets are asserted low and are asserted and released by the SoC synchronously to their
+own clock, within the input delays above. No ASAP7 scan flop has an asynchronous reset, so
+each reset is synchronized into its domain by a two-flop ``prd_sync`` and acts synchronously.
+Only control state is reset.
+
+The synchronized core reset ``rst_sync_n`` is distributed through one reset register in each
+unit, ``unit_rst``, clocked by the ungated ``clk``, so that no single 1 ns path carries the
+reset across the strip. Every clock gate is held open while its unit's reset register is set,
+since a synchronous reset needs a clock edge. The handshake outputs ``s_axis_tready`` and
+``m_axis_tvalid`` are ANDed with the raw ``rst_n`` at the port, and ``pready`` with the raw
+``presetn``, so nothing is accepted or offered in any cycle in which the reset is low,
+including at power-up.
+
+A core reset alone abandons the read and the sector, sends no partial result, returns every
+register to its default (configuration included), and makes the next read a first read. The
+input then drops beats until one carries ``tuser``. The register file's reset register is
+synchronized into ``pclk`` by a third ``prd_sync``. While that copy is set, the APB bridge
+answers every transfer with an error and no effect, raises no request, and withdraws a pending
+one. After its reset the ``clk`` side of the handshake accepts a request only after it has seen
+the request low.
+
+An APB reset alone clears only the bridge. The core keeps running and keeps its registers, and
+the bridge raises a new request only when the synchronized acknowledge is low. A transfer in
+flight at either reset may or may not take effect.
+
+Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``rst_sync_n``
+rises after E2 and ``unit_rst`` falls after E3. ``s_axis_tready`` is high in the cycle after E3,
+so the first beat can be accepted at E4. For ``presetn``, ``pready`` stays low until the second
+rising edge of ``pclk`` at which ``presetn`` is high. The cycles seen at each port are listed in
+the Lilacwood-PRD interface document, section Resets.
+
+Each minimum length covers every flop, gated edge and handshake that the reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - ``rst_n``
+     - ``presetn``
+   * - two synchronizer flops
+     - 2 clk
+     - 2 pclk
+   * - unit reset register
+     - 1 clk
+     -
+   * - one edge of the reset acting, through an opened clock gate
+     - 1 clk
+     - 1 pclk
+   * - core reset state through the ``pclk`` synchronizer to the bridge
+     - 3 pclk = 15 clk
+     -
+   * - setup window of the first ``pclk`` synchronizer flop
+     - 1 clk
+     -
+   * - ``clk`` side sees the request low
+     -
+     - 1 pclk
+   * - minimum length
+     - 20 clk cycles
+     - 4 pclk cycles
+
+The ``rst_n`` length must include the bridge because the ``clk`` side, once out of reset, waits
+for the request to fall. A core reset too short for the bridge to see would leave the bridge
+holding its request for an acknowledge that never comes. Both resets asserted together each
+need only their own length.
+
+Floorplan
+---------
+
+The block fills a strip in the read-channel row, with the primary detector to its west and the
+LDPC decoder to its east. The outline is 7:1 with its long axis north to south, so the input
+stream lies on the west long edge, the output stream on the east long edge, and APB and scan on
+the north short edge.
+
+The outline is derived from the first estimate of 50,000 cells of about 6,000 um2 and six SRAMs
+of 20.33 um by 166.6 um (3,387 um2 each), 26,300 um2 in all. At the starting utilization of 53%,
+counted as cells and macros over the core, the core is about 49,700 um2. At 7:1 that is about
+84 um by 590 um. The outline is fixed at RTL freeze from the cell area of the frozen netlist by
+the same derivation, and joins the sign-off limits then.
+
+Three SRAMs stand in a column against the west core edge and three against the east edge,
+unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
+three macros of a column take 500 um of the 590 um and are spaced evenly. The logic band
+between the columns is about 43 um wide, less the macro halos. From north to south the west
+column holds sample 0, sample 1 and sample 2, and the east column count 0, mask and count 1, so
+the mask lies beside the output pins.
+
+All pins of the macro lie on one vertical edge, with address and control at one end and read
+data at the other. Each macro faces its pins toward the band and turns its address end toward
+mid-height, where the accumulator and the port arbiters drive it, so its read data faces the
+lane at its own end of the strip. On the east, the northern macro is FS and the other two are
+N. On the west, the northern macro is S and the other two are FN. The choice is confirmed by
+wire length and slack at the first placement.
+
+The APB bridge and the register file sit at the north end by their pins. The input assembler,
+the accumulator, the scheduler and the merger sit at mid-height by the stream pins, and the
+lanes fill the band north and south of them, each lane in one compact region with its butterfly
+close together. The stream pins are on M6 in a band 40 um high at mid-height, and their wires cross
+the SRAM columns above the macros' M4. The north pins are on M5 and M7.
+
+Signals are routed on M7 and below. M8 and M9 carry only power. The grid has M1 and M2 rails
+along the rows, M5 straps over the core, denser M5 straps over each SRAM that cross its
+horizontal M4 supply bars, and an M8 and M9 mesh over everything. The SoC places VDD and VSS
+bumps over the block, each rail on a 50 um pitch, and sign-off feeds each rail at the M9 strap
+points under its 16 um pads rather than at every strap. The static drop stays within 2% of the
+supply on each rail, with 4 mW for each SRAM at full access and the logic's power taken from the
+activity of the workload run. The block is flat, so the whole 2% is the block's own.
+
+``clk`` enters at mid-height on the west edge and runs as a spine north and south along the
+band, so no sink is more than about 300 um along the spine from the pin. The SRAM clock pins are taken
+off the net while the tree is built and are then connected to the nearest leaf of the register
+tree, so that each macro is clocked with its own pin registers and not early by a tree of its
+own. ``pclk`` enters on the north edge and drives only the bridge and its synchronizers.
+
+Test structure
+--------------
+
+Scan is full. After the floorplan every flop is swapped to its ``SDFH`` twin, and after a first
+global placement the flops are stitched by location into 16 chains on ``clk``, balanced within
+one flop, and one chain on ``pclk`` (index 16). Each chain runs south along its slice and back,
+so that both ends lie near the north edge with the scan ports. No chain ends on the first flop
+of a synchronizer. ``scan_en`` has its own buffer tree.
+
+Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane and one for
+each lane's metric and survivor bank, one for the accumulate path, one for the scheduler and
+merger, and one for each register bank with an enable. Their test enable is ``scan_en``, so every
+gated clock runs in shift. Synchronizers sit behind ``prd_sync`` and SRAMs behind ``prd_sram``.
+
+Size and lane count
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - unit
+     - module
+     - planned cells
+   * - trellis lane, each
+     - ``prd_lane``
+     - 12,000
+   * - vote accumulator and pin rule
+     - ``prd_vote``, ``prd_pin_rule``
+     - 2,500
+   * - input assembler
+     - ``prd_in_assembler``
+     - 1,000
+   * - SRAM wrappers and port arbiters
+     - ``prd_sram``, ``prd_mem_ports``
+     - 3,000
+   * - span scheduler
+     - ``prd_scheduler``
+     - 1,500
+   * - row fetch and write combiner
+     - ``prd_fetch``, ``prd_combiner``
+     - 2,000
+   * - output merger
+     - ``prd_merger``
+     - 1,200
+   * - APB bridge, registers, expected-sample table
+     - ``prd_apb``, ``prd_regs``, ``prd_target``
+     - 2,500
+   * - sequencer, reset synchronizers, clock gates
+     - ``prd_ctrl``
+     - 500
+
+The plan for three lanes is about 50,000 cells, and each lane is about a quarter of the block.
+The parameter ``LANES`` (2 to 4) is set to the value whose synthesized count is nearest 50,000,
+and the throughput bound follows it as 30,000 / LANES cycles.
+
+.. _measured-size:
+
+The signed-off bench runs the chosen lane count with spans that finish out of order and share
+boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set
+to 2, 3 and 4 from the simulator's command line.
