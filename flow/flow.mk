@@ -1,0 +1,86 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RESULTS_DIR ?= build/prd
+SCRATCH_DIR ?= build/pnr
+NETLIST ?= $(RESULTS_DIR)/synth.v
+FLOW_SDC ?= constraints/func.sdc
+LAYOUT_THREADS := 8
+
+$(if $(PNR),,$(error PNR names no place-and-route tool: include tools/tools.mk))
+
+export PLATFORM_DIR RESULTS_DIR SCRATCH_DIR NETLIST FLOW_SDC
+
+layout_run = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/$(1).log flow/$(2).tcl
+
+FLOW_SCRIPTS := flow/setup.tcl
+GDS_EMPTY_CELLS := fakeram.*
+
+.PHONY: floorplan place cts route finish layout eco layout_picture
+.PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack port_skew
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+finish: $(RESULTS_DIR)/6_final.gds
+layout: finish
+
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS)
+	@mkdir -p $(SCRATCH_DIR)
+	$(call layout_run,2_floorplan,floorplan)
+
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl
+	$(call layout_run,3_place,place)
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl
+	$(call layout_run,4_cts,cts)
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl
+	$(call layout_run,5_route,route)
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/5_route.odb flow/finish.tcl
+	$(call layout_run,6_final,finish)
+
+$(SCRATCH_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(abspath $(RESULTS_DIR)) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+
+# the SRAM abstracts have no GDS, so their cells stay empty in the stream
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(SCRATCH_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=prd_top \
+	  -rd in_def=$(abspath $(RESULTS_DIR)/6_final.def) \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd config_file= -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(SCRATCH_DIR)/klayout.lyt) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SCRATCH_DIR)/6_gds.log 2>&1
+
+eco: $(RESULTS_DIR)/7_eco.odb
+
+$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def: $(RESULTS_DIR)/6_final.odb flow/eco.tcl
+	$(call layout_run,7_eco,eco)
+
+layout_picture: $(RESULTS_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_PICTURE=doc/layout.png $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+
+check_run = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/$(1).log scripts/$(2).tcl
+
+floorplan_check: $(RESULTS_DIR)/3_place.def
+	CHECK_DEF=$(RESULTS_DIR)/3_place.def $(call check_run,floorplan_check,floorplan_check)
+
+floorplan_check_bad:
+	! CHECK_DEF=tests/cases/floorplan_bad.def $(call check_run,floorplan_check_bad,floorplan_check)
+
+slvt_check: $(RESULTS_DIR)/6_final.v
+	$(PYTHON) scripts/slvt_share.py $<
+
+slvt_check_bad:
+	! $(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v
+
+acs_slack: $(RESULTS_DIR)/3_place.odb
+	ACS_STAGE=3_place $(call check_run,acs_slack,acs_slack)
+
+port_skew: $(RESULTS_DIR)/6_final.odb
+	SKEW_STAGE=6_final $(call check_run,port_skew,port_skew)

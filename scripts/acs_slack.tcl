@@ -1,0 +1,35 @@
+source flow/setup.tcl
+
+set stage [expr {[info exists ::env(ACS_STAGE)] ? $::env(ACS_STAGE) : "3_place"}]
+load_stage $stage [expr {$stage ni {2_floorplan 3_place}}]
+estimate_parasitics -placement
+
+# path-metric and validity registers of each lane
+set lanes {}
+foreach cell [get_cells -quiet {*u_lane.metric[* *u_lane.state_valid[*}] {
+  if {[regexp {^(.*u_lane)\.(metric|state_valid)\[} [get_full_name $cell] -> lane]} {
+    dict lappend lanes $lane $cell
+  }
+}
+if {[dict size $lanes] == 0} {
+  puts "acs: no path-metric registers found"
+  exit 1
+}
+
+set worst inf
+dict for {lane cells} $lanes {
+  set path [lindex [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts "acs: $lane has no timed loop path"
+    exit 1
+  }
+  set slack [get_property $path slack]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts [format "acs %-40s %4d registers  slack %7.1f ps  %s -> %s" $lane [llength $cells] $slack $from $to]
+  set worst [expr {min($worst, $slack)}]
+}
+puts [format "acs worst slack %.1f ps" $worst]
+if {$worst < 0} {
+  exit 1
+}
