@@ -1,0 +1,179 @@
+module prd_merger (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic [11:0] rows,
+  input  logic [11:0] bound_row,
+  output logic        mask_req,
+  output logic [10:0] mask_row,
+  input  logic        mask_grant,
+  input  logic        mask_rvalid,
+  input  logic [35:0] mask_rdata,
+  output logic [31:0] m_tdata,
+  output logic        m_tvalid,
+  output logic        m_tlast,
+  output logic        m_tuser,
+  input  logic        m_tready,
+  output logic        done
+);
+
+  logic unit_rst;
+  logic gated_clk;
+  logic running;
+
+  always_ff @(posedge clk) begin
+    unit_rst <= ~rst_sync_n;
+  end
+
+  prd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (running | start | unit_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  assign done = m_tvalid & m_tready & m_tlast;
+
+  // settled rows only, in order
+  logic [11:0] rows_q;
+  logic [11:0] beats_m1;
+  logic [11:0] read_row;
+  logic [2:0]  reads_held;
+  logic [35:0] row_fifo [4];
+  logic [1:0]  fifo_wr;
+  logic [1:0]  fifo_rd;
+  logic [2:0]  fifo_count;
+  logic        read_go;
+  logic        push;
+
+  assign mask_req = running & (read_row < bound_row) & (read_row < rows_q) & (reads_held < 3'd4);
+  assign mask_row = read_row[10:0];
+  assign read_go = mask_req & mask_grant;
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      running <= 1'b0;
+      read_row <= '0;
+      reads_held <= '0;
+      fifo_wr <= '0;
+      fifo_rd <= '0;
+      fifo_count <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      read_row <= '0;
+      reads_held <= '0;
+      fifo_wr <= '0;
+      fifo_rd <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (done) begin
+        running <= 1'b0;
+      end
+      if (read_go) begin
+        read_row <= read_row + 12'd1;
+      end
+      reads_held <= reads_held + 3'(read_go) - 3'(push);
+      if (mask_rvalid) begin
+        fifo_wr <= fifo_wr + 2'd1;
+      end
+      if (push) begin
+        fifo_rd <= fifo_rd + 2'd1;
+      end
+      fifo_count <= fifo_count + 3'(mask_rvalid) - 3'(push);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      rows_q <= rows;
+    end
+    beats_m1 <= rows_q + {3'b0, rows_q[11:3]} - 12'd1;
+    if (mask_rvalid) begin
+      row_fifo[fifo_wr] <= mask_rdata;
+    end
+  end
+
+  // rows of 18 positions into beats of 16
+  logic [67:0] gear;
+  logic [5:0]  gear_count;
+  logic [5:0]  gear_left;
+  logic        beat_take;
+  logic [11:0] beat_index;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic        skid_user;
+  logic        beat_last;
+  logic        beat_user;
+
+  assign beat_take = (gear_count >= 6'd16) & ~skid_valid;
+  assign gear_left = gear_count - (beat_take ? 6'd16 : 6'd0);
+  assign push = (fifo_count != 3'd0) & (gear_left <= 6'd16);
+  assign beat_last = beat_index == beats_m1;
+  assign beat_user = beat_index == 12'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      gear_count <= '0;
+      beat_index <= '0;
+    end else if (start) begin
+      gear_count <= '0;
+      beat_index <= '0;
+    end else begin
+      gear_count <= gear_left + (push ? 6'd18 : 6'd0);
+      if (beat_take) begin
+        beat_index <= beat_index + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      gear <= '0;
+    end else begin
+      gear <= (beat_take ? (gear >> 32) : gear) | (push ? ({32'b0, row_fifo[fifo_rd]} << {gear_left, 1'b0}) : 68'b0);
+    end
+  end
+
+  // output register with a skid slot, so m_tready only steers the two of them
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      m_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (start) begin
+      m_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (beat_take) begin
+        if (m_tvalid & ~m_tready) begin
+          skid_valid <= 1'b1;
+        end else begin
+          m_tvalid <= 1'b1;
+        end
+      end else if (~m_tvalid | m_tready) begin
+        m_tvalid <= skid_valid;
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_take) begin
+      if (m_tvalid & ~m_tready) begin
+        skid_data <= gear[31:0];
+        skid_last <= beat_last;
+        skid_user <= beat_user;
+      end else begin
+        m_tdata <= gear[31:0];
+        m_tlast <= beat_last;
+        m_tuser <= beat_user;
+      end
+    end else if (~m_tvalid | m_tready) begin
+      m_tdata <= skid_data;
+      m_tlast <= skid_last;
+      m_tuser <= skid_user;
+    end
+  end
+
+endmodule

@@ -1,0 +1,266 @@
+module prd_rerun
+  import prd_rerun_pkg::*;
+#(
+  parameter int LANES = 3
+) (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic [11:0]      rows,
+  input  logic [3:0]       reads,
+  input  logic [3:0]       threshold,
+  input  logic [31:0][8:0] expected,
+  output logic [5:0]       mem_ce,
+  output logic [5:0]       mem_we,
+  output logic [5:0][10:0] mem_addr,
+  output logic [5:0][38:0] mem_wdata,
+  input  logic [5:0][38:0] mem_rdata,
+  output logic [31:0]      m_tdata,
+  output logic             m_tvalid,
+  output logic             m_tlast,
+  output logic             m_tuser,
+  input  logic             m_tready,
+  output logic             done,
+  output logic             busy
+);
+
+  // scheduler
+  logic             scan_req;
+  logic [10:0]      scan_row;
+  logic             scan_grant;
+  logic             scan_rvalid;
+  logic [LANES-1:0] span_valid;
+  span_t            span;
+  logic [LANES-1:0] span_done;
+  logic [11:0]      bound_row;
+
+  prd_scheduler #(
+    .LANES (LANES)
+  ) u_scheduler (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
+    .start       (start),
+    .finish      (done),
+    .rows        (rows),
+    .mask_req    (scan_req),
+    .mask_row    (scan_row),
+    .mask_grant  (scan_grant),
+    .mask_rvalid (scan_rvalid),
+    .mask_rdata  (mem_rdata[2][35:0]),
+    .span_valid  (span_valid),
+    .span        (span),
+    .span_done   (span_done),
+    .bound_row   (bound_row),
+    .busy        (busy)
+  );
+
+  // lanes and their fetch units
+  logic [LANES-1:0] row_req;
+  logic [10:0]      row_req_row [LANES];
+  logic [LANES-1:0] row_grant;
+  logic [LANES-1:0] row_rvalid;
+  logic [LANES-1:0] piece_valid;
+  piece_t [LANES-1:0] piece;
+  logic [LANES-1:0] piece_grant;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic              step_valid;
+    logic              step_ready;
+    logic [15:0]       step_pos;
+    logic              step_first;
+    logic              step_all_valid;
+    logic [3:0]        step_start_state;
+    logic              step_last;
+    logic              step_sector_end;
+    logic signed [5:0] step_sample;
+    logic              step_pinned;
+    logic              step_pin_value;
+    logic              dec_valid;
+    logic [15:0]       dec_pos;
+    logic              dec_bit;
+    logic              flush_valid;
+    logic [15:0]       flush_pos;
+    logic [47:0]       flush_bits;
+
+    prd_fetch u_fetch (
+      .clk              (clk),
+      .rst_sync_n       (rst_sync_n),
+      .scan_en          (scan_en),
+      .start            (start),
+      .finish           (done),
+      .reads            (reads),
+      .threshold        (threshold),
+      .span_valid       (span_valid[i]),
+      .span             (span),
+      .row_req          (row_req[i]),
+      .row_req_row      (row_req_row[i]),
+      .row_grant        (row_grant[i]),
+      .row_rvalid       (row_rvalid[i]),
+      .count0_rdata     (mem_rdata[0][35:0]),
+      .count1_rdata     (mem_rdata[1][35:0]),
+      .sample_rdata     ({mem_rdata[5][35:0], mem_rdata[4][35:0], mem_rdata[3][35:0]}),
+      .step_valid       (step_valid),
+      .step_ready       (step_ready),
+      .step_pos         (step_pos),
+      .step_first       (step_first),
+      .step_all_valid   (step_all_valid),
+      .step_start_state (step_start_state),
+      .step_last        (step_last),
+      .step_sector_end  (step_sector_end),
+      .step_sample      (step_sample),
+      .step_pinned      (step_pinned),
+      .step_pin_value   (step_pin_value),
+      .dec_valid        (dec_valid),
+      .dec_pos          (dec_pos),
+      .dec_bit          (dec_bit),
+      .flush_valid      (flush_valid),
+      .flush_pos        (flush_pos),
+      .flush_bits       (flush_bits),
+      .piece_valid      (piece_valid[i]),
+      .piece            (piece[i]),
+      .piece_grant      (piece_grant[i])
+    );
+
+    prd_lane u_lane (
+      .clk              (clk),
+      .rst_sync_n       (rst_sync_n),
+      .scan_en          (scan_en),
+      .expected         (expected),
+      .step_valid       (step_valid),
+      .step_ready       (step_ready),
+      .step_pos         (step_pos),
+      .step_first       (step_first),
+      .step_all_valid   (step_all_valid),
+      .step_start_state (step_start_state),
+      .step_last        (step_last),
+      .step_sector_end  (step_sector_end),
+      .step_sample      (step_sample),
+      .step_pinned      (step_pinned),
+      .step_pin_value   (step_pin_value),
+      .dec_valid        (dec_valid),
+      .dec_pos          (dec_pos),
+      .dec_bit          (dec_bit),
+      .flush_valid      (flush_valid),
+      .flush_pos        (flush_pos),
+      .flush_bits       (flush_bits),
+      .idle             ()
+    );
+  end
+
+  // count and sample reads
+  logic        row_ce;
+  logic [10:0] row_addr;
+
+  prd_rerun_row_arbiter #(
+    .LANES (LANES)
+  ) u_row_arbiter (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .scan_en    (scan_en),
+    .start      (start),
+    .finish     (done),
+    .req        (row_req),
+    .req_row    (row_req_row),
+    .grant      (row_grant),
+    .rvalid     (row_rvalid),
+    .row_ce     (row_ce),
+    .row_addr   (row_addr)
+  );
+
+  // write combiner
+  logic        write_req;
+  logic [10:0] write_row;
+  logic [35:0] write_data;
+  logic        write_grant;
+
+  prd_combiner #(
+    .LANES (LANES)
+  ) u_combiner (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
+    .start       (start),
+    .finish      (done),
+    .piece_valid (piece_valid),
+    .piece       (piece),
+    .piece_grant (piece_grant),
+    .mask_req    (write_req),
+    .mask_row    (write_row),
+    .mask_wdata  (write_data),
+    .mask_grant  (write_grant),
+    .span_done   (span_done)
+  );
+
+  // output merger
+  logic        merge_req;
+  logic [10:0] merge_row;
+  logic        merge_grant;
+  logic        merge_rvalid;
+
+  prd_merger u_merger (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
+    .start       (start),
+    .rows        (rows),
+    .bound_row   (bound_row),
+    .mask_req    (merge_req),
+    .mask_row    (merge_row),
+    .mask_grant  (merge_grant),
+    .mask_rvalid (merge_rvalid),
+    .mask_rdata  (mem_rdata[2][35:0]),
+    .m_tdata     (m_tdata),
+    .m_tvalid    (m_tvalid),
+    .m_tlast     (m_tlast),
+    .m_tuser     (m_tuser),
+    .m_tready    (m_tready),
+    .done        (done)
+  );
+
+  // mask port
+  logic        mask_ce;
+  logic        mask_we;
+  logic [10:0] mask_addr;
+  logic [38:0] mask_wdata;
+
+  prd_rerun_mask_arbiter u_mask_arbiter (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
+    .start        (start),
+    .finish       (done),
+    .scan_req     (scan_req),
+    .scan_row     (scan_row),
+    .scan_grant   (scan_grant),
+    .scan_rvalid  (scan_rvalid),
+    .write_req    (write_req),
+    .write_row    (write_row),
+    .write_data   (write_data),
+    .write_grant  (write_grant),
+    .merge_req    (merge_req),
+    .merge_row    (merge_row),
+    .merge_grant  (merge_grant),
+    .merge_rvalid (merge_rvalid),
+    .mask_ce      (mask_ce),
+    .mask_we      (mask_we),
+    .mask_addr    (mask_addr),
+    .mask_wdata   (mask_wdata)
+  );
+
+  // request bundle, index 2 is the mask
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      mem_ce[m] = row_ce;
+      mem_we[m] = 1'b0;
+      mem_addr[m] = row_addr;
+      mem_wdata[m] = '0;
+    end
+    mem_ce[2] = mask_ce;
+    mem_we[2] = mask_we;
+    mem_addr[2] = mask_addr;
+    mem_wdata[2] = mask_wdata;
+  end
+
+endmodule

@@ -1,0 +1,123 @@
+module prd_rerun_mask_arbiter (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        finish,
+  input  logic        scan_req,
+  input  logic [10:0] scan_row,
+  output logic        scan_grant,
+  output logic        scan_rvalid,
+  input  logic        write_req,
+  input  logic [10:0] write_row,
+  input  logic [35:0] write_data,
+  output logic        write_grant,
+  input  logic        merge_req,
+  input  logic [10:0] merge_row,
+  output logic        merge_grant,
+  output logic        merge_rvalid,
+  output logic        mask_ce,
+  output logic        mask_we,
+  output logic [10:0] mask_addr,
+  output logic [38:0] mask_wdata
+);
+
+  logic unit_rst;
+  logic gated_clk;
+  logic running;
+
+  always_ff @(posedge clk) begin
+    unit_rst <= ~rst_sync_n;
+  end
+
+  prd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (running | start | unit_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // rotating priority: scan, write, merge
+  logic [1:0] turn;
+  logic [2:0] request;
+  logic [2:0] grant;
+
+  assign request = {merge_req, write_req, scan_req};
+
+  always_comb begin
+    grant = '0;
+    case (turn)
+      2'd0: begin
+        if (request[0]) grant = 3'b001;
+        else if (request[1]) grant = 3'b010;
+        else if (request[2]) grant = 3'b100;
+      end
+      2'd1: begin
+        if (request[1]) grant = 3'b010;
+        else if (request[2]) grant = 3'b100;
+        else if (request[0]) grant = 3'b001;
+      end
+      default: begin
+        if (request[2]) grant = 3'b100;
+        else if (request[0]) grant = 3'b001;
+        else if (request[1]) grant = 3'b010;
+      end
+    endcase
+  end
+
+  assign scan_grant = grant[0];
+  assign write_grant = grant[1];
+  assign merge_grant = grant[2];
+
+  // read data returns four cycles after the grant
+  logic [3:0] scan_pipe;
+  logic [3:0] merge_pipe;
+
+  assign scan_rvalid = scan_pipe[3];
+  assign merge_rvalid = merge_pipe[3];
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      running <= 1'b0;
+      turn <= '0;
+      mask_ce <= 1'b0;
+      mask_we <= 1'b0;
+      scan_pipe <= '0;
+      merge_pipe <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      turn <= '0;
+      mask_ce <= 1'b0;
+      mask_we <= 1'b0;
+      scan_pipe <= '0;
+      merge_pipe <= '0;
+    end else begin
+      if (finish) begin
+        running <= 1'b0;
+      end
+      mask_ce <= |grant;
+      mask_we <= grant[1];
+      scan_pipe <= {scan_pipe[2:0], grant[0]};
+      merge_pipe <= {merge_pipe[2:0], grant[2]};
+      if (grant[0]) begin
+        turn <= 2'd1;
+      end else if (grant[1]) begin
+        turn <= 2'd2;
+      end else if (grant[2]) begin
+        turn <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (grant[1]) begin
+      mask_addr <= write_row;
+    end else if (grant[2]) begin
+      mask_addr <= merge_row;
+    end else begin
+      mask_addr <= scan_row;
+    end
+    mask_wdata <= {3'b0, write_data};
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+module prd_scheduler
+  import prd_rerun_pkg::*;
+#(
+  parameter int LANES = 3
+) (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic             finish,
+  input  logic [11:0]      rows,
+  output logic             mask_req,
+  output logic [10:0]      mask_row,
+  input  logic             mask_grant,
+  input  logic             mask_rvalid,
+  input  logic [35:0]      mask_rdata,
+  output logic [LANES-1:0] span_valid,
+  output span_t            span,
+  input  logic [LANES-1:0] span_done,
+  output logic [11:0]      bound_row,
+  output logic             busy
+);
+
+  logic        unit_rst;
+  logic        gated_clk;
+  logic        running;
+  logic [11:0] rows_q;
+
+  always_ff @(posedge clk) begin
+    unit_rst <= ~rst_sync_n;
+  end
+
+  prd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (running | start | unit_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  assign busy = running;
+
+  // mask row reads
+  logic [11:0] read_row;
+  logic [2:0]  reads_held;
+  logic [35:0] row_fifo [4];
+  logic [1:0]  fifo_wr;
+  logic [1:0]  fifo_rd;
+  logic [2:0]  fifo_count;
+  logic        pop;
+  logic        read_go;
+
+  assign mask_req = running & (read_row < rows_q) & (reads_held < 3'd4);
+  assign mask_row = read_row[10:0];
+  assign read_go = mask_req & mask_grant;
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      running <= 1'b0;
+      read_row <= '0;
+      reads_held <= '0;
+      fifo_wr <= '0;
+      fifo_rd <= '0;
+      fifo_count <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      read_row <= '0;
+      reads_held <= '0;
+      fifo_wr <= '0;
+      fifo_rd <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (finish) begin
+        running <= 1'b0;
+      end
+      if (read_go) begin
+        read_row <= read_row + 12'd1;
+      end
+      reads_held <= reads_held + 3'(read_go) - 3'(pop);
+      if (mask_rvalid) begin
+        fifo_wr <= fifo_wr + 2'd1;
+      end
+      if (pop) begin
+        fifo_rd <= fifo_rd + 2'd1;
+      end
+      fifo_count <= fifo_count + 3'(mask_rvalid) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      rows_q <= rows;
+    end
+    if (mask_rvalid) begin
+      row_fifo[fifo_wr] <= mask_rdata;
+    end
+  end
+
+  // span events in the head row
+  logic [35:0] head;
+  logic        head_valid;
+  logic [17:0] head_flag;
+  logic [17:0] head_value;
+  logic [3:0]  tail_flag;
+  logic [3:0]  tail_value;
+  logic [21:0] ext_flag;
+  logic [21:0] ext_value;
+  logic [17:0] start_event;
+  logic [17:0] end_event;
+  logic [4:0]  scan_col;
+  logic [17:0] col_mask;
+  logic [17:0] start_live;
+  logic [17:0] end_live;
+  logic [4:0]  start_col;
+  logic [4:0]  end_col;
+  logic        start_hit;
+  logic        end_hit;
+  logic        start_before;
+  logic [3:0]  window;
+
+  assign head = row_fifo[fifo_rd];
+  assign head_valid = fifo_count != 3'd0;
+
+  for (genvar c = 0; c < 18; c++) begin : g_col
+    assign head_flag[c] = head[2*c+1];
+    assign head_value[c] = head[2*c];
+  end
+
+  // positions c-4 to c-1 of column c sit at ext bits c to c+3
+  assign ext_flag = {head_flag, tail_flag};
+  assign ext_value = {head_value, tail_value};
+
+  for (genvar c = 0; c < 18; c++) begin : g_event
+    assign start_event[c] = ~ext_flag[c+4] & (&ext_flag[c+3:c]);
+    assign end_event[c] = (&ext_flag[c+4:c+1]) & ~ext_flag[c];
+  end
+
+  function automatic logic [4:0] lowest(input logic [17:0] bits);
+    lowest = 5'd0;
+    for (int i = 17; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest = 5'(i);
+      end
+    end
+  endfunction
+
+  assign col_mask = 18'h3ffff << scan_col;
+  assign start_live = start_event & col_mask;
+  assign end_live = end_event & col_mask;
+  assign start_hit = |start_live;
+  assign end_hit = |end_live;
+  assign start_col = lowest(start_live);
+  assign end_col = lowest(end_live);
+  assign start_before = start_hit & (start_col < end_col);
+  assign window = ext_value[start_col +: 4];
+
+  // scan state
+  logic [11:0] scan_row;
+  logic [15:0] base_pos;
+  logic        scan_done;
+  logic        open_valid;
+  span_t       open_span;
+  logic        pend_valid;
+  span_t       pend_span;
+  span_t       new_span;
+  span_t       close_span;
+  logic        scan_rows_left;
+  logic        scan_step;
+  logic        emit;
+  logic        drop;
+  logic        final_step;
+  logic        hand;
+
+  always_comb begin
+    new_span = open_span;
+    new_span.first_row = scan_row[10:0];
+    new_span.first_col = start_col;
+    new_span.first_pos = base_pos + 16'(start_col);
+    new_span.start_state = {window[0], window[1], window[2], window[3]};
+    new_span.all_valid = 1'b0;
+    new_span.sector_end = 1'b0;
+  end
+
+  always_comb begin
+    close_span = start_before ? new_span : open_span;
+    close_span.last_row = scan_row[10:0];
+    close_span.last_col = end_col;
+    close_span.sector_end = (scan_row == rows_q - 12'd1) & (end_col == 5'd17);
+  end
+
+  // the first span opens at position 0 and is dropped if positions 0 to 3 are all pinned
+  assign drop = (scan_row == 12'd0) & (end_col == 5'd3);
+  assign scan_rows_left = scan_row != rows_q;
+  assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & pend_valid);
+  assign emit = scan_step & end_hit & ~drop;
+  assign pop = scan_step & ~end_hit;
+  assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & pend_valid);
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      scan_row <= '0;
+      scan_col <= '0;
+      scan_done <= 1'b0;
+      open_valid <= 1'b0;
+      pend_valid <= 1'b0;
+    end else if (start) begin
+      scan_row <= '0;
+      scan_col <= '0;
+      scan_done <= 1'b0;
+      open_valid <= 1'b1;
+      pend_valid <= 1'b0;
+    end else begin
+      if (hand) begin
+        pend_valid <= 1'b0;
+      end
+      if (scan_step & end_hit) begin
+        open_valid <= 1'b0;
+        scan_col <= end_col + 5'd1;
+      end
+      if (emit) begin
+        pend_valid <= 1'b1;
+      end
+      if (pop) begin
+        scan_row <= scan_row + 12'd1;
+        scan_col <= '0;
+      end
+      if (pop & start_hit) begin
+        open_valid <= 1'b1;
+      end
+      if (final_step) begin
+        scan_done <= 1'b1;
+        open_valid <= 1'b0;
+      end
+      if (final_step & open_valid) begin
+        pend_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      base_pos <= '0;
+      tail_flag <= '0;
+      tail_value <= '0;
+      open_span <= '0;
+      open_span.all_valid <= 1'b1;
+    end else begin
+      if (pop) begin
+        base_pos <= base_pos + 16'd18;
+        tail_flag <= head_flag[17:14];
+        tail_value <= head_value[17:14];
+      end
+      if (pop & start_hit) begin
+        open_span <= new_span;
+      end
+      if (emit) begin
+        pend_span <= close_span;
+      end
+      if (final_step & open_valid) begin
+        pend_span <= open_span;
+        pend_span.last_row <= 11'(rows_q - 12'd1);
+        pend_span.last_col <= 5'd17;
+        pend_span.sector_end <= 1'b1;
+      end
+    end
+  end
+
+  // hand-off, idle lanes first
+  logic [1:0]       lane_count [LANES];
+  logic [10:0]      lane_first [LANES][2];
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_half;
+  logic [LANES-1:0] choice;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_state
+    assign lane_idle[i] = lane_count[i] == 2'd0;
+    assign lane_half[i] = lane_count[i] == 2'd1;
+  end
+
+  always_comb begin
+    choice = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (lane_half[i]) begin
+        choice = '0;
+        choice[i] = 1'b1;
+      end
+    end
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (lane_idle[i]) begin
+        choice = '0;
+        choice[i] = 1'b1;
+      end
+    end
+  end
+
+  assign hand = pend_valid & (|(lane_idle | lane_half));
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      span_valid <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        lane_count[i] <= '0;
+      end
+    end else if (start) begin
+      span_valid <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        lane_count[i] <= '0;
+      end
+    end else begin
+      span_valid <= hand ? choice : '0;
+      for (int i = 0; i < LANES; i++) begin
+        lane_count[i] <= lane_count[i] + 2'(hand & choice[i]) - 2'(span_done[i]);
+      end
+    end
+  end
+
+  // oldest unfinished span of each lane sits in slot 0
+  always_ff @(posedge gated_clk) begin
+    if (hand) begin
+      span <= pend_span;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (span_done[i]) begin
+        lane_first[i][0] <= lane_first[i][1];
+      end
+      if (hand & choice[i]) begin
+        if (lane_count[i] == 2'd0 || (lane_count[i] == 2'd1 && span_done[i])) begin
+          lane_first[i][0] <= pend_span.first_row;
+        end else begin
+          lane_first[i][1] <= pend_span.first_row;
+        end
+      end
+    end
+  end
+
+  // merger bound
+  logic [11:0] settled;
+  logic [11:0] bound_next;
+
+  always_comb begin
+    if (pend_valid) begin
+      settled = {1'b0, pend_span.first_row};
+    end else if (open_valid) begin
+      settled = {1'b0, open_span.first_row};
+    end else begin
+      settled = scan_row;
+    end
+  end
+
+  always_comb begin
+    bound_next = settled;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_count[i] != 2'd0 && {1'b0, lane_first[i][0]} < bound_next) begin
+        bound_next = {1'b0, lane_first[i][0]};
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      bound_row <= '0;
+    end else if (start) begin
+      bound_row <= '0;
+    end else begin
+      bound_row <= bound_next;
+    end
+  end
+
+endmodule
