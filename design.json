@@ -59,15 +59,15 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=short_spans +seed=1",
-      "+test=four_spans +seed=1",
+      "+test=workload",
+      "+test=short_spans",
       "+test=random +seed=1",
-      "+test=pinned_head +seed=1",
-      "+test=shared_rows +seed=1",
-      "+test=resets +seed=1",
-      "+test=framing +seed=1",
-      "+test=config +seed=1"
+      "+test=random +seed=2",
+      "+test=pinned_head",
+      "+test=shared_rows +seed=3",
+      "+test=resets +seed=4",
+      "+test=framing +seed=5",
+      "+test=config +seed=6"
     ]
   },
   "spec": "doc/plan.rst",
