@@ -1,0 +1,76 @@
+SIM_DIR := build/tb
+SIM_MODELS := tb/models/fakeram7_2048x39.sv tb/models/ICGx1_ASAP7_75t_R.sv
+SIM_PERIOD := +period_ns=1.0
+SIM_THREADS := 4
+
+# design.json gives the sources, the bench top and its runs (one line each: name, seed, plusargs)
+SIM_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); exec(sys.argv[1])'
+BENCH_TOP = $(shell $(SIM_JSON) 'print(d["bench"]["top"])')
+BENCH_RUNS = $(SIM_JSON) 'import re; [print(",".join(a.replace("+", "").split()), (re.findall(r"\+seed=(\d+)", a) or ["1"])[0], a) for a in d["bench"]["plusargs"]]'
+
+.PHONY: bench bench-verilator bench-lanes tput-short sim-files
+
+sim-files:
+	@mkdir -p $(SIM_DIR)
+	@$(SIM_JSON) 'print("\n".join(d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/design.f
+	@(for f in $(SIM_MODELS); do echo $$f; done; cat $(SIM_DIR)/design.f) > $(SIM_DIR)/bench.f
+
+# every run on the simulator
+bench: sim-files
+	@mkdir -p $(SIM_DIR)/poppy
+	@status=0; \
+	$(BENCH_RUNS) > $(SIM_DIR)/runs.txt; \
+	while read -r name seed args; do \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --seed $$seed --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    $$args $(SIM_PERIOD) > $(SIM_DIR)/poppy/$$name.log 2>&1; rc=$$?; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^poppy: ' $(SIM_DIR)/poppy/$$name.log | tail -n 1); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then result=FAIL; status=1; else result=PASS; fi; \
+	  printf '%-28s %s %6.2f s  %s\n' $$name $$result $$(awk "BEGIN { print $$end - $$start }") "$$(grep -h '^FIGURE' $(SIM_DIR)/poppy/$$name.log | tr '\n' ' ')"; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+
+# the same runs under Verilator, as the sign-off check builds them
+bench-verilator: sim-files
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+	  --top-module $(BENCH_TOP) -f $(SIM_DIR)/bench.f --Mdir $(SIM_DIR)/verilator/obj -o $(BENCH_TOP) \
+	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1)
+	@status=0; \
+	$(BENCH_RUNS) > $(SIM_DIR)/runs.txt; \
+	while read -r name seed args; do \
+	  start=$$(date +%s.%N); \
+	  $(SIM_DIR)/verilator/obj/$(BENCH_TOP) $$args $(SIM_PERIOD) > $(SIM_DIR)/verilator/$$name.log 2>&1; rc=$$?; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/verilator/$$name.log | tail -n 1); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then result=FAIL; status=1; else result=PASS; fi; \
+	  printf '%-28s %s %6.2f s  %s\n' $$name $$result $$(awk "BEGIN { print $$end - $$start }") "$$(grep -h '^FIGURE' $(SIM_DIR)/verilator/$$name.log | tr '\n' ' ')"; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+
+# every run at two, three and four lanes; the lane count is forced on the dut at elaboration
+bench-lanes: sim-files
+	@status=0; \
+	$(BENCH_RUNS) > $(SIM_DIR)/runs.txt; \
+	for lanes in 2 3 4; do \
+	  mkdir -p $(SIM_DIR)/lanes$$lanes; \
+	  printf 'module prd_tb_lanes;\n  defparam %s.dut.LANES = %s;\nendmodule\n' $(BENCH_TOP) $$lanes > $(SIM_DIR)/lanes$$lanes/lanes.sv; \
+	  while read -r name seed args; do \
+	    poppy sim -f $(SIM_DIR)/bench.f $(SIM_DIR)/lanes$$lanes/lanes.sv --top $(BENCH_TOP) --top prd_tb_lanes --seed $$seed \
+	      --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$args $(SIM_PERIOD) > $(SIM_DIR)/lanes$$lanes/$$name.log 2>&1; rc=$$?; \
+	    last=$$(grep -v '^poppy: ' $(SIM_DIR)/lanes$$lanes/$$name.log | tail -n 1); \
+	    if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then result=FAIL; status=1; else result=PASS; fi; \
+	    printf 'lanes %s  %-28s %s  %s\n' $$lanes $$name $$result "$$(grep -h '^FIGURE' $(SIM_DIR)/lanes$$lanes/$$name.log | tr '\n' ' ')"; \
+	  done < $(SIM_DIR)/runs.txt; \
+	done; \
+	exit $$status
+
+# four-position spans between four pinned positions; fails above 30,000 lane cycles
+tput-short: sim-files
+	@mkdir -p $(SIM_DIR)/poppy
+	@poppy sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  +test=four_spans $(SIM_PERIOD) > $(SIM_DIR)/poppy/four_spans.log 2>&1; rc=$$?; \
+	grep -h '^FIGURE\|^ERROR' $(SIM_DIR)/poppy/four_spans.log; \
+	last=$$(grep -v '^poppy: ' $(SIM_DIR)/poppy/four_spans.log | tail -n 1); \
+	[ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]
