@@ -56,19 +56,28 @@ module prd_combiner
   logic       job_push;
   logic       job_pop;
 
+  // captured piece with its row match
+  logic                 cap_valid;
+  piece_t               cap;
+  logic [LANE_BITS-1:0] cap_lane;
+  logic [ENTRIES-1:0]   cap_hit;
+  logic                 cap_open;
+  logic                 cap_whole;
+
   // piece intake, round robin over the lanes
   logic [LANE_BITS-1:0] turn;
   logic [LANE_BITS-1:0] pick;
   logic                 pick_valid;
+  logic                 take;
   logic [LANES-1:0]     eligible;
   logic                 room;
-  logic                 cap_valid;
-  piece_t               cap;
-  logic [LANE_BITS-1:0] cap_lane;
+  piece_t               incoming;
 
   // a lane granted last cycle still shows the piece it gave up
   assign eligible = piece_valid & ~piece_grant;
   assign room = (job_count + 3'(cap_valid)) <= 3'd3;
+  assign take = pick_valid & room;
+  assign incoming = piece[pick];
 
   always_comb begin
     pick = '0;
@@ -97,18 +106,11 @@ module prd_combiner
         running <= 1'b0;
       end
       piece_grant <= '0;
-      cap_valid <= pick_valid & room;
-      if (pick_valid & room) begin
+      cap_valid <= take;
+      if (take) begin
         piece_grant[pick] <= 1'b1;
         turn <= (int'(pick) == LANES - 1) ? '0 : pick + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pick_valid & room) begin
-      cap <= piece[pick];
-      cap_lane <= pick;
     end
   end
 
@@ -118,33 +120,11 @@ module prd_combiner
   logic [17:0]        entry_flag  [ENTRIES];
   logic [17:0]        entry_value [ENTRIES];
   logic [17:0]        entry_cover [ENTRIES];
-  logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] free_one;
-  logic [17:0]        hit_value;
-  logic [17:0]        hit_flag;
-  logic [17:0]        hit_cover;
-  logic [17:0]        merged_value;
-  logic [17:0]        merged_cover;
+  logic [ENTRIES-1:0] match;
   logic               own_any;
-  logic               hit_any;
   logic               whole;
-  logic               merge_done;
-  logic               open_new;
-  logic               update;
-
-  always_comb begin
-    hit_value = '0;
-    hit_flag = '0;
-    hit_cover = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      hit[e] = entry_valid[e] & (entry_row[e] == cap.row);
-      if (hit[e]) begin
-        hit_value = hit_value | entry_value[e];
-        hit_flag = hit_flag | entry_flag[e];
-        hit_cover = hit_cover | entry_cover[e];
-      end
-    end
-  end
+  logic               open_ahead;
 
   always_comb begin
     free_one = '0;
@@ -156,14 +136,49 @@ module prd_combiner
     end
   end
 
-  assign hit_any = |hit;
-  assign own_any = |cap.own;
-  assign whole = &(cap.flag | cap.own);
-  assign merged_value = (hit_value & ~cap.own) | (cap.value & cap.own);
-  assign merged_cover = hit_cover | cap.own;
-  assign merge_done = cap_valid & own_any & hit_any & (&merged_cover);
-  assign update = cap_valid & own_any & hit_any & ~(&merged_cover);
-  assign open_new = cap_valid & own_any & ~hit_any & ~whole;
+  // The row match is taken a cycle early against the entries as they stand. A row that the
+  // captured piece opens in this cycle is matched against the captured row instead.
+  assign own_any = |incoming.own;
+  assign whole = &(incoming.flag | incoming.own);
+  assign open_ahead = cap_valid & cap_open & (cap.row == incoming.row);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      match[e] = own_any & ((entry_valid[e] & (entry_row[e] == incoming.row)) | (open_ahead & free_one[e]));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take) begin
+      cap <= incoming;
+      cap_lane <= pick;
+      cap_hit <= match;
+      cap_open <= own_any & ~(|match) & ~whole;
+      cap_whole <= own_any & ~(|match) & whole;
+    end
+  end
+
+  // merge into the hit entry
+  logic [ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0] closed;
+  logic [17:0]        hit_value;
+  logic [17:0]        hit_flag;
+  logic               merge_done;
+  logic               open_new;
+
+  always_comb begin
+    hit_value = '0;
+    hit_flag = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit[e] = cap_valid & cap_hit[e];
+      closed[e] = hit[e] & (&(entry_cover[e] | cap.own));
+      hit_value = hit_value | (entry_value[e] & {18{cap_hit[e]}});
+      hit_flag = hit_flag | (entry_flag[e] & {18{cap_hit[e]}});
+    end
+  end
+
+  assign merge_done = |closed;
+  assign open_new = cap_valid & cap_open;
 
   always_comb begin
     job_new.write = 1'b0;
@@ -172,15 +187,14 @@ module prd_combiner
     job_new.value = cap.value;
     job_new.last = cap.last;
     job_new.lane = cap_lane;
-    job_push = cap_valid & cap.last;
+    job_push = cap_valid & (cap.last | cap_whole);
     if (merge_done) begin
       job_new.write = 1'b1;
       job_new.flag = hit_flag;
-      job_new.value = merged_value;
+      job_new.value = (hit_value & ~cap.own) | (cap.value & cap.own);
       job_push = 1'b1;
-    end else if (cap_valid & own_any & ~hit_any & whole) begin
+    end else if (cap_whole) begin
       job_new.write = 1'b1;
-      job_push = 1'b1;
     end
   end
 
@@ -190,12 +204,7 @@ module prd_combiner
     end else if (start) begin
       entry_valid <= '0;
     end else begin
-      if (merge_done) begin
-        entry_valid <= entry_valid & ~hit;
-      end
-      if (open_new) begin
-        entry_valid <= entry_valid | free_one;
-      end
+      entry_valid <= (entry_valid & ~closed) | (open_new ? free_one : '0);
     end
   end
 
@@ -207,9 +216,9 @@ module prd_combiner
         entry_value[e] <= cap.value;
         entry_cover[e] <= cap.flag | cap.own;
       end
-      if (update & hit[e]) begin
-        entry_value[e] <= merged_value;
-        entry_cover[e] <= merged_cover;
+      if (hit[e]) begin
+        entry_value[e] <= (entry_value[e] & ~cap.own) | (cap.value & cap.own);
+        entry_cover[e] <= entry_cover[e] | cap.own;
       end
     end
   end

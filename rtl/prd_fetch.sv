@@ -40,6 +40,9 @@ module prd_fetch
 );
 
   localparam int PIECE_DEPTH = 8;
+  localparam int TASKS = 8;
+  localparam int TASK_BITS = $clog2(TASKS);
+  localparam int SAMPLE_ROWS = 4;
 
   logic unit_rst;
   logic gated_clk;
@@ -57,25 +60,31 @@ module prd_fetch
   );
 
   // held spans
-  span_t span_mem [2];
-  logic  span_wr;
+  span_t      span_mem   [2];
+  logic [2:0] span_flush [2];
+  logic       span_wr;
+  logic [10:0] span_rows;
+
+  // a flush ending at column 11 or later covers three rows, otherwise four, and never more than the span has
+  assign span_rows = span.last_row - span.first_row;
 
   always_ff @(posedge gated_clk) begin
     if (span_valid) begin
       span_mem[span_wr] <= span;
+      span_flush[span_wr] <= (span_rows < 11'd3) ? 3'(span_rows) + 3'd1 : ((span.last_col >= 5'd11) ? 3'd3 : 3'd4);
     end
   end
 
   // row tasks, one per row of a span
-  logic [10:0] task_row   [8];
-  logic [4:0]  task_lo    [8];
-  logic [4:0]  task_hi    [8];
-  logic        task_first [8];
-  logic        task_last  [8];
-  logic        task_slot  [8];
-  logic [17:0] pin_flag   [8];
-  logic [17:0] pin_value  [8];
-  logic [107:0] sample_mem [4];
+  logic [10:0] task_row   [TASKS];
+  logic [4:0]  task_lo    [TASKS];
+  logic [4:0]  task_hi    [TASKS];
+  logic        task_first [TASKS];
+  logic        task_last  [TASKS];
+  logic        task_slot  [TASKS];
+  logic [17:0] pin_flag   [TASKS];
+  logic [17:0] pin_value  [TASKS];
+  logic [107:0] sample_mem [SAMPLE_ROWS];
 
   logic [3:0]  req_ptr;
   logic [3:0]  arrive_ptr;
@@ -100,7 +109,7 @@ module prd_fetch
   assign gen_last = gen_cur == gen_span.last_row;
   assign ahead_built = req_ptr - build_ptr;
   assign ahead_stepped = req_ptr - step_ptr;
-  assign alloc = running & (gen_spans != 2'd0) & (~row_req | row_grant) & (ahead_built < 4'd8) & (ahead_stepped < 4'd4);
+  assign alloc = running & (gen_spans != 2'd0) & (~row_req | row_grant) & (ahead_built < 4'(TASKS)) & (ahead_stepped < 4'(SAMPLE_ROWS));
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -144,19 +153,19 @@ module prd_fetch
     if (alloc) begin
       row_req_row <= gen_cur;
       gen_row <= gen_cur + 11'd1;
-      task_row[req_ptr[2:0]] <= gen_cur;
-      task_lo[req_ptr[2:0]] <= gen_fresh ? gen_span.first_col : 5'd0;
-      task_hi[req_ptr[2:0]] <= gen_last ? gen_span.last_col : 5'd17;
-      task_first[req_ptr[2:0]] <= gen_fresh;
-      task_last[req_ptr[2:0]] <= gen_last;
-      task_slot[req_ptr[2:0]] <= gen_slot;
+      task_row[req_ptr[TASK_BITS-1:0]] <= gen_cur;
+      task_lo[req_ptr[TASK_BITS-1:0]] <= gen_fresh ? gen_span.first_col : 5'd0;
+      task_hi[req_ptr[TASK_BITS-1:0]] <= gen_last ? gen_span.last_col : 5'd17;
+      task_first[req_ptr[TASK_BITS-1:0]] <= gen_fresh;
+      task_last[req_ptr[TASK_BITS-1:0]] <= gen_last;
+      task_slot[req_ptr[TASK_BITS-1:0]] <= gen_slot;
     end
   end
 
   // read data and pins
   logic [71:0] count_q;
   logic        count_q_valid;
-  logic [2:0]  count_q_index;
+  logic [TASK_BITS-1:0] count_q_index;
   logic [17:0] row_pinned;
   logic [17:0] row_pin_value;
 
@@ -183,8 +192,8 @@ module prd_fetch
   always_ff @(posedge gated_clk) begin
     if (row_rvalid) begin
       count_q <= {count1_rdata, count0_rdata};
-      count_q_index <= arrive_ptr[2:0];
-      sample_mem[arrive_ptr[1:0]] <= sample_rdata;
+      count_q_index <= arrive_ptr[TASK_BITS-1:0];
+      sample_mem[arrive_ptr[$clog2(SAMPLE_ROWS)-1:0]] <= sample_rdata;
     end
     if (count_q_valid) begin
       pin_flag[count_q_index] <= row_pinned;
@@ -203,7 +212,7 @@ module prd_fetch
   end
 
   // stepper
-  logic [2:0]   step_index;
+  logic [TASK_BITS-1:0] step_index;
   logic         step_fresh;
   logic [4:0]   step_col;
   logic [15:0]  step_next_pos;
@@ -217,31 +226,31 @@ module prd_fetch
   logic [17:0]  s_flags;
   logic [17:0]  s_values;
   logic [3:0]   owed_rows;
-  logic [10:0]  s_span_rows;
-  logic [3:0]   s_flush_rows;
+  logic [3:0]   owed_next;
+  logic [2:0]   s_flush_rows;
   logic         flush_row;
   logic [3:0]   piece_count;
-  logic [5:0]   reserve;
+  logic [3:0]   piece_count_next;
+  logic [4:0]   fits;
   logic         step_go;
 
-  assign step_index = step_ptr[2:0];
+  assign step_index = step_ptr[TASK_BITS-1:0];
   assign s_col = step_fresh ? task_lo[step_index] : step_col;
   assign s_first = task_first[step_index] & step_fresh;
   assign s_row_end = s_col == task_hi[step_index];
   assign s_last = task_last[step_index] & s_row_end;
   assign s_span = span_mem[task_slot[step_index]];
   assign s_pos = s_first ? s_span.first_pos : step_next_pos;
-  assign s_samples = sample_mem[step_ptr[1:0]];
+  assign s_samples = sample_mem[step_ptr[$clog2(SAMPLE_ROWS)-1:0]];
   assign s_flags = pin_flag[step_index];
   assign s_values = pin_value[step_index];
 
-  // a flush ending at column 11 or later covers three rows, otherwise four, and never more than the span has
-  assign s_span_rows = s_span.last_row - s_span.first_row;
-  assign s_flush_rows = (s_span_rows < 11'd3) ? 4'(s_span_rows) + 4'd1 : ((s_span.last_col >= 5'd11) ? 4'd3 : 4'd4);
+  assign s_flush_rows = span_flush[task_slot[step_index]];
 
-  // hold steps while the piece queue could not take what the lane still owes
-  assign reserve = 6'(piece_count) + 6'(owed_rows) + (s_last ? 6'(s_flush_rows) : 6'd0) + 6'd2;
-  assign step_go = (step_ptr != ready_ptr) & (~step_valid | step_ready) & (reserve <= 6'(PIECE_DEPTH));
+  // Hold steps while the piece queue could not take what the lane still owes. The room is
+  // registered from the next-state counts, so fits[k] is exact for a flush of k rows.
+  assign step_go = (step_ptr != ready_ptr) & (~step_valid | step_ready) & fits[s_last ? s_flush_rows : 3'd0];
+  assign owed_next = owed_rows + ((step_go & s_last) ? 4'(s_flush_rows) : 4'd0) - 4'(flush_row);
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -249,12 +258,17 @@ module prd_fetch
       step_ptr <= '0;
       step_fresh <= 1'b1;
       owed_rows <= '0;
+      fits <= '0;
     end else if (start) begin
       step_valid <= 1'b0;
       step_ptr <= '0;
       step_fresh <= 1'b1;
       owed_rows <= '0;
+      fits <= '1;
     end else begin
+      for (int k = 0; k < 5; k++) begin
+        fits[k] <= 6'(piece_count_next) + 6'(owed_next) + 6'(k) + 6'd2 <= 6'(PIECE_DEPTH);
+      end
       if (step_go) begin
         step_valid <= 1'b1;
         step_fresh <= s_row_end;
@@ -264,7 +278,7 @@ module prd_fetch
       end else if (step_ready) begin
         step_valid <= 1'b0;
       end
-      owed_rows <= owed_rows + ((step_go & s_last) ? s_flush_rows : 4'd0) - 4'(flush_row);
+      owed_rows <= owed_next;
     end
   end
 
@@ -285,13 +299,16 @@ module prd_fetch
   end
 
   // row builder
-  logic [2:0]   build_index;
+  logic [TASK_BITS-1:0] build_index;
   logic         build_fresh;
   logic [4:0]   build_col;
   logic [15:0]  build_pos;
   logic [17:0]  dec_bits;
   logic         flush_active;
-  logic [47:0]  flush_stream;
+  logic [64:0]  flush_stream;
+  logic         flush_armed;
+  logic [47:0]  armed_bits;
+  logic [6:0]   armed_shift;
   logic [4:0]   b_col;
   logic [4:0]   b_hi;
   logic [4:0]   b_lo;
@@ -302,10 +319,8 @@ module prd_fetch
   logic [17:0]  b_fill_mask;
   logic [17:0]  b_range;
   logic [17:0]  b_own;
-  logic [5:0]   b_width;
   logic [47:0]  flush_reversed;
   logic [5:0]   flush_span;
-  logic [5:0]   flush_shift;
   logic [47:0]  flush_wait_bits [2];
   logic [5:0]   flush_wait_pos  [2];
   logic [1:0]   flush_waiting;
@@ -317,28 +332,27 @@ module prd_fetch
   logic         piece_push;
   piece_t       piece_new;
 
-  assign build_index = build_ptr[2:0];
+  assign build_index = build_ptr[TASK_BITS-1:0];
   assign b_lo = task_lo[build_index];
   assign b_hi = task_hi[build_index];
   assign b_col = build_fresh ? b_lo : build_col;
   assign b_span = span_mem[task_slot[build_index]];
   assign b_pos = (task_first[build_index] & build_fresh) ? b_span.first_pos : build_pos;
-  assign b_width = 6'(b_hi) - 6'(b_col) + 6'd1;
 
   // the final span of a sector can end one step after the span before it, so flushes can queue
-  assign flush_take = ~flush_active & ((flush_waiting != 2'd0) | flush_valid);
+  assign flush_take = ~flush_active & ~flush_armed & ((flush_waiting != 2'd0) | flush_valid);
   assign take_bits = (flush_waiting != 2'd0) ? flush_wait_bits[flush_wait_rd] : flush_bits;
   assign take_pos = (flush_waiting != 2'd0) ? flush_wait_pos[flush_wait_rd] : flush_pos[5:0];
 
-  // flush bit i is position flush_pos - i, and stream bit k becomes position b_pos + k
+  // Flush bit i is position flush_pos - i. A taken flush waits one cycle while its shift is
+  // found, and then stream bit j is column j of the row being built, so each row shifts by 18.
   always_comb begin
     for (int i = 0; i < 48; i++) begin
-      flush_reversed[i] = take_bits[47-i];
+      flush_reversed[i] = armed_bits[47-i];
     end
   end
 
   assign flush_span = take_pos - b_pos[5:0];
-  assign flush_shift = 6'd47 - flush_span;
 
   always_comb begin
     b_fill_mask = '0;
@@ -346,7 +360,7 @@ module prd_fetch
     b_done = 1'b0;
     if (flush_active) begin
       b_fill_mask = 18'h3ffff << b_col;
-      b_bits = (dec_bits & ~b_fill_mask) | ((flush_stream[17:0] << b_col) & b_fill_mask);
+      b_bits = (dec_bits & ~b_fill_mask) | (flush_stream[17:0] & b_fill_mask);
       b_done = 1'b1;
     end else if (dec_valid) begin
       b_bits[b_col] = dec_bit;
@@ -372,6 +386,7 @@ module prd_fetch
       build_ptr <= '0;
       build_fresh <= 1'b1;
       flush_active <= 1'b0;
+      flush_armed <= 1'b0;
       flush_waiting <= '0;
       flush_wait_wr <= 1'b0;
       flush_wait_rd <= 1'b0;
@@ -379,11 +394,13 @@ module prd_fetch
       build_ptr <= '0;
       build_fresh <= 1'b1;
       flush_active <= 1'b0;
+      flush_armed <= 1'b0;
       flush_waiting <= '0;
       flush_wait_wr <= 1'b0;
       flush_wait_rd <= 1'b0;
     end else begin
-      if (flush_take) begin
+      flush_armed <= flush_take;
+      if (flush_armed) begin
         flush_active <= 1'b1;
       end
       if (flush_valid & ~(flush_take & (flush_waiting == 2'd0))) begin
@@ -411,14 +428,19 @@ module prd_fetch
       build_col <= b_col + 5'd1;
       build_pos <= b_pos + 16'd1;
     end
-    if (flush_valid & ~(flush_take & (flush_waiting == 2'd0))) begin
+    // the free slot takes every flush, and only a queued one moves the pointer
+    if (flush_valid) begin
       flush_wait_bits[flush_wait_wr] <= flush_bits;
       flush_wait_pos[flush_wait_wr] <= flush_pos[5:0];
     end
     if (flush_take) begin
-      flush_stream <= flush_reversed >> flush_shift;
+      armed_bits <= take_bits;
+      armed_shift <= 7'd64 - 7'(flush_span) - 7'(b_col);
+    end
+    if (flush_armed) begin
+      flush_stream <= {flush_reversed, 17'b0} >> armed_shift;
     end else if (flush_active) begin
-      flush_stream <= flush_stream >> b_width;
+      flush_stream <= flush_stream >> 18;
     end
   end
 
@@ -428,6 +450,7 @@ module prd_fetch
   logic [2:0]  piece_rd;
 
   assign piece_valid = piece_count != 4'd0;
+  assign piece_count_next = piece_count + 4'(piece_push) - 4'(piece_grant);
   assign piece = piece_mem[piece_rd];
 
   always_ff @(posedge gated_clk) begin
@@ -446,7 +469,7 @@ module prd_fetch
       if (piece_grant) begin
         piece_rd <= piece_rd + 3'd1;
       end
-      piece_count <= piece_count + 4'(piece_push) - 4'(piece_grant);
+      piece_count <= piece_count_next;
     end
   end
 

@@ -46,10 +46,15 @@ module prd_merger (
   logic [2:0]  fifo_count;
   logic        read_go;
   logic        push;
+  logic [11:0] read_next;
+  logic        below;
+  logic [11:0] read_ahead;
 
-  assign mask_req = running & (read_row < bound_row) & (read_row < rows_q) & (reads_held < 3'd4);
+  // rows below an earlier bound stay finished, so the window may lag it by a cycle
+  assign mask_req = running & below & (reads_held < 3'd4);
   assign mask_row = read_row[10:0];
   assign read_go = mask_req & mask_grant;
+  assign read_ahead = read_go ? read_next : read_row;
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -71,7 +76,7 @@ module prd_merger (
         running <= 1'b0;
       end
       if (read_go) begin
-        read_row <= read_row + 12'd1;
+        read_row <= read_next;
       end
       reads_held <= reads_held + 3'(read_go) - 3'(push);
       if (mask_rvalid) begin
@@ -89,6 +94,13 @@ module prd_merger (
       rows_q <= rows;
     end
     beats_m1 <= rows_q + {3'b0, rows_q[11:3]} - 12'd1;
+    if (start) begin
+      read_next <= 12'd1;
+      below <= 1'b0;
+    end else begin
+      read_next <= read_ahead + 12'd1;
+      below <= (read_ahead < bound_row) & (read_ahead < rows_q);
+    end
     if (mask_rvalid) begin
       row_fifo[fifo_wr] <= mask_rdata;
     end
@@ -136,7 +148,11 @@ module prd_merger (
     end
   end
 
-  // output register with a skid slot, so m_tready only steers the two of them
+  // output register with a skid slot, so m_tready only loads the two of them
+  logic out_load;
+
+  assign out_load = ~m_tvalid | m_tready;
+
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       m_tvalid <= 1'b0;
@@ -151,7 +167,7 @@ module prd_merger (
         end else begin
           m_tvalid <= 1'b1;
         end
-      end else if (~m_tvalid | m_tready) begin
+      end else if (out_load) begin
         m_tvalid <= skid_valid;
         skid_valid <= 1'b0;
       end
@@ -160,19 +176,14 @@ module prd_merger (
 
   always_ff @(posedge gated_clk) begin
     if (beat_take) begin
-      if (m_tvalid & ~m_tready) begin
-        skid_data <= gear[31:0];
-        skid_last <= beat_last;
-        skid_user <= beat_user;
-      end else begin
-        m_tdata <= gear[31:0];
-        m_tlast <= beat_last;
-        m_tuser <= beat_user;
-      end
-    end else if (~m_tvalid | m_tready) begin
-      m_tdata <= skid_data;
-      m_tlast <= skid_last;
-      m_tuser <= skid_user;
+      skid_data <= gear[31:0];
+      skid_last <= beat_last;
+      skid_user <= beat_user;
+    end
+    if (out_load) begin
+      m_tdata <= beat_take ? gear[31:0] : skid_data;
+      m_tlast <= beat_take ? beat_last : skid_last;
+      m_tuser <= beat_take ? beat_user : skid_user;
     end
   end
 

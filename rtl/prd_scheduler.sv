@@ -333,7 +333,13 @@ module prd_scheduler
   end
 
   // merger bound
+  // The bound is taken over two cycles from one snapshot. Rows below an earlier bound stay
+  // finished, so the lag only delays the merger.
+  localparam int PAIRS = (LANES + 2) / 2;
+
   logic [11:0] settled;
+  logic [11:0] floor_row [2*PAIRS];
+  logic [11:0] pair_low  [PAIRS];
   logic [11:0] bound_next;
 
   always_comb begin
@@ -347,10 +353,22 @@ module prd_scheduler
   end
 
   always_comb begin
-    bound_next = settled;
+    for (int k = 0; k < 2 * PAIRS; k++) begin
+      floor_row[k] = 12'hfff;
+    end
+    floor_row[0] = settled;
     for (int i = 0; i < LANES; i++) begin
-      if (lane_count[i] != 2'd0 && {1'b0, lane_first[i][0]} < bound_next) begin
-        bound_next = {1'b0, lane_first[i][0]};
+      if (lane_count[i] != 2'd0) begin
+        floor_row[i+1] = {1'b0, lane_first[i][0]};
+      end
+    end
+  end
+
+  always_comb begin
+    bound_next = pair_low[0];
+    for (int k = 1; k < PAIRS; k++) begin
+      if (pair_low[k] < bound_next) begin
+        bound_next = pair_low[k];
       end
     end
   end
@@ -358,10 +376,19 @@ module prd_scheduler
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       bound_row <= '0;
+      for (int k = 0; k < PAIRS; k++) begin
+        pair_low[k] <= '0;
+      end
     end else if (start) begin
       bound_row <= '0;
+      for (int k = 0; k < PAIRS; k++) begin
+        pair_low[k] <= '0;
+      end
     end else begin
       bound_row <= bound_next;
+      for (int k = 0; k < PAIRS; k++) begin
+        pair_low[k] <= (floor_row[2*k+1] < floor_row[2*k]) ? floor_row[2*k+1] : floor_row[2*k];
+      end
     end
   end
 
