@@ -1,7 +1,7 @@
 module prd_rerun
   import prd_rerun_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,

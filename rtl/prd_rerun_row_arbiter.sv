@@ -1,5 +1,5 @@
 module prd_rerun_row_arbiter #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic              clk,
   input  logic              rst_sync_n,
