@@ -11,6 +11,8 @@ export PLATFORM_DIR RESULTS_DIR SCRATCH_DIR NETLIST FLOW_SDC
 
 layout_run = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/$(1).log flow/$(2).tcl
 
+# Each stage hangs on a stamp of its inputs' content (the netlist, the scripts, the previous
+# stage's stamp), so a stage reruns only when something it reads has changed.
 FLOW_SCRIPTS := flow/setup.tcl
 GDS_EMPTY_CELLS := fakeram.*
 
@@ -24,20 +26,35 @@ route: $(RESULTS_DIR)/5_route.odb
 finish: $(RESULTS_DIR)/6_final.gds
 layout: finish
 
-$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/2_floorplan.hash: FORCE $(NETLIST)
+	$(call content_stamp,$@,$(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.hash
 	@mkdir -p $(SCRATCH_DIR)
 	$(call layout_run,2_floorplan,floorplan)
 
-$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl
+$(RESULTS_DIR)/3_place.hash: FORCE $(RESULTS_DIR)/2_floorplan.odb
+	$(call content_stamp,$@,$(RESULTS_DIR)/2_floorplan.hash flow/place.tcl flow/scan.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
+
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.hash
 	$(call layout_run,3_place,place)
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl
+$(RESULTS_DIR)/4_cts.hash: FORCE $(RESULTS_DIR)/3_place.odb
+	$(call content_stamp,$@,$(RESULTS_DIR)/3_place.hash flow/cts.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.hash
 	$(call layout_run,4_cts,cts)
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl
+$(RESULTS_DIR)/5_route.hash: FORCE $(RESULTS_DIR)/4_cts.odb
+	$(call content_stamp,$@,$(RESULTS_DIR)/4_cts.hash flow/route.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash
 	$(call layout_run,5_route,route)
 
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/5_route.odb flow/finish.tcl
+$(RESULTS_DIR)/6_final.hash: FORCE $(RESULTS_DIR)/5_route.odb
+	$(call content_stamp,$@,$(RESULTS_DIR)/5_route.hash flow/finish.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.hash
 	$(call layout_run,6_final,finish)
 
 $(SCRATCH_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -59,7 +76,10 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(SCRATCH_DIR)/klayout.ly
 
 eco: $(RESULTS_DIR)/7_eco.odb
 
-$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def: $(RESULTS_DIR)/6_final.odb flow/eco.tcl
+$(RESULTS_DIR)/7_eco.hash: FORCE $(RESULTS_DIR)/6_final.odb
+	$(call content_stamp,$@,$(RESULTS_DIR)/6_final.hash flow/eco.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
+
+$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def: $(RESULTS_DIR)/7_eco.hash
 	$(call layout_run,7_eco,eco)
 
 layout_picture: $(RESULTS_DIR)/6_final.def

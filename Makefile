@@ -1,0 +1,56 @@
+TOP := prd_top
+LEVEL := prd
+LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/prd_top.sv)
+RESULTS_DIR := build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 4
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth eqcheck early signoff ci
+
+# content stamps
+# A stage depends on a stamp that lists the hash of each input and its settings. The stamp is
+# rewritten only when that list changes, so a touched but unchanged file rebuilds nothing, and
+# a missing input stops the build.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@echo '$(3)' >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# project checks that the whole run adds to the sign-off command
+SIGNOFF_CHECKS :=
+
+include tools/tools.mk
+-include tools/sim.mk
+-include flow/flow.mk
+
+synth: $(RESULTS_DIR)/synth.v
+
+# early sign-off of the constraints, on the placed layout once there is one
+EARLY_INPUT ?= $(firstword $(wildcard $(RESULTS_DIR)/3_place.def) $(RESULTS_DIR)/synth.v)
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT)
+
+# whole sign-off, outside CI
+signoff: $(RESULTS_DIR)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$(LEVEL)-bench
+	$(MAKE) synth
+	$(MAKE) floorplan place
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(RESULTS_DIR)/3_place.v
+	$(MAKE) early EARLY_INPUT=$(RESULTS_DIR)/3_place.def
+	$(MAKE) floorplan_check
