@@ -501,9 +501,10 @@ Test structure
 
 Scan is full. After the floorplan every flop is swapped to its ``SDFH`` twin, and after a first
 global placement the flops are stitched by location into 16 chains on ``clk``, balanced within
-one flop, and one chain on ``pclk`` (index 16). Each chain runs south along its slice and back,
-so that both ends lie near the north edge with the scan ports. No chain ends on the first flop
-of a synchronizer. ``scan_en`` has its own buffer tree.
+one flop, and one chain on ``pclk`` (index 16). Few core flops lie at the north end, so each core
+chain starts and ends on two of the 32 northernmost core flops and in between runs south along
+its slice of the strip and back. Both ends of every chain then lie in the northern sixth of the
+strip, with the scan ports. No chain ends on the first flop of a synchronizer. ``scan_en`` has its own buffer tree.
 
 Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane and one for
 each lane's metric and survivor bank, one for the accumulate path, one for the scheduler and

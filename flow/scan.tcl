@@ -127,14 +127,32 @@ proc scan_stitch_chains {block} {
   set core_flops [scan_flops_of_clock $block clk]
   set bus_flops [scan_flops_of_clock $block pclk]
   set chains $::scan_core_chains
+  set total [llength $core_flops]
+
+  # chain ends
+  # Most core flops sit well south of the scan ports, so each chain takes two of the
+  # northernmost flops as its first and last, and its slice of the strip in between.
+  set by_y [lsort -integer -decreasing -index 1 [lmap inst $core_flops { scan_position $inst }]]
+  set ends {}
+  set rest {}
+  foreach entry $by_y {
+    if {[llength $ends] < 2 * $chains && ![scan_is_sync_input [lindex $entry 2]]} {
+      lappend ends $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set ends [lsort -integer -index 0 $ends]
 
   # equal slices by x, so chain lengths differ by one flop at most
-  set by_x [lsort -integer -index 0 [lmap inst $core_flops { scan_position $inst }]]
-  set total [llength $by_x]
+  set by_x [lsort -integer -index 0 $rest]
+  set inner [llength $by_x]
   set start 0
   for {set i 0} {$i < $chains} {incr i} {
-    set end [expr {($i + 1) * $total / $chains}]
-    set order [scan_order_slice [lrange $by_x $start [expr {$end - 1}]]]
+    set end [expr {($i + 1) * $inner / $chains}]
+    set first [lindex $ends [expr {2 * $i}] 2]
+    set last [lindex $ends [expr {2 * $i + 1}] 2]
+    set order [concat [list $first] [scan_order_slice [lrange $by_x $start [expr {$end - 1}]]] [list $last]]
     scan_connect_chain $block $i $order
     puts "scan: chain $i on clk, [llength $order] flops"
     set start $end

@@ -206,7 +206,8 @@ set stitched [expr {[llength $scan_flops] > 0 && [[[lindex $scan_flops 0] findIT
 if {[llength $scan_flops] == 0} {
   fail "no scan flops"
 } elseif {$stitched} {
-  set end_reach [expr {0.1 * $core_height}]
+  # both ends of a chain lie in the north sixth of the strip, with the scan ports
+  set end_reach [expr {$core_height / 6.0}]
   set top [um [$core yMax]]
   set lengths {}
   set on_chain 0
