@@ -177,13 +177,28 @@ module prd_merger (
   always_ff @(posedge gated_clk) begin
     if (beat_take) begin
       skid_data <= gear[31:0];
-      skid_last <= beat_last;
-      skid_user <= beat_user;
     end
     if (out_load) begin
       m_tdata <= beat_take ? gear[31:0] : skid_data;
-      m_tlast <= beat_take ? beat_last : skid_last;
-      m_tuser <= beat_take ? beat_user : skid_user;
+    end
+  end
+
+  // framing bits are control outputs, so they leave reset known
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      skid_last <= 1'b0;
+      skid_user <= 1'b0;
+      m_tlast <= 1'b0;
+      m_tuser <= 1'b0;
+    end else begin
+      if (beat_take) begin
+        skid_last <= beat_last;
+        skid_user <= beat_user;
+      end
+      if (out_load) begin
+        m_tlast <= beat_take ? beat_last : skid_last;
+        m_tuser <= beat_take ? beat_user : skid_user;
+      end
     end
   end
 
