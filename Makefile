@@ -30,6 +30,7 @@ SIGNOFF_CHECKS :=
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/dft.mk
 -include flow/flow.mk
 
 synth: $(RESULTS_DIR)/synth.v
@@ -41,7 +42,7 @@ early: $(EARLY_INPUT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT)
 
 # whole sign-off, outside CI
-signoff: $(RESULTS_DIR)/6_final.gds
+signoff: $(RESULTS_DIR)/7_eco.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \

@@ -17,14 +17,15 @@ FLOW_SCRIPTS := flow/setup.tcl
 GDS_EMPTY_CELLS := fakeram.*
 
 .PHONY: floorplan place cts route finish layout eco layout_picture
-.PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack port_skew
+.PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_final port_skew
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
-finish: $(RESULTS_DIR)/6_final.gds
-layout: finish
+finish: $(RESULTS_DIR)/6_final.odb
+# the routed database after its ECO round is the hand-off
+layout: $(RESULTS_DIR)/7_eco.gds
 
 $(RESULTS_DIR)/2_floorplan.hash: FORCE $(NETLIST)
 	$(call content_stamp,$@,$(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
@@ -65,25 +66,25 @@ $(SCRATCH_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	    $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
 # the SRAM abstracts have no GDS, so their cells stay empty in the stream
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(SCRATCH_DIR)/klayout.lyt
+$(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.def $(SCRATCH_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=prd_top \
-	  -rd in_def=$(abspath $(RESULTS_DIR)/6_final.def) \
+	  -rd in_def=$(abspath $<) \
 	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd config_file= -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(abspath $(SCRATCH_DIR)/klayout.lyt) \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(SCRATCH_DIR)/6_gds.log 2>&1
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SCRATCH_DIR)/$*_gds.log 2>&1
 
-eco: $(RESULTS_DIR)/7_eco.odb
+eco: $(RESULTS_DIR)/7_eco.gds
 
 $(RESULTS_DIR)/7_eco.hash: FORCE $(RESULTS_DIR)/6_final.odb
 	$(call content_stamp,$@,$(RESULTS_DIR)/6_final.hash flow/eco.tcl $(FLOW_SCRIPTS),$(LAYOUT_THREADS))
 
-$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def: $(RESULTS_DIR)/7_eco.hash
+$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v: $(RESULTS_DIR)/7_eco.hash
 	$(call layout_run,7_eco,eco)
 
-layout_picture: $(RESULTS_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_PICTURE=doc/layout.png $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+layout_picture: $(RESULTS_DIR)/7_eco.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS_DIR)/7_eco.def LAYOUT_PICTURE=doc/layout.png $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
 
 check_run = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/$(1).log scripts/$(2).tcl
 
@@ -93,7 +94,7 @@ floorplan_check: $(RESULTS_DIR)/3_place.def
 floorplan_check_bad:
 	! CHECK_DEF=tests/cases/floorplan_bad.def $(call check_run,floorplan_check_bad,floorplan_check)
 
-slvt_check: $(RESULTS_DIR)/6_final.v
+slvt_check: $(RESULTS_DIR)/7_eco.v
 	$(PYTHON) scripts/slvt_share.py $<
 
 slvt_check_bad:
@@ -102,5 +103,11 @@ slvt_check_bad:
 acs_slack: $(RESULTS_DIR)/3_place.odb
 	ACS_STAGE=3_place $(call check_run,acs_slack,acs_slack)
 
-port_skew: $(RESULTS_DIR)/6_final.odb
-	SKEW_STAGE=6_final $(call check_run,port_skew,port_skew)
+acs_slack_final: $(RESULTS_DIR)/7_eco.odb
+	ACS_STAGE=7_eco $(call check_run,acs_slack_final,acs_slack)
+
+# project checks that the whole sign-off adds
+SIGNOFF_CHECKS += floorplan_check slvt_check acs_slack_final port_skew
+
+port_skew: $(RESULTS_DIR)/7_eco.odb
+	SKEW_STAGE=7_eco $(call check_run,port_skew,port_skew)

@@ -1,8 +1,13 @@
 source flow/setup.tcl
 
 set stage [expr {[info exists ::env(ACS_STAGE)] ? $::env(ACS_STAGE) : "3_place"}]
+set routed [expr {$stage ni {2_floorplan 3_place 4_cts}}]
 load_stage $stage [expr {$stage ni {2_floorplan 3_place}}]
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # path-metric and validity registers of each lane
 set lanes {}
