@@ -18,8 +18,6 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets
 
 # sram clock pins onto the nearest leaf of their own clock
 foreach entry $sram_clock_pins {
@@ -59,8 +57,14 @@ foreach entry $sram_clock_pins {
     error "no clock leaf for [[$pin getInst] getName]"
   }
   $pin connect $best_net
+
+  # An SRAM clock pin loads about 25 fF, as much as the rest of a leaf, and slowed the edges
+  # of that leaf's flops past 60 ps at the typical corner, so the leaf driver is upsized.
+  [[$best_net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $sram_leaf_buffer]
   puts "cts: [[$pin getInst] getName] clocked from [$best_net getName]"
 }
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 
 # port budgets count from the built tree, so the constraints are read again

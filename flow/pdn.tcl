@@ -14,7 +14,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # pdngen packs V6 cuts 34 nm apart where the deck wants 45, and its V8 arrays break the
 # stream-out check; these pitches keep both clean
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack from M5 to M8 leaves an M6 and an M7 pad as tall as its via array, and pads over
+# 0.64 um break the M6 width and V7 enclosure rules, so the array is kept to four rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # sram grid
@@ -30,6 +32,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -instances $sram_names \
   -halo [list $macro_halo_x 0.54 $macro_halo_x 0.54]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 pdngen

@@ -90,6 +90,7 @@ set max_fanout 32
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
+set sram_leaf_buffer BUFx16f_ASAP7_75t_R
 
 # repair
 set setup_margin 0
