@@ -49,7 +49,7 @@ signoff: $(RESULTS_DIR)/7_eco.gds
 	exit $$status
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$(LEVEL)-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 	$(MAKE) synth
 	$(MAKE) floorplan place
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(RESULTS_DIR)/3_place.v
