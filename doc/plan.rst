@@ -244,6 +244,22 @@ the idle cycles between spans. The scan start, the lane imbalance at the end of 
 the merger's tail come on top. The mask port needs at most 6,144 cycles of the budget, so it
 limits no lane count.
 
+Every rerun is held to this model as the block's performance requirement, at every lane count.
+Let R = P / 18 be the rows of the sector, W the lane steps of all spans (each from its first
+position to its last step, pinned steps included), M the steps of the longest span, and R_w the
+rows that the spans touch. The rerun time, less the cycles in which an output beat waited for
+the decoder, must not exceed
+
+``max((W + 2S) / N + M, 2R + R_w) + 400``
+
+cycles. The first term is the lanes' work with two idle cycles a span, plus at most one span of
+imbalance at the end. The second is the mask port with its scheduler read, its merger read and
+one write for each row that a span touches. The 400 cycles cover the scan start, the decision
+delay of 47 steps, the flush of the last span and the merger's tail behind it. The largest
+excess measured over the two terms is about 320 cycles, with short spans at three lanes. A
+rerun without disputed positions uses no lane and must take at most 2R + 32 cycles, against
+2R + 23 measured at every lane count.
+
 The workload sector has 36,864 positions. Starting with a pinned run, it alternates disputed
 spans with lengths uniform from 1 to 512 and pinned runs with lengths uniform from 4 to 509
 until the sector is full, so about half the positions are disputed. It is built from three

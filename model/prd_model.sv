@@ -148,6 +148,13 @@ package prd_model_pkg;
     bit          hard[];
     byte         sample[];
 
+    // spans of the latest rerun
+    int          spans;
+    int          span_steps;
+    int          longest_span;
+    int          span_rows;
+    int          last_span_row;
+
     // results
     beat_t       result[$];
     int          frame_errors;
@@ -304,6 +311,48 @@ package prd_model_pkg;
       return 1;
     endfunction
 
+    // spans and lane steps as the scheduler hands them out
+    function void count_spans(input bit pinned[]);
+      int first, last, pinned_run;
+      spans = 0;
+      span_steps = 0;
+      longest_span = 0;
+      span_rows = 0;
+      first = -1;
+      last = -1;
+      pinned_run = 0;
+      for (int p = 0; p < positions; p++) begin
+        if (pinned[p]) begin
+          pinned_run++;
+          if (pinned_run == 4 && first >= 0) begin
+            close_span(first, last + 4);
+            first = -1;
+          end
+        end else begin
+          if (first < 0)
+            first = (p < 4) ? 0 : p;
+          last = p;
+          pinned_run = 0;
+        end
+      end
+      if (first >= 0)
+        close_span(first, positions - 1);
+    endfunction
+
+    // rows are counted once even when two spans share them
+    function void close_span(input int first, input int last);
+      int first_row;
+      first_row = first / 18;
+      if (spans > 0 && first_row == last_span_row)
+        first_row++;
+      span_rows += last / 18 - first_row + 1;
+      last_span_row = last / 18;
+      spans++;
+      span_steps += last - first + 1;
+      if (last - first + 1 > longest_span)
+        longest_span = last - first + 1;
+    endfunction
+
     // vote, pin, rerun and build the result beats
     function void finish_read();
       bit pinned[], value[], decision[];
@@ -326,6 +375,7 @@ package prd_model_pkg;
       for (int p = 0; p < positions; p++)
         pin_rule(count1[p], reads, threshold, pinned[p], value[p]);
 
+      count_spans(pinned);
       trellis(positions, read_taps, sample, pinned, value, decision);
 
       checked_pins_ok = 1;

@@ -5,6 +5,8 @@ module prd_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam int STALL_CYCLES = 60000;
+  localparam int RERUN_ALLOWANCE = 400;
+  localparam int PINNED_RERUN_ALLOWANCE = 32;
 
   // clocks
   real period_ns = 1.0;
@@ -111,6 +113,7 @@ module prd_tb;
   longint   last_in_cycle = 0;
   longint   last_progress = 0;
   int       rerun_cycles = 0;
+  int       rerun_waits = 0;
   int       results_seen = 0;
   int       beats_seen = 0;
   int       beats_accepted = 0;
@@ -124,6 +127,22 @@ module prd_tb;
       $error("prd_tb: too many errors");
       $finish;
     end
+  endtask
+
+  // rerun time against the throughput model, decoder waits excluded
+  task automatic check_rerun_time();
+    int rows, lane_cycles, mask_cycles, limit;
+    rows = model.positions / 18;
+    if (model.spans == 0)
+      limit = 2 * rows + PINNED_RERUN_ALLOWANCE;
+    else begin
+      lane_cycles = (model.span_steps + 2 * model.spans) / lanes + model.longest_span;
+      mask_cycles = 2 * rows + model.span_rows;
+      limit = ((lane_cycles > mask_cycles) ? lane_cycles : mask_cycles) + RERUN_ALLOWANCE;
+    end
+    if (rerun_cycles - rerun_waits > limit)
+      fail($sformatf("rerun of result %0d took %0d cycles and %0d waits, limit %0d (%0d spans, %0d steps, longest %0d)",
+                     results_seen, rerun_cycles, rerun_waits, limit, model.spans, model.span_steps, model.longest_span));
   endtask
 
   // stream checker, source, sink and core reset, all on one edge
@@ -157,6 +176,7 @@ module prd_tb;
       end
       if (model.accept_beat(b.data, b.last, b.user)) begin
         last_in_cycle = cycle;
+        rerun_waits = 0;
         if (!model.checked_pins_ok)
           fail("model: trellis decision differs from a pinned value");
       end
@@ -187,10 +207,12 @@ module prd_tb;
         last_progress = cycle;
         if (e.last) begin
           rerun_cycles = cycle - last_in_cycle;
+          check_rerun_time();
           results_seen++;
           beats_seen = 0;
         end
       end else begin
+        rerun_waits++;
         output_stalled = 1;
         stalled_beat = {m_axis_tdata, m_axis_tlast, m_axis_tuser};
       end
@@ -701,6 +723,9 @@ module prd_tb;
     core_reset(20);
     ready_percent = 100;
     rewrite_config(1);
+
+    // the abandoned rerun leaves nothing busy
+    apb_check(ADDR_STATUS);
     short_traffic(1);
     wait_quiet();
 
@@ -910,6 +935,7 @@ module prd_tb;
   // configuration changes during a pass, threshold 0, read overflow
   task automatic test_config();
     int taps[5];
+    int base;
     logic [31:0] rdata;
     bit slverr;
     read_lanes();
@@ -941,6 +967,22 @@ module prd_tb;
     send_read(make_read(1, 0, 5, taps), 1);
     send_read(make_read(0, 0, 5, taps), 0);
     wait_quiet();
+
+    // a threshold written during a reread is held for that read and its rerun
+    apb_write(ADDR_THRESH_A, THRESH_A_DEFAULT);
+    new_sector(1);
+    for (int r = 0; r < 2; r++)
+      send_read(make_read(0, 25, 6, taps), r == 0);
+    wait_quiet();
+    base = beats_accepted;
+    send_read(make_read(0, 25, 6, taps), 0, 80, 6);
+    wait (beats_accepted > base + 4);
+    // T(3) drops from 3 to 1
+    apb_write(ADDR_THRESH_A, 32'h8765_4121);
+    if (source_q.size() == 0)
+      fail("threshold write did not land inside the read");
+    wait_quiet();
+    apb_check(ADDR_STATUS);
 
     // threshold 0 pins every position that is not a tie
     apb_write(ADDR_THRESH_A, 32'h0000_0000);
