@@ -15,7 +15,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the driver out, because a timing model would fold the clock
+# port's driver into every arc and the integrating level sets its own.
+if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # scan enable

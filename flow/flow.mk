@@ -16,7 +16,7 @@ layout_run = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR
 FLOW_SCRIPTS := flow/setup.tcl
 GDS_EMPTY_CELLS := fakeram.*
 
-.PHONY: floorplan place cts route finish layout eco layout_picture
+.PHONY: floorplan place cts route finish layout eco layout_picture views
 .PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_final port_skew
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -111,3 +111,17 @@ SIGNOFF_CHECKS += floorplan_check slvt_check acs_slack_final port_skew
 
 port_skew: $(RESULTS_DIR)/7_eco.odb
 	SKEW_STAGE=7_eco $(call check_run,port_skew,port_skew)
+
+# hand-off views of the block: abstract, netlist, timing models and parasitics of both corners
+VIEW_DIR := $(RESULTS_DIR)/views
+views: $(VIEW_DIR)/prd_top_slow.lib $(VIEW_DIR)/prd_top_fast.lib $(VIEW_DIR)/prd_top.sdc $(RESULTS_DIR)/7_eco.gds
+
+$(VIEW_DIR)/prd_top_%.lib: $(RESULTS_DIR)/7_eco.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(call layout_run,views_$*,views)
+
+$(VIEW_DIR)/prd_top.sdc: constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp constraints/func.sdc $(VIEW_DIR)/prd_top_func.sdc
+	cp constraints/shift.sdc $(VIEW_DIR)/prd_top_shift.sdc
+	cp constraints/func.sdc $@

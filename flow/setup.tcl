@@ -29,12 +29,21 @@ proc corner_libraries {process_corner} {
   return $files
 }
 
-define_corners slow fast
-foreach file [corner_libraries SS] {
-  read_liberty -corner slow $file
-}
-foreach file [corner_libraries FF] {
-  read_liberty -corner fast $file
+# A timing view is written with its own corner alone loaded, since with both loaded the fast
+# view took the slow clock-to-output.
+if {[info exists view_corner]} {
+  define_corners $view_corner
+  foreach file [corner_libraries [dict get {slow SS fast FF} $view_corner]] {
+    read_liberty -corner $view_corner $file
+  }
+} else {
+  define_corners slow fast
+  foreach file [corner_libraries SS] {
+    read_liberty -corner slow $file
+  }
+  foreach file [corner_libraries FF] {
+    read_liberty -corner fast $file
+  }
 }
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
