@@ -99,8 +99,9 @@ the testbench.
      - 4,608 spans of four positions between four pinned positions need 12,288 lane steps with
        three lanes, 15,360 cycles with idle cycles.
      - high
-     - Open. Moving the trailing pinned steps into a pipelined tail of 8, 4, 2 and 1 selects
-       would cover it.
+     - Open. Measured at 35,367 cycles with two lanes (70,734 lane cycles), limited mostly by
+       two span places a lane. Four places a lane and a pipelined tail of 8, 4, 2 and 1 selects
+       for the trailing pinned steps would cover it.
      - the four-position throughput measurement outside sign-off, listed as a pending miss
    * - S3
      - The raw reset gates change synchronous handshake outputs at any point of the cycle.

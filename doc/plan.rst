@@ -276,15 +276,23 @@ Four-position spans
 
 A sector of four-position spans between four-position pinned runs is half disputed and has
 spans far below 512, yet the design misses the bound on it. It has 4,608 spans, and each costs
-eight lane steps, which gives 12,288 lane steps a lane with three lanes, and about 15,360 cycles
-with the two idle cycles of each span. This shortfall is open. It is measured by the testbench
-outside sign-off and listed as a pending miss with its measured figure.
+eight lane steps (four disputed, four trailing pinned). With two lanes the simulator measured
+35,367 rerun cycles (70,734 lane cycles against 30,000). This shortfall is open and is listed
+as a pending miss. The testbench measures it outside sign-off.
 
-The change that would cover it takes the four trailing pinned steps out of the loop. Each pinned
-step halves the valid states, so the tail reduces to a pipelined stage of 8, 4, 2 and 1 selects
-with the same tie order, and the lane can start its next span right after L. The same sector
-would then need 4,608 x 4 / 3 = 6,144 lane steps, and about 9,216 cycles by the same estimate
-with the idle cycles.
+Most of the loss is not in the trellis. A lane holds one running and one waiting span, and a
+span keeps its place from hand-off until its last row write reaches the mask, about 31 cycles
+(8 of fetch, 7 of steps, 7 from the last step to the flush and 9 until the write is done and the
+next span arrives). Two places then give about 15.3 cycles a span on each lane, against eight
+steps. Scratch copies of the rerun side with four places a lane (and 17 combiner entries) ran the
+same sector in 18,866 cycles with correct output, with the lanes stepping in 98% of cycles.
+
+Covering the case needs two changes together. The first is four places a lane. The second takes
+the four trailing pinned steps out of the loop. Each pinned step halves the valid states, so the
+tail reduces to a pipelined stage of 8, 4, 2 and 1 selects with the same tie order, and the lane
+can start its next span right after L, provided the fetch delivers the four trailing positions
+with the span. The sector would then need about 4,608 x 4 / 2 = 9,216 lane steps a lane, about
+19,000 lane cycles with the remaining idle cycles, which these estimates only suggest.
 
 Clocks, modes and constraints
 -----------------------------
@@ -476,7 +484,11 @@ The outline is derived from the first estimate of 50,000 cells of about 6,000 um
 of 20.33 um by 166.6 um (3,387 um2 each), 26,300 um2 in all. At the starting utilization of 53%,
 counted as cells and macros over the core, the core is about 49,700 um2. At 7:1 that is about
 84 um by 590 um. The outline is fixed at RTL freeze from the cell area of the frozen netlist by
-the same derivation, and joins the sign-off limits then.
+the same derivation. The RTL was frozen at commit 04af72c. Its netlist (two lanes, before scan
+insertion) has 6,702 um2 of standard cells, so cells and SRAMs take 27,024 um2 and the core at
+53% is 51,003 um2. Rounded to the placement grid at 7:1 the core is 85.32 um wide and 597.78 um
+tall (aspect 7.01). With a 1.08 um margin on every side the die is 87.48 um by
+599.94 um, or 52,483 um2. The floorplan check holds the layout to this outline.
 
 Three SRAMs stand in a column against the west core edge and three against the east edge,
 unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
@@ -570,6 +582,77 @@ The parameter ``LANES`` (2 to 4) is set to the value whose synthesized count is 
 and the throughput bound follows it as 30,000 / LANES cycles.
 
 .. _measured-size:
+
+The first full synthesis at the slow corner, with registers kept, gave these counts for the
+whole block (six SRAMs counted as six cells). The lane count is set to 2, whose count is nearest
+50,000, so the throughput bound is 15,000 rerun cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - registers
+   * - 2
+     - 42,289
+     - 11,268
+   * - 3
+     - 60,665
+     - 15,335
+   * - 4
+     - 76,095
+     - 19,407
+
+With two lanes at the frozen RTL, synthesis gives the units these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - planned
+     - synthesized
+   * - trellis lanes (two)
+     - 24,000
+     - 14,965
+   * - vote accumulator and pin rule
+     - 2,500
+     - 1,678
+   * - input assembler
+     - 1,000
+     - 1,174
+   * - SRAM wrappers and port arbiters
+     - 3,000
+     - 1,371
+   * - span scheduler
+     - 1,500
+     - 1,615
+   * - row fetch (two) and write combiner
+     - 2,000
+     - 18,205
+   * - output merger
+     - 1,200
+     - 1,290
+   * - APB bridge, registers, expected-sample table
+     - 2,500
+     - 1,429
+   * - sequencer, resets, clock gates
+     - 500
+     - 60
+   * - wrapper and top-level glue
+     -
+     - 836
+   * - total
+     - 38,200
+     - 42,623
+
+A lane is about 7,500 cells against the planned 12,000, and each lane's row fetch is about 7,200
+against about 1,000, because it holds eight span tasks, four sample rows and eight finished rows
+so that decisions, which arrive 47 positions behind the steps, can be built into rows without
+stalling the lane. A fetch with four tasks lengthened the workload rerun from about 6,755 to
+about 9,070 cycles with three lanes. The counts come from the synthesis of one module at a time;
+the flat netlist has 42,493 cells. The layout adds scan, clock tree, hold and repair buffers and
+taps, for 51,535 placed cells.
 
 The signed-off bench runs the chosen lane count with spans that finish out of order and share
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set

@@ -1,0 +1,65 @@
+Runs
+====
+
+Every layout run here was made by make from the committed files of the commit named, at eight
+threads. Slacks are the flow's own at the slow corner (setup) and fast corner (hold), on
+estimated wires up to routing and on extracted wires at finish and after the ECO round. The
+sign-off columns are the sign-off command's, on its own extraction. Area is the placed
+standard-cell area reported at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial layout, two lanes
+     - fcf2467
+     - finish
+     - placed -22.9, finish +26.6
+     - placed -84
+     - finish -21.2
+     - 0
+     - 0
+     - 7,960 (56%)
+     - Lane count from the first full synthesis
+   * - first whole sign-off
+     - 13648ef
+     - ECO round, sign-off
+     - placed -23.1, ECO -4.6, sign-off +20.1
+     - placed -263
+     - finish -28.9, ECO +5.3, sign-off +9.8
+     - 0
+     - 0 router, 475 deck
+     - 7,973 (55.6%)
+     - First whole sign-off
+   * - grid vias and SRAM leaves
+     - 6477835
+     - ECO round, sign-off
+     - placed -23.1, ECO -3.6, sign-off +32.6
+     - placed -263
+     - finish -22.3, ECO +4.8, sign-off +9.9
+     - 0
+     - 0
+     - 7,973 (55.6%)
+     - First whole sign-off
+   * - signed-off layout
+     - caddf5e
+     - ECO round, sign-off PASS
+     - sign-off +32.6
+     - 0
+     - sign-off +9.9
+     - 0
+     - 0
+     - 7,973 (55.6%)
+     - Signed-off layout
+
+The four-position span measurement, which is outside sign-off, is recorded under Four-position
+spans.
