@@ -53,11 +53,11 @@ $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb
 	echo 'write_verilog $@' | $(PNR) -exit -no_init -db $< /dev/stdin
 
 # equivalence of the last netlist with the RTL
-EQCHECK_NETLIST ?= $(lastword $(wildcard $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/3_place.v \
+EQUIV_NETLIST ?= $(lastword $(wildcard $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/3_place.v \
   $(RESULTS_DIR)/4_cts.v $(RESULTS_DIR)/5_route.v $(RESULTS_DIR)/6_final.v))
-EQCHECK_BUDGET_S ?= 1800
+EQUIV_BUDGET_S ?= 1800
 
-eqcheck: $(EQCHECK_NETLIST) $(RESULTS_DIR)/synth.v
+equivalence: $(EQUIV_NETLIST) $(RESULTS_DIR)/synth.v
 	EQUIV=$(EQUIV) SYNTH=$(SYNTH) PYTHON=$(PYTHON) TOP=$(TOP) LANES=$(LANES) RTL_FILES='$(RTL_FILES)' \
-	  EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) EQCHECK_THREADS=$(SYNTH_THREADS) \
-	  tools/eqcheck.sh $(EQCHECK_NETLIST) $(RESULTS_DIR)/stages $(RESULTS_DIR)/eqcheck
+	  EQCHECK_BUDGET_S=$(EQUIV_BUDGET_S) EQCHECK_THREADS=$(SYNTH_THREADS) \
+	  tools/eqcheck.sh $(EQUIV_NETLIST) $(RESULTS_DIR)/stages $(RESULTS_DIR)/eqcheck
