@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth eqcheck early signoff ci
+.PHONY: FORCE synth equivalence early signoff ci
 
 # content stamps
 # A stage depends on a stamp that lists the hash of each input and its settings. The stamp is
@@ -52,6 +52,6 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 	$(MAKE) synth
 	$(MAKE) floorplan place
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(RESULTS_DIR)/3_place.v
+	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
 	$(MAKE) early EARLY_INPUT=$(RESULTS_DIR)/3_place.def
 	$(MAKE) floorplan_check
