@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/setup.tcl
 GDS_EMPTY_CELLS := fakeram.*
 
 .PHONY: floorplan place cts route finish layout eco layout_picture views
-.PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_final port_skew
+.PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_bad acs_slack_final port_skew port_skew_bad
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -103,6 +103,9 @@ slvt_check_bad:
 acs_slack: $(RESULTS_DIR)/3_place.odb
 	ACS_STAGE=3_place $(call check_run,acs_slack,acs_slack)
 
+acs_slack_bad: $(RESULTS_DIR)/3_place.odb
+	! FLOW_SDC=tests/cases/acs_tight.sdc ACS_STAGE=3_place $(call check_run,acs_slack_bad,acs_slack)
+
 acs_slack_final: $(RESULTS_DIR)/7_eco.odb
 	ACS_STAGE=7_eco $(call check_run,acs_slack_final,acs_slack)
 
@@ -111,6 +114,10 @@ SIGNOFF_CHECKS += floorplan_check slvt_check acs_slack_final port_skew
 
 port_skew: $(RESULTS_DIR)/7_eco.odb
 	SKEW_STAGE=7_eco $(call check_run,port_skew,port_skew)
+
+port_skew_bad: $(RESULTS_DIR)/4_cts.odb
+	BAD_DIR=$(SCRATCH_DIR)/skew_bad $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/skew_move.log tests/cases/skew_move.tcl
+	! RESULTS_DIR=$(SCRATCH_DIR)/skew_bad SKEW_STAGE=4_cts $(call check_run,port_skew_bad,port_skew)
 
 # hand-off views of the block: abstract, netlist, timing models and parasitics of both corners
 VIEW_DIR := $(RESULTS_DIR)/views

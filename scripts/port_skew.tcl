@@ -52,6 +52,9 @@ foreach {clock patterns} $port_groups {
       with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
       if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
         lappend arrivals [expr {($early + $late) / 2}] [get_full_name $pin]
+      } else {
+        puts "port skew: no $clock arrival read at [get_full_name $pin] at $corner"
+        exit 1
       }
     }
     if {[llength $arrivals] == 0} {
