@@ -518,11 +518,13 @@ points under its 16 um pads rather than at every strap. The static drop stays wi
 supply on each rail, with 4 mW for each SRAM at full access and the logic's power taken from the
 activity of the workload run. The block is flat, so the whole 2% is the block's own.
 
-``clk`` enters at mid-height on the west edge and runs as a spine north and south along the
-band, so no sink is more than about 300 um along the spine from the pin. The SRAM clock pins are taken
-off the net while the tree is built and are then connected to the nearest leaf of the register
-tree, so that each macro is clocked with its own pin registers and not early by a tree of its
-own. ``pclk`` enters on the north edge and drives only the bridge and its synchronizers.
+``clk`` enters at mid-height on the west edge, so no sink is more than about 300 um from the
+pin. The tree builder balances one buffered tree from there over the strip, with clock wires
+estimated on M5, and the signed-off layout has 327 ps of latency and 50 ps of skew at the slow
+corner. The SRAM clock pins are taken off the net while the tree is built and are then connected
+to the nearest leaf of the register tree, so that each macro is clocked with its own pin
+registers and not early by a tree of its own. An SRAM clock pin loads about 25 fF, so each leaf
+driver that takes one is upsized to keep the slew at its other sinks within the limit. ``pclk`` enters on the north edge and drives only the bridge and its synchronizers.
 
 Test structure
 --------------
