@@ -61,5 +61,16 @@ standard-cell area reported at placement.
      - 7,973 (55.6%)
      - Signed-off layout
 
+   * - clean checkout, make signoff
+     - e1b0aae
+     - ECO round, sign-off PASS, project checks
+     - sign-off +32.6
+     - 0
+     - sign-off +9.9
+     - 0
+     - 0
+     - 7,973 (55.6%)
+     - Signed-off layout
+
 The four-position span measurement, which is outside sign-off, is recorded under Four-position
 spans.

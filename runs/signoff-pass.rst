@@ -50,3 +50,15 @@ of 51,535 cells), the add-compare-select loop at +193.7 ps on extracted wires, p
 skew within 26.9 ps of the mean at SS, the scan shift through all 17 chains and the four-state
 run after reset on RTL and netlist. DRC was checked on 108 of the die's 540 windows, as the
 command draws them.
+
+Clean checkout
+--------------
+
+``make signoff`` was then run in a fresh clone of commit e1b0aae with an empty build folder. It
+synthesized, laid out and ran the ECO round from the committed files, and the sign-off command
+gave ``SIGNOFF PASS prd: 29 passed`` (the record check now compared the 19 recorded figures and
+passed), with the same slacks, drop, coverage and mutant counts as above. The project's own
+checks in the same run passed: scan shift through 17 chains of 11,268 flops, the four-state run
+on RTL and netlist, the floorplan check, SLVT 7.2%, loop slack +193.7 ps and port-register skew
+26.9 ps from the mean at SS. The run took about 35 minutes, most of it in the DRC deck and the
+mutants.

@@ -12,8 +12,8 @@ at 1.0 GHz.
 
 ## Status
 
-The last whole run of the sign-off command, on the layout of commit caddf5e, ended in
-SIGNOFF PASS, and the project's own checks passed on the same layout. One requirement is still
+`make signoff` from a clean checkout of commit e1b0aae rebuilt the block to GDS and ended in
+SIGNOFF PASS, and the project's own checks passed in the same run. One requirement is still
 open and is not judged by the command: a sector of four-position spans misses the rerun bound
 (see below, and its row in `signoff/pending`), so the block does not yet meet its whole specification. The
 RTL was frozen at commit 04af72c.
