@@ -61,6 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=short_spans",
+      "+test=four_spans",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=pinned_head",

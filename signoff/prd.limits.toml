@@ -71,3 +71,14 @@ load_ff = 4.0
 figure = "rerun_lane_cycles"
 value = "bench_rerun_cycles * bench_lanes"
 max = 30000
+
+# worst case of the same requirement: 4,608 four-position spans between four-position pinned runs
+[[goal]]
+figure = "rerun_worst_lane_cycles"
+value = "bench_four_span_rerun_cycles * bench_lanes"
+max = 30000
+
+# outline fixed at RTL freeze: die 87.48 x 599.94 um, 7:1, 53% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 52500

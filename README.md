@@ -12,11 +12,13 @@ at 1.0 GHz.
 
 ## Status
 
-`make signoff` from a clean checkout of commit e1b0aae rebuilt the block to GDS and ended in
-SIGNOFF PASS, and the project's own checks passed in the same run. One requirement is still
-open and is not judged by the command: a sector of four-position spans misses the rerun bound
-(see below, and its row in `signoff/pending`), so the block does not yet meet its whole specification. The
-RTL was frozen at commit 04af72c.
+The block is not signed off. The specification bounds the rerun of every half-disputed sector,
+and the four-position sector misses it (35,367 cycles with two lanes against 15,000). That run
+is one of the judged bench runs and is listed, with the goal that it feeds, in
+`signoff/pending`. The change that covers it (a pipelined tail for the trailing pinned steps and
+more span places a lane) is specified in doc/plan.rst, sections "Throughput" and "Lane
+pipeline". The figures below are from the last whole sign-off before that run was judged:
+`make signoff` from a clean checkout of commit e1b0aae, which ended in SIGNOFF PASS without it.
 
 ## Targets and results
 
