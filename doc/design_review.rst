@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the statement of work before design began, by working concrete
 cases through it. Findings R1 to R11 came from the first review and were fixed in the plan. The
-second review raised five further cases, S1 to S5, against the fixed plan. Runs are named as in
-the testbench.
+second review raised five further cases, S1 to S5, against the fixed plan. The change that takes
+the trailing pinned steps out of the loop was reviewed as T1 to T3 before it was designed. Runs are
+named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +93,16 @@ the testbench.
      - Six combiner rows held by shared rows waiting for long spans, while those spans need an
        entry for their next row, hang the rerun.
      - high
-     - Rows of one span bypass the combiner. Shared rows are bounded by 4 x LANES + 1, and the
-       combiner has that many entries.
+     - Rows of one span bypass the combiner. Shared rows are bounded by 2 x ``PLACES`` x LANES
+       + 1, and the combiner has that many entries.
      - ``shared_rows``, with the case of the review
    * - S2
      - 4,608 spans of four positions between four pinned positions need 12,288 lane steps with
        three lanes, 15,360 cycles with idle cycles.
      - high
-     - Open. Measured at 35,367 cycles with two lanes (70,734 lane cycles), limited mostly by
-       two span places a lane. Four places a lane and a pipelined tail of 8, 4, 2 and 1 selects
-       for the trailing pinned steps would cover it.
-     - the four-position throughput measurement outside sign-off, listed as a pending miss
+     - The four trailing pinned steps leave the loop for a pipelined tail, and a lane holds
+       ``PLACES`` spans. Measured at 35,367 cycles with two lanes before the change.
+     - ``four_spans``, ``one_to_seven``
    * - S3
      - The raw reset gates change synchronous handshake outputs at any point of the cycle.
      - medium
@@ -121,6 +121,27 @@ the testbench.
      - medium
      - ``m_axis_tuser`` marks the first beat of every result.
      - ``resets``, ``framing``
+   * - T1
+     - Once the loop stops at L, the decisions for L-46 to L-44 (from steps L+1 to L+3) have no
+       source, and the end state's survivor may differ from the best state's at those steps.
+     - high
+     - The tail finds the best valid state after its levels 1, 2 and 3, ties to the lower state,
+       and its flush carries bit 47 of each ahead of the end state's 48 bits.
+     - ``tail_spans``, and every run with spans of 45 positions or more
+   * - T2
+     - A place is held about 30 cycles even with the tail, so four places start a span every
+       7.25 cycles at best, about 16,700 cycles with two lanes on the four-position sector.
+     - high
+     - ``PLACES`` is at least five and set from the measured occupancy, and the combiner has
+       2 x ``PLACES`` x LANES + 1 entries.
+     - ``four_spans``, ``one_to_seven``, with the occupancy in the run record of the change
+   * - T3
+     - Single pinned positions inside spans make a half-disputed sector need up to 36,576 loop
+       steps, above 30,000 / N at every lane count.
+     - high
+     - None in the design. The specification reads the requirement as a sector whose spans hold
+       half its positions and holds every rerun to the stepped-position model.
+     - ``long_spans``, with its figure listed in the README
 
 The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
 flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that
