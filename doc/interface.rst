@@ -10,7 +10,7 @@ register.
 Ports
 -----
 
-The module is ``prd_top`` with the parameter ``LANES`` (3, legal values 2 to 4), and its ports
+The module is ``prd_top`` with the parameter ``LANES`` (2, legal values 2 to 4), and its ports
 are in this order.
 
 .. list-table::
@@ -160,10 +160,11 @@ are in this order.
      - 17
      -
      - north
-     - chain outputs, 0 in functional operation
+     - chain outputs
 
 The scan chains exist only in the netlist. In the RTL ``scan_in`` is unused and ``scan_out`` is
-tied to 0.
+tied to 0. In the netlist each ``scan_out`` is driven by the last flop of its chain, so it
+toggles in functional operation and must not be read as a constant.
 
 Sector length
 -------------

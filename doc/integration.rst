@@ -1,0 +1,631 @@
+Lilacwood-PRD integration
+=========================
+
+Lilacwood-PRD is the pinned-bit retry detector of the read channel. It is a flat ASAP7 block
+with the top module ``prd_top``, built with two trellis lanes (CONFIG.LANES reads 2) and six
+``fakeram7_2048x39`` SRAMs. It takes the AXI4-Stream of the primary detector on ``clk``, sends
+one to the LDPC decoder on the same clock, and is configured over APB on ``pclk``. What the block
+computes is defined in the Lilacwood-PRD specification, and its ports and registers in the
+Lilacwood-PRD interface. This document gives what the SoC needs to place, supply, clock, reset,
+test and time the block.
+
+The block is not signed off, because one judged bench run misses the rerun bound (see Known
+limits). Every table names the run that its figures come from, and the runs are listed under
+Sources.
+
+Outline and orientation
+-----------------------
+
+.. figure:: layout.png
+   :width: 96px
+   :align: right
+
+   The routed layout of the sign-off run, north up.
+
+The block is a strip in the read-channel row, with the primary detector to its west and the LDPC
+decoder to its east. Its outline is 7:1 with the long axis north to south, and it is placed
+unrotated (orientation N). The input stream, ``clk`` and ``rst_n`` lie on the west long edge at
+mid-height, the output stream on the east long edge at mid-height, and APB, ``pclk``,
+``presetn`` and scan on the north short edge. The south edge has no pins.
+
+Figures from the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 87.48 um by 599.94 um (52,483 um2)
+   * - core
+     - 85.32 um by 597.78 um, 1.08 um inside every die edge
+   * - placed cells
+     - 51,535
+   * - standard-cell area
+     - 8,334 um2
+   * - utilization, cells and SRAMs over the core
+     - 56.5%
+   * - signal routing
+     - M2 to M7
+   * - supply routing
+     - M1, M2, M5, M8 and M9 (see Power)
+
+The SRAMs stand in two columns against the west and east core edges. The GDS holds them as empty
+cells (see Hand-off views), and the SoC places the SRAM layout at these positions. Positions are
+the lower-left corner of the placed macro, from the die origin.
+
+Figures from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 32 24
+
+   * - instance
+     - memory
+     - lower-left corner (um)
+     - orientation
+   * - ``u_sample0.u_macro``
+     - sample 0
+     - 1.080, 407.792
+     - S
+   * - ``u_sample1.u_macro``
+     - sample 1
+     - 1.080, 216.672
+     - FN
+   * - ``u_sample2.u_macro``
+     - sample 2
+     - 1.080, 25.584
+     - FN
+   * - ``u_count0.u_macro``
+     - count 0
+     - 66.070, 407.792
+     - FS
+   * - ``u_mask.u_macro``
+     - mask
+     - 66.070, 216.672
+     - N
+   * - ``u_count1.u_macro``
+     - count 1
+     - 66.070, 25.584
+     - N
+
+Each macro is 20.33 um by 166.6 um.
+
+Pins
+----
+
+The stream pins are placed within a band 40 um high centred on the core's mid-height, and the
+north pins along the north edge. Pins are at least 0.128 um apart and 2 um clear of the corners.
+Each pin is a single rectangle on the die edge, and the abstract gives the exact rectangle of
+each. Ranges below are pin centres, from the die origin.
+
+Figures from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 21 30 10 16 14
+
+   * - side
+     - interface
+     - ports
+     - layer
+     - position (um)
+     - pin (um)
+   * - west
+     - input stream, core clock and reset
+     - ``clk``, ``rst_n``, ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``, ``s_axis_tready``
+     - M6
+     - y 280.080 to 305.552, ``clk`` at 290.960
+     - 0.069 x 0.032
+   * - east
+     - output stream
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``m_axis_tready``
+     - M6
+     - y 280.976 to 294.032
+     - 0.069 x 0.032
+   * - north
+     - scan inputs
+     - ``scan_in[16:0]``
+     - M5, M7
+     - x 2.028 to 3.088
+     - see below
+   * - north
+     - unused address bits
+     - ``paddr[1:0]``
+     - M5, M7
+     - x 3.180 to 3.216
+     - see below
+   * - north
+     - scan outputs
+     - ``scan_out[16:0]``
+     - M5, M7
+     - x 40.908 to 42.924
+     - see below
+   * - north
+     - APB, bus clock and reset, scan enable
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:2]``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``, ``scan_en``
+     - M5, M7
+     - x 44.816 to 51.132, ``pclk`` at 47.120
+     - see below
+
+North pins alternate between M5 (0.024 um by 0.084 um) and M7 (0.032 um by 0.069 um). ``pclk``,
+``presetn`` and ``scan_en`` are on M7. The block has 192 signal pins and the two supply pins.
+
+Power
+-----
+
+The block has one supply domain with the rails VDD and VSS. Its supply pins are the M9 straps of
+its grid, eight on each rail, which run nearly the full height of the die. M8 and M9 carry no
+signals. Pitches are those of one rail.
+
+Figures from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 16 20
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+     - direction
+   * - M1, M2
+     - rails along every row
+     - 0.018
+     - 0.54
+     - horizontal
+   * - M5
+     - straps over the core, VDD and VSS 0.072 um apart
+     - 0.12
+     - 5.4
+     - vertical
+   * - M5
+     - straps over each SRAM, on its horizontal M4 supply bars
+     - 0.12
+     - 2.7
+     - vertical
+   * - M8
+     - mesh, VDD and VSS 1.6 um apart
+     - 1.6
+     - 10.8
+     - horizontal
+   * - M9
+     - mesh and supply pins, VDD and VSS 1.6 um apart
+     - 1.6
+     - 10.8
+     - vertical
+   * - M9 pins
+     - VDD centred at x = 6.28 + 10.8 k, VSS at x = 3.08 + 10.8 k, for k = 0 to 7, from
+       y = 1.071 to 598.869
+     - 1.6
+     - 10.8
+     - vertical
+
+The static IR drop was computed for VDD and VSS bumps that the SoC places over the block in a
+checkerboard. The bump positions below are taken from the die origin, and a bump feeds only the
+straps of its rail.
+
+Assumptions of the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - assumption
+     - value
+   * - bump grid
+     - 25 um along both axes, first bump centred at x = 12.5 um, y = 12.5 um
+   * - rail of a bump
+     - VDD where column + row is even and VSS otherwise, which gives each rail a 50 um pitch
+       along both axes
+   * - pad
+     - 16 um square
+   * - feed points
+     - three points on every M9 strap of the bump's rail that passes under its pad, level with
+       the pad centre and 5.33 um above and below it (180 on VDD, 144 on VSS)
+   * - SRAM power
+     - 4 mW each, at full access
+   * - logic power
+     - from the activity of the workload run
+
+Figures from the sign-off run. All three are estimates (see Estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - rail
+     - static drop
+     - limit
+     - worst point (um)
+   * - VDD
+     - 0.78% (5.47 mV)
+     - 2%
+     - 24.57, 149.85
+   * - VSS
+     - 0.83% (5.78 mV)
+     - 2%
+     - 24.57, 149.58
+   * - power, workload, TT
+     - 54.1 mW, of which 41.1 mW in the SRAMs
+     -
+     -
+
+The 2% limit of each rail belongs to the block alone. It is measured from ideal supplies at the
+feed points, and because the block is flat none of it is handed on to a sub-block. The SoC's
+drop, from its supply through the package and bumps down to the feed points, is not part of it
+and adds to it on each rail. The SoC therefore holds its own drop to its total budget less the
+block's 2%. The block's full 2% should be counted rather than its measured drop, because that
+figure rests on the estimated SRAM power.
+
+The figure holds only for bumps at the positions above. With another bump pitch or offset the
+feed points change, and the IR check of the sign-off must be run again with feed points written
+for the SoC's bumps.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 200 MHz, and the two are asynchronous. Every path
+between them lies inside the block, passes through a synchronizer or is qualified by one, and is
+bounded to one ``clk`` period whatever the tree latencies. The SoC therefore needs no phase or
+latency relation between the two clocks. Each clock has one buffered tree. The ``clk`` tree is
+driven from the west pin and reaches every register and SRAM clock pin. The ``pclk`` tree drives
+only the APB bridge and its synchronizers. Both clocks run at 100 MHz during scan shift.
+
+The block was timed with 30 ps setup and 8 ps hold uncertainty on both clocks, with 5% OCV on
+cells and wires. The SoC's clock jitter at the block's pins must fit within that uncertainty.
+
+The arrival at a register is taken midway between its early and late arrival. The sign-off
+figures count from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that the constraints
+place on each clock port. The column "mean from the pin" leaves that driver out. Port registers
+are those that face a port, and their column gives the one farthest from the mean.
+
+Figures from the sign-off run, and the last column from the static timing session listed under
+Sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 13 12 13 12 14 16
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+     - port registers from the mean (ps)
+     - mean from the pin (ps)
+   * - ``clk``
+     - SS
+     - 301.0
+     - 327.1
+     - 351.1
+     - 50.1
+     - 25.5
+     - 294.3
+   * - ``clk``
+     - FF
+     - 167.4
+     - 182.5
+     - 189.8
+     - 22.4
+     - 14.4
+     - 167.8
+   * - ``pclk``
+     - SS
+     - 68.2
+     - 68.7
+     - 69.1
+     - 1.0
+     - 0.5
+     - 56.7
+   * - ``pclk``
+     - FF
+     - 36.9
+     - 37.5
+     - 38.0
+     - 1.1
+     - 0.6
+     - 32.1
+
+The port budgets of the specification (section "Timing budgets") count from the mean arrival at
+the block's registers. The SoC must balance ``clk`` so that the registers of the primary detector
+and the LDPC decoder that face the streams are clocked at the block's mean arrival, at SS and at
+FF alike. In other words, the block's ``clk`` pin is a sink whose insertion delay is the mean
+from the pin in the table. The same holds for ``pclk`` and the APB master. The remaining spread
+of the port registers is inside the block's budgets.
+
+Resets
+------
+
+Both resets are active low and are asserted and released by the SoC synchronously to their own
+clock. The block synchronizes each through two flops and acts on it synchronously, except that
+the handshake outputs are gated by the raw reset at the port. The lengths below come from the
+specification, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - reset
+     - clock
+     - input delay after the clock edge
+     - minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 0 to 400 ps
+     - 20 ``clk`` cycles
+   * - ``presetn``
+     - ``pclk``
+     - 0 to 2.0 ns
+     - 4 ``pclk`` cycles
+
+Both resets must be low from power-up until their clock runs and their minimum length has
+passed. They may be asserted alone or together, and each then needs only its length. A core
+reset shorter than its minimum can leave the APB bridge waiting for an acknowledge that never
+comes.
+
+E1 is the first rising edge of ``clk`` at which ``rst_n`` is sampled high, and E2 to E4 are the
+edges after it. P1 is the first rising edge of ``pclk`` at which ``presetn`` is sampled high, and
+P2 and P3 the edges after it. The cycles seen at each port are given in the Lilacwood-PRD
+interface, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ports
+     - ``rst_n`` low
+     - after ``rst_n`` rises
+     - ``presetn`` low
+     - after ``presetn`` rises
+   * - ``s_axis_tready``
+     - 0 from the first instant. A beat in flight is not accepted.
+     - 1 from E3, and the first beat can be accepted at E4. Beats are dropped until one carries
+       ``s_axis_tuser``.
+     - not affected
+     - not affected
+   * - ``m_axis_tvalid`` and the output beat
+     - 0 from the first instant. A result in progress is abandoned and never completed.
+     - 0 until a result is produced. The next result starts with ``m_axis_tuser``.
+     - not affected
+     - not affected
+   * - ``pready``, ``pslverr``, ``prdata``
+     - Once the bridge sees the core reset, three ``clk`` edges and up to three ``pclk``
+       edges after ``rst_n`` falls, every transfer completes with ``pslverr`` = 1,
+       ``prdata`` = 0 and no effect.
+     - A transfer that starts after the fourth ``pclk`` edge after E3 is served normally.
+     - ``pready`` = 0
+     - ``pready`` = 0 up to P2. A held transfer completes normally, at P3 at the earliest.
+   * - registers
+     - return to their reset values, configuration included
+     - reset values until written
+     - keep their values
+     - keep their values
+
+A transfer in flight at either reset may or may not take effect. An APB reset clears only the
+bridge, and the streams and any read or result in progress go on.
+
+Scan
+----
+
+Scan is full. Every flop is a scan flop on one of 17 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 15 are on ``clk`` and chain 16 on ``pclk``. Both ends of every chain
+lie near the scan pins at the north end, and no chain ends on the first flop of a synchronizer.
+
+In shift, ``scan_en`` is 1 and both clocks run at 100 MHz. The ports of a chain are timed
+against its clock with 2.0 ns of input and output delay, which is the tester's budget.
+``scan_en`` is also the test enable of the clock gates, which keeps the gated clocks running
+during shift, and it has a buffer tree of its own. Capture runs at the shift rate with
+``scan_en`` at 0, and its setup is covered by the functional constraints. In functional
+operation ``scan_en`` must be held at 0.
+
+A chain that inverts gives at ``scan_out`` the complement of the bit shifted in.
+
+Figures from the chain trace of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - clock
+     - flops
+     - polarity
+   * - 0, 8
+     - ``clk``
+     - 698
+     - non-inverting
+   * - 1 to 7, 9 to 15
+     - ``clk``
+     - 699
+     - inverting
+   * - 16
+     - ``pclk``
+     - 86
+     - non-inverting
+   * - all
+     -
+     - 11,268
+     -
+
+In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
+during functional operation and carries no defined value there, although the RTL ties it to 0.
+Only the shift through every chain has been simulated on the netlist. No test patterns or fault
+coverage are delivered with the block.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database after its ECO round, into
+``build/prd/views/``. The GDS is written by ``make layout``. Each view below is of the routed
+layout named under Sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 23 26 14 20
+
+   * - view
+     - file
+     - serves
+     - corner
+     - made from
+   * - GDS
+     - ``7_eco.gds``
+     - final merge, DRC and LVS of the SoC
+     -
+     - routed DEF and the standard cells' GDS
+   * - abstract LEF
+     - ``prd_top.lef``
+     - floorplan, placement and routing of the SoC
+     -
+     - routed database, slow session
+   * - netlist
+     - ``prd_top.v``
+     - gate-level simulation, equivalence check, flat static timing with the SPEF
+     -
+     - routed database, slow session
+   * - Liberty, slow
+     - ``prd_top_slow.lib``
+     - static timing of the SoC, setup
+     - SS, 0.63 V, 100 C
+     - functional SDC without the input driving cell, SS libraries alone
+   * - Liberty, fast
+     - ``prd_top_fast.lib``
+     - static timing of the SoC, hold
+     - FF, 0.77 V, 0 C
+     - functional SDC without the input driving cell, FF libraries alone
+   * - SPEF, slow and fast
+     - ``prd_top_slow.spef``, ``prd_top_fast.spef``
+     - flat static timing with the netlist
+     - one RC corner
+     - extraction of the routed database in each corner's session
+   * - SDC, functional
+     - ``prd_top_func.sdc`` (also ``prd_top.sdc``)
+     - the block's constraints and port budgets in ``func``
+     - all
+     - the functional constraints as committed
+   * - SDC, shift
+     - ``prd_top_shift.sdc``
+     - the block's constraints in ``shift``
+     - all
+     - the shift constraints as committed
+
+Each Liberty view is written in a session of its own, with only its corner's cell libraries
+loaded, since a view written with both corners loaded took the slow clock-to-output. Its SDC
+leaves out the input driving cell, because a timing model would fold the clock port's driver
+into each arc and the SoC sets its own drivers. The SRAM's typical view is used at both corners
+with the derate of the constraints. ``scan_en`` has no case analysis in these views. They keep
+the hold arcs of the scan ports and leave their setup to ``shift``. The model leaves out path
+exceptions given with ``-through`` or ``-to``, which can make it tighter than the block.
+
+The Liberty views of this layout hold no wire parasitics. The extraction is written to the SPEF
+but not read back before the model is written, and each view is identical to a model written
+from the routed database with no parasitics at all. Its clock-tree arcs at SS come out about
+80 ps shorter than those of a model written with the SPEF. Until the views are rewritten, the
+block must be timed in the SoC from the netlist, the SPEF and the SDC.
+
+Both SPEF files come from one set of the platform's extraction rules and differ only in node
+numbering. The fast corner therefore has the same RC as the slow one. The sign-off timing uses
+one set of RC rules at every corner as well.
+
+The SDC files source the SDC procedures of the sign-off command (``at_mean_arrival``), which set
+each port delay against the register nearest the mean clock arrival. A session that reads them
+needs those procedures and the variable ``clock_tree_built`` set to 1, or the port delays fall
+back to the ideal clock edge. With ``timing_view`` set to 1 the functional SDC leaves out the
+driving cell.
+
+The GDS holds the six SRAMs as empty cells, because ``fakeram7_2048x39`` has an abstract and no
+layout. DRC and LVS of the block took them as black boxes with their LEF pins. The netlist
+leaves out fill, decap and tap cells.
+
+Estimates
+---------
+
+The SRAM has one Liberty view, at the typical corner. Both mode constraints use it at SS and FF
+with a 10% derate (0.90 early, 1.10 late). The figures that rest on it are estimates:
+
+* the timing of every path to or from an SRAM, in sign-off and in the Liberty views of the block,
+* the SRAMs' share of the power,
+* the static IR drop, which takes 4 mW for each SRAM.
+
+The workload power also comes from activity without cell delays and leaves out glitch power.
+
+Known limits
+------------
+
+The rerun requirement bounds a sector with half its positions disputed, in spans of up to 512
+positions, at 30,000 / LANES cycles, which is 15,000 with two lanes. It is read as a sector whose
+spans hold half its positions, with short pinned runs inside the spans counted with them
+(specification, section "Throughput"). The long-span sector is half disputed in spans of up to
+512, yet its spans hold 36,576 positions. No design that steps one position a cycle can meet the
+bound on it, and it is held to the stepped-position model instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - sector
+     - bound, two lanes
+     - measured rerun cycles
+     - run
+   * - workload
+     - 15,000
+     - 9,391
+     - sign-off run
+   * - short spans
+     - 15,000
+     - 11,032
+     - sign-off run
+   * - four-position
+     - 15,000
+     - 35,367 (70,734 lane cycles against 30,000), open
+     - four-position run
+   * - long spans
+     - model, 19,268
+     - see the README's targets table
+     -
+
+The four-position sector (4,608 spans of four positions between four pinned positions) misses
+its bound, so the block is not signed off. The run is one of the judged bench runs and is
+pending in the sign-off configuration. A lane holds two spans, each keeps its place for about 31
+cycles, and the four trailing pinned steps run inside the loop. The change that covers it, a
+pipelined tail for the trailing pinned steps and more span places a lane, is given in the
+specification, sections "Throughput" and "Lane pipeline".
+
+The sign-off checks also have these limits:
+
+* DRC ran on 108 of the die's 540 windows.
+* The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, and no
+  device was extracted.
+* The kit has no antenna rules, and antennas are unchecked.
+
+Sources
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - name
+     - run
+   * - sign-off run
+     - The whole sign-off run on the layout of commit caddf5e, which ended in SIGNOFF PASS (run
+       record "Signed-off layout"). ``make signoff`` from a clean checkout of commit e1b0aae
+       repeated it with the same slacks and drop.
+   * - routed layout
+     - The database after the ECO round of that layout, which the sign-off run judged, and its
+       DEF.
+   * - views
+     - ``make views`` on the routed layout.
+   * - chain trace
+     - The chain trace of the scan shift check, on the netlist of the routed layout.
+   * - static timing session
+     - Static timing of the routed database with the slow or fast libraries alone, the SPEF of
+       the views and the functional SDC without the driving cell.
+   * - four-position run
+     - ``make tput-short`` at commit caddf5e (run record "Four-position spans").
