@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth equivalence early signoff ci
+.PHONY: FORCE synth equivalence early signoff ci release
 
 # content stamps
 # A stage depends on a stamp that lists the hash of each input and its settings. The stamp is
@@ -47,6 +47,19 @@ signoff: $(RESULTS_DIR)/7_eco.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
+
+# release from a clean checkout
+# The views are checked against the release run's report. The layout sessions take eight threads
+# each, so only the one-thread check sessions run side by side.
+RELEASE_OUT := build/signoff/$(LEVEL)-release
+RELEASE_BAD := floorplan_check_bad slvt_check_bad acs_slack_bad port_skew_bad views_check_bad
+
+release:
+	$(MAKE) signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
+	$(MAKE) views
+	$(MAKE) -j 4 views_check SIGNOFF_REPORT=$(RELEASE_OUT)/report.json
+	$(MAKE) $(RELEASE_BAD) SIGNOFF_REPORT=$(RELEASE_OUT)/report.json
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench

@@ -14,7 +14,11 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the netlist
+# outline
+# The outline was fixed at RTL freeze, so a later netlist only changes the utilization.
+set die_box {0 0 87.48 599.94}
+set core_box {1.08 1.08 86.40 598.86}
+
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
@@ -31,18 +35,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
-puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
-  -core_area [list $die_margin $die_margin [expr {$core_width + $die_margin}] [expr {$core_height + $die_margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

@@ -1,5 +1,6 @@
 set platform_dir $::env(PLATFORM_DIR)
 set layout_def $::env(CHECK_DEF)
+set netlist_file $::env(CHECK_NETLIST)
 set setup_file [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -22,12 +23,62 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
-# outline and utilization
+# outline, fixed at RTL freeze
+set die_box {0 0 87.48 599.94}
+set core_box {1.08 1.08 86.40 598.86}
+set die [$block getDieArea]
 set core [$block getCoreArea]
+foreach {name box expected} [list die $die $die_box core $core $core_box] {
+  set actual [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }]
+  foreach value $actual reference $expected {
+    if {abs($value - $reference) > 0.0005} {
+      fail [format "%s is (%s), not the fixed (%s)" $name [join [lmap v $actual { format %.3f $v }] " "] \
+        [join [lmap v $expected { format %.3f $v }] " "]]
+      break
+    }
+  }
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
-set aspect [expr {$core_height / $core_width}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um (%.0f um2)" [um [$die dx]] [um [$die dy]] \
+  $core_width $core_height [expr {$core_width * $core_height}]]
+
+# starting utilization, from the netlist that the floorplan reads
+set start_cells 0.0
+set start_macros 0.0
+set start_instances 0
+set unknown_masters {}
+set source [open $netlist_file]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master_name]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    lappend unknown_masters $master_name
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set start_macros [expr {$start_macros + $area}]
+  } else {
+    set start_cells [expr {$start_cells + $area}]
+  }
+  incr start_instances
+}
+close $source
+if {$start_instances == 0} {
+  fail "no instances read from $netlist_file"
+}
+if {[llength $unknown_masters] > 0} {
+  fail "[llength $unknown_masters] netlist instances have no LEF master, such as [lindex $unknown_masters 0]"
+}
+puts [format "starting utilization %.1f%%: %d instances, cells %.0f um2, macros %.0f um2 of %s" \
+  [expr {100 * ($start_cells + $start_macros) / ($core_width * $core_height)}] $start_instances \
+  $start_cells $start_macros [file tail $netlist_file]]
+
+# placed utilization
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
@@ -42,11 +93,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "core %.2f x %.2f um (%.0f um2), aspect %.2f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $core_width $core_height [expr {$core_width * $core_height}] $aspect $cell_area $macro_area [expr {100 * $utilization}]]
-if {abs($aspect - 7.0) > 0.1} {
-  fail "outline is not 7:1 with its long axis north to south"
-}
+puts [format "placed utilization %.1f%%: cells %.0f um2, macros %.0f um2" \
+  [expr {100 * $utilization}] $cell_area $macro_area]
 # taps, the tree and repair add up to ten points to the starting 53%
 if {$utilization < 0.50 || $utilization > 0.65} {
   fail [format "utilization %.1f%% is outside 50%% to 65%%" [expr {100 * $utilization}]]
@@ -105,7 +153,6 @@ if {$intruders > 5} {
 
 # pin sides
 set band 20.0
-set die [$block getDieArea]
 proc pin_side {bterm} {
   set box [$bterm getBBox]
   set die $::die
