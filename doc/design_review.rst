@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the statement of work before design began, by working concrete
 cases through it. Findings R1 to R11 came from the first review and were fixed in the plan. The
 second review raised five further cases, S1 to S5, against the fixed plan. The change that takes
-the trailing pinned steps out of the loop was reviewed as T1 to T3 before it was designed. Runs are
+the trailing pinned steps out of the loop was reviewed as T1 to T3 before it was designed, and
+its specification was reviewed once more, by working concrete cases against the requirements
+alone, as U1 to U11. Runs are
 named as in the testbench.
 
 .. list-table::
@@ -142,6 +144,80 @@ named as in the testbench.
      - None in the design. The specification reads the requirement as a sector whose spans hold
        half its positions and holds every rerun to the stepped-position model.
      - ``long_spans``, with its figure listed in the README
+   * - U1
+     - A place is also held while a shared row waits for the next span in it, so five places
+       may not start a span every six cycles on the four-position and one-to-seven sectors.
+     - high
+     - ``PLACES`` is 5, chosen from measured cycles of both sectors with the tail in place
+       (run record of the change), with the fetch storage sized alongside.
+     - ``four_spans``, ``one_to_seven``
+   * - U2
+     - The four-position sector is not the worst case once the places bound the rate of short
+       spans. 4,580 one-position spans with 27 spans of 512 hold half the sector, and the
+       places alone give about 19,800 cycles with two lanes.
+     - high
+     - Not met. The specification states the places' floor on the cost of a span, and the
+       mixed sector is measured outside the judged runs and listed as a miss.
+     - the mixed-span measurement, listed in the testbench's pending list
+   * - U3
+     - The long-span sector is what the requirement's words describe, so reading the
+       requirement as a sector whose spans hold half its positions departs from its wording.
+     - high
+     - The specification states the departure and its reason, and the sector's figure is
+       listed as a miss against the literal wording.
+     - ``long_spans``, listed in the testbench's pending list
+   * - U4
+     - With the tail's stages as first described, a tail flush and the flush of a following
+       one-position span at the sector end could leave in the same cycle.
+     - medium
+     - Both flushes leave seven cycles after the last step, the sector-end flush waiting one
+       cycle in the tail's third level.
+     - ``one_to_seven``, ``random``, and the fetch's assertion on flushes and decisions
+   * - U5
+     - A row that holds only trailing positions of one span and disputed positions of the
+       next could be written twice.
+     - medium
+     - A span's own positions are S to L, and it sends no decision into a row of trailing
+       positions alone.
+     - ``four_spans``, ``one_to_seven``, ``shared_rows``
+   * - U6
+     - A flush that reaches back before S could overwrite decisions of an earlier span kept by
+       the same row builder.
+     - medium
+     - The row builder keeps only its own span's bits, from the first position it has not yet
+       decided.
+     - ``one_to_seven``, ``short_spans``
+   * - U7
+     - Spans of 45 and 46 positions receive only one and two of the tail's decisions, so a
+       sector of 45 to 60 does not give every span all three.
+     - low
+     - The specification says which spans receive all three, and the sector keeps the short
+       cases.
+     - ``tail_spans``
+   * - U8
+     - If an entry were taken when a span is decoded rather than handed, rows between unhanded
+       spans would be open and the combiner bound would fail.
+     - low
+     - An entry is taken when the first piece of its row arrives, after hand-off.
+     - ``shared_rows``
+   * - U9
+     - Who supplies the four pinned values before S is not stated, and reading them would add a
+       row.
+     - low
+     - The scheduler hands the start state with the span.
+     - every run
+   * - U10
+     - Starting the next span in the cycle in which the tail reads the bank needs the start
+       state forced inside the loop.
+     - low
+     - The loop already selects metric 0 and the start validity on a span's first step. The loop
+       slack covers it.
+     - the loop-slack check
+   * - U11
+     - The size and utilization figures predate the tail and the larger combiner.
+     - low
+     - Synthesis and the starting utilization were measured again on the changed netlist.
+     - the run record of the change, the floorplan check
 
 The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
 flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that

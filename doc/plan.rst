@@ -90,15 +90,21 @@ pinned. A span ends at its last disputed position L before the next run of at le
 pinned positions, or at the sector end. Pinned runs shorter than four stay inside the span. The
 lane's add-compare-select loop steps from the span's first position S to L. The four trailing
 pinned positions L+1 to L+4 are resolved by the lane's tail, outside the loop, and a span that
-reaches the sector end is stepped to P-1 and has no tail.
+reaches the sector end is stepped to P-1 and has no tail. The scheduler hands each span with its
+start state, the four pinned values before S, so no row before S is read for it.
+
+A span's own positions are its disputed positions from S to L. Its trailing positions belong
+to the pinned run after it, so a row that holds only trailing positions of a span receives no
+decision from that span.
 
 Scheduler
 ~~~~~~~~~
 
 ``prd_scheduler`` reads one mask word in each cycle that the mask port gives it, decodes 18 flags
-at a time and skips pinned runs. It hands spans in sector order to the first free lane. A lane takes its
-next span while the current one is still running, fetches ahead, and starts the new span
-within two cycles of the end of the last one.
+at a time and skips pinned runs. It hands spans in sector order, one a cycle at most, to the lane
+that holds the fewest spans, provided that it holds fewer than ``PLACES``. A place freed in the
+same cycle counts as free. A lane takes its next spans while the current one is still running
+and fetches ahead.
 
 The scheduler publishes a settled row. Every row below it has been read from the mask,
 decoded, and had each of its spans handed to a lane. Because a lane steps only through
@@ -123,28 +129,59 @@ but not stepped.
 A lane has ``PLACES`` places, each holding one handed span from hand-off until the last row
 write that the span owes has been issued to the mask port. One place is running and the rest
 are waiting, so the fetch of the next spans and the write-back of finished ones overlap the
-loop. A place stays held for about 28 cycles even when the span has a single step (fetch,
-steps, tail, row builder and combiner). To start a span about every six cycles, which the
-four-position sector needs (see Throughput), a lane needs at least five places. ``PLACES`` is
-set from the occupancy measured with the tail in place, and the row tasks, sample rows and
-piece queue of the fetch are sized from ``PLACES`` and the fetch latency, as given in the
-run record of the change.
+loop. ``PLACES`` is 5. With the tail in place, a place on the four-position sector is held 26.3
+cycles on average (9.7 from hand-off to the first step, 3.2 of steps, 7.0 from the last step to
+the flush and 5.3 to the last write), and all five places are held in 99% of the rerun, so
+the places set the rate. Four places miss the bound on the one-to-seven sector (15,604 cycles
+with two lanes), and five meet it with 12% to spare (run record "Rerun throughput change").
+
+The fetch storage follows from the read latency and ``PLACES``. A row requested in cycle t is
+granted at t+2, its words and pins arrive at t+5, and its first step can leave at t+6, so the
+read latency R is 6 cycles. A last step reaches the lane a cycle after it leaves the stepper
+and its flush returns seven cycles later, so the flush latency F is 8 cycles.
+
+Sample rows
+   Three rows of samples. The stepper needs the row it is on, the next row requested R cycles
+   ahead, and at L the row that the trailing positions run into. At one short span about every
+   five cycles and 1.4 rows a span, R covers about 1.7 rows in flight.
+
+Row tasks
+   ``PLACES`` + 1 = 6. A task holds one row of one span (row, column range, pinned flags and
+   values, place) from its request until the combiner takes the built row. For a short span
+   that is about 21 of the 26 cycles of its place, or about 1.1 x ``PLACES`` tasks at 1.4 rows
+   a span. In a long span the builder trails the stepper by about three rows (the 47-step
+   decision delay and the pipeline), and with the row being stepped, the next row and one built
+   row waiting for the combiner that makes six.
+
+Piece and flush queues
+   None. A built row stays in its task until the combiner takes it. A last step leaves the
+   stepper only if the row builder will be idle F cycles later, counting each flush as one
+   cycle and a cycle for each row of its span, so a flush never waits.
+
+With two lanes, one more task a lane costs about 150 cells and saves about 550 cycles on the
+four-position sector, and one sample row less misses the bound on the one-to-seven sector.
 
 Write combiner
 ~~~~~~~~~~~~~~
 
-Decisions reach the mask through ``prd_combiner``, which writes every row at most once. The mask
+Decisions reach the mask through ``prd_combiner``, which writes every row at most once. It takes
+one piece a cycle from the row builders in turn. The mask
 word is always written whole. Pinned columns take their flag and value from the pin rule, and
 disputed columns take the lane decision.
 
 A row whose disputed positions all belong to one span is assembled by that lane's row builder
 and written as soon as it is complete. It never takes a combiner entry. A row that holds
 positions of two or more spans takes an entry and is written when the last of those spans is
-done. Such a row is either a first or last row of a span that holds a place and is not
-finished, or the one row that the last handed span shares with the next, unhanded span. Each
+done. An entry is taken when the first piece of a shared row reaches the combiner, which
+is always after the span that sends it was handed to a lane. Such a row is either a first or
+last row of a span that holds a place and is not finished, or the one row that the last handed span shares with the next, unhanded span. Each
 of the ``PLACES`` x LANES places holds at most one span with two boundary rows, so at most
 2 x ``PLACES`` x LANES + 1 shared rows can be open at once. The combiner has exactly that many
-entries and therefore can never be full when a shared row needs one. No lane ever waits for
+entries (21 with two lanes) and therefore can never be full when a shared row needs one. An
+entry holds the row, its 18 values and the count of its disputed columns still to come. The
+pieces of one row carry the same pinned flags and values, since they come from the same count
+words, and own disjoint columns, so the piece that closes the row supplies the flags and no
+flag or cover word is stored. No lane ever waits for
 an entry, and the rerun cannot hang on the combiner.
 
 With the combiner, the mask port carries at most three accesses for every row in a rerun (the
@@ -156,7 +193,9 @@ Output merger
 
 ``prd_merger`` reads mask words in row order and turns rows of 18 positions into beats of 16
 positions, so eight rows give nine beats. It reads a row only when the row lies below both the
-settled row and the first row of the oldest span that has been found but is not finished. A
+settled row and the first row of the oldest span that has been found but is not finished. Each
+fetch reports the first row of its oldest unfinished span, and the scheduler takes the lowest
+of these and the settled row over two cycles from one snapshot, which only delays the merger. A
 span counts as finished once every row write it owes has been issued to the mask port. Because
 the port serves requests in order, the merger never reads a row before its decisions are in
 it, and never reads a row whose spans have not yet been found. The next read is accepted once
@@ -257,20 +296,25 @@ decision is selected from that delayed copy, so it belongs to the same step as t
 result. After a sector-end step the lane takes no step for two cycles, which keeps the
 survivors in place until the tree gives the end state.
 
-The branch metrics of the tail's 30 branches (16, 8, 4 and 2 for its four levels) are computed
-from the four trailing samples in the same cycle as those of step L and registered with them.
-In the cycle in which the bank holds the result of step L, level 1 reads the bank and registers
-its 8 metrics, validity bits and survivors, so the loop can take the next span's first step in
-that cycle. Levels 2, 3 and 4 follow one a register stage, and the best-state trees of levels
-1, 2 and 3 are split over the same stages. Every value that a later stage needs travels down
-the tail with its span, so a tail can start in every cycle.
+The lane's tail is ``prd_lane_tail``. The errors of its 30 branches (16, 8, 4 and 2 for its four
+levels) are computed from the four trailing samples and the lane's own table copy in the same
+cycle as the branch metrics of step L, and registered as a 4-bit code (a saturation flag and
+the magnitude), which each level squares where it uses it. In the cycle in which the bank
+holds the result of step L, level 1 reads the bank and registers its 8 metrics, validity bits
+and survivors, so the loop can take the next span's first step in that cycle. Levels 2, 3 and
+4 follow one a register stage, and the best-state trees of levels 1, 2 and 3 are split over
+the same stages. Every value that a later stage needs travels down the tail with its span, so
+a tail can start in every cycle. The tail's selects use the loop's rule but compare the two
+sums directly, since they are outside the loop.
 
-The lane sends decisions in position order. A step's decision leaves five cycles after the step
-is presented. A span's flush leaves six cycles after its last step and carries 51 bits, bit i
-for position F-i, where F is L+4, or P-1 at the sector end. Bits 50 to 48 are the tail's
-three decisions, and bits 47 to 0 the end state's survivor. A sector-end flush is delayed one
-cycle to the same latency, and its bits 50 to 48 are not used. The row builder keeps the bits
-from its next undecided position onward, which drops positions below S. With a fixed latency,
+The lane sends decisions in position order. Counted from the cycle in which the lane accepts a
+step, its decision leaves six cycles later, and a span's flush leaves seven cycles after its
+last step. The flush carries 51 bits, bit i for position F-i, where F is L+4, or P-1 at the
+sector end. Bits 50 to 48 are the tail's three decisions, and bits 47 to 0 the end state's
+survivor. A sector-end flush waits one cycle in the tail's third level, which no tail occupies
+in that cycle, so both kinds leave with the same latency, and its bits 50 to 48 are 0. The row
+builder keeps only the bits of its own span from the first position that it has not yet
+decided, so positions below S and any bits of earlier spans are dropped. With a fixed latency,
 at most one flush leaves in a cycle, and never together with a decision, because the first
 decision of the next span comes at least 47 steps later.
 
@@ -286,9 +330,10 @@ The requirement bounds the rerun of a sector with half its positions disputed, i
 to 512 positions, at 30,000 / LANES cycles. It is read here as a sector whose spans hold half
 its positions, short pinned runs inside the spans counted with them. The loop takes one cycle
 for each position of a span, pinned or not, so a sector whose spans hold more positions needs
-more cycles at any lane count, and no design under the one-step rule can meet the bound on it
-(see the long-span sector below). Every sector that this reading admits, with spans bounded by
-at least four pinned positions, is held to rerun_cycles x LANES <= 30,000.
+more cycles at any lane count, and no design under the one-step rule can meet the bound on it.
+This reading departs from the requirement's words for such a sector (the long-span sector
+below), and that sector is listed as a miss against the words. The sectors of the table below
+are held to rerun_cycles x LANES <= 30,000.
 
 With N lanes, W stepped positions (the positions S to L of every span, and S to P-1 of a span
 at the sector end) and S spans, a rerun takes at most about (W + 2S) / N cycles. Two cycles a
@@ -310,11 +355,21 @@ delay of 47 steps, the tail and flush of the last span and the merger's tail beh
 rerun without disputed positions uses no lane and must take at most 2R + 32 cycles.
 
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
-half its positions has at most 4,608 spans. The sector of 4,608 four-position spans between
-four-position pinned runs is therefore the worst case for the cost of each span. With two
+half its positions has at most 4,609 spans, and 4,608 unless a span starts at position 0
+and another ends at P-1. The sector of 4,608 four-position spans between
+four-position pinned runs therefore gives the model's lane term its largest value. With two
 lanes the model gives (18,432 + 9,216) / 2 + 4 + 400 = 14,228 cycles, so a lane must start a
 span about every six cycles, four of them loop steps. This is what the tail and the number of
 places are sized for.
+
+The places set a second floor that the model leaves out. A lane starts at most ``PLACES`` spans
+in the time that a place is held, about 25 cycles for a span of one position, so a span shorter
+than about three positions costs its lane about five cycles rather than its steps and two. A
+sector whose spans hold half its positions but are mostly one to three positions long, mixed
+with long spans, therefore exceeds both the model and 30,000 / N. The mixed sector of 4,580
+one-position spans, one of 28 and 27 of 512, each after four pinned positions, is the case
+measured. It is not one of the judged runs, because the judged bench holds at most 12 runs, and
+it is listed as a miss with its figure.
 
 Test sectors
 ~~~~~~~~~~~~
@@ -346,16 +401,20 @@ model and held to the stepped-position model.
      - 30,000 / N
    * - long spans
      - 72 spans of 508 positions, each with 252 single pinned positions inside, pinned runs of
-       four after each
+       exactly four between them
      - model only
 
-Lengths are uniform over the given ranges and a sector starts with a pinned run. The workload
+Lengths are uniform over the given ranges and a sector starts with a pinned run. In the
+one-to-seven sector each length occurs 658 times, with two more spans of four, so that the
+spans hold exactly half the sector, and its last span ends at P-1. The workload
 sector is built from three reads with T(n) = n, and positions on which the reads disagree are
-disputed. The tail-decision sector has every span long enough for the tail's three decisions to
-fall inside it.
+disputed. In the tail-decision sector, spans of 47 positions or more receive all three of the tail's
+decisions inside the span, and spans of 45 and 46 one and two. Its taps and samples are chosen
+so that the valid states often disagree 47 steps back, which exercises the best-state choice.
 
-The long-span sector is half disputed in spans of up to 512, yet its spans hold 36,576
-positions. It needs 18,288 loop cycles with two lanes, and the model bounds it at
+The long-span sector starts with a pinned run of four and its last span reaches the sector
+end (4 + 72 x 508 + 71 x 4 = 36,864). It is half disputed in spans of up to 512, yet its spans
+hold 36,576 positions. It needs 18,288 loop cycles with two lanes, and the model bounds it at
 (36,576 + 144) / 2 + 508 + 400 = 19,268. It is a known limit of the one-step rule, and its
 measured figure is listed in the README.
 
