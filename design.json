@@ -14,6 +14,7 @@
     "rtl/prd_vote.sv",
     "rtl/prd_ctrl.sv",
     "rtl/prd_lane_acs.sv",
+    "rtl/prd_lane_tail.sv",
     "rtl/prd_lane.sv",
     "rtl/prd_scheduler.sv",
     "rtl/prd_fetch.sv",

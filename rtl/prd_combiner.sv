@@ -1,7 +1,8 @@
 module prd_combiner
   import prd_rerun_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int PLACES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
@@ -18,8 +19,8 @@ module prd_combiner
   output logic [LANES-1:0]       span_done
 );
 
-  // two unfinished spans a lane bound the rows shared between spans to this count
-  localparam int ENTRIES = 4 * LANES + 1;
+  // every place holds at most two boundary rows, and one more waits for the next span
+  localparam int ENTRIES = 2 * PLACES * LANES + 1;
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
 
   logic unit_rst;
@@ -47,11 +48,15 @@ module prd_combiner
     logic [LANE_BITS-1:0] lane;
   } job_t;
 
-  job_t       job_mem [4];
-  logic [1:0] job_wr;
-  logic [1:0] job_rd;
-  logic [2:0] job_count;
-  job_t       job_head;
+  localparam int JOBS = LANES;
+  localparam int JOB_BITS = $clog2(JOBS);
+  localparam int JOB_COUNT_BITS = $clog2(JOBS + 1);
+
+  job_t                      job_mem [JOBS];
+  logic [JOB_BITS-1:0]       job_wr;
+  logic [JOB_BITS-1:0]       job_rd;
+  logic [JOB_COUNT_BITS-1:0] job_count;
+  job_t                      job_head;
   job_t       job_new;
   logic       job_push;
   logic       job_pop;
@@ -75,7 +80,7 @@ module prd_combiner
 
   // a lane granted last cycle still shows the piece it gave up
   assign eligible = piece_valid & ~piece_grant;
-  assign room = (job_count + 3'(cap_valid)) <= 3'd3;
+  assign room = (job_count + JOB_COUNT_BITS'(cap_valid)) < JOB_COUNT_BITS'(JOBS);
   assign take = pick_valid & room;
   assign incoming = piece[pick];
 
@@ -115,11 +120,13 @@ module prd_combiner
   end
 
   // open rows
+  // Every piece of a row carries the same pinned flags and the pinned values, and the pieces
+  // own disjoint columns. An entry therefore keeps the values and the count of disputed
+  // columns still open, and the closing piece supplies the flags.
   logic [ENTRIES-1:0] entry_valid;
   logic [10:0]        entry_row   [ENTRIES];
-  logic [17:0]        entry_flag  [ENTRIES];
   logic [17:0]        entry_value [ENTRIES];
-  logic [17:0]        entry_cover [ENTRIES];
+  logic [4:0]         entry_left  [ENTRIES];
   logic [ENTRIES-1:0] free_one;
   logic [ENTRIES-1:0] match;
   logic               own_any;
@@ -159,26 +166,41 @@ module prd_combiner
   end
 
   // merge into the hit entry
+  function automatic logic [4:0] ones(input logic [17:0] bits);
+    logic [4:0] count;
+    count = '0;
+    for (int c = 0; c < 18; c++) begin
+      count = count + 5'(bits[c]);
+    end
+    return count;
+  endfunction
+
   logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] closed;
+  logic [ENTRIES-1:0] entry_load;
   logic [17:0]        hit_value;
-  logic [17:0]        hit_flag;
+  logic [4:0]         hit_left;
+  logic [4:0]         own_count;
+  logic [4:0]         left_next;
   logic               merge_done;
   logic               open_new;
 
   always_comb begin
     hit_value = '0;
-    hit_flag = '0;
+    hit_left = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       hit[e] = cap_valid & cap_hit[e];
-      closed[e] = hit[e] & (&(entry_cover[e] | cap.own));
       hit_value = hit_value | (entry_value[e] & {18{cap_hit[e]}});
-      hit_flag = hit_flag | (entry_flag[e] & {18{cap_hit[e]}});
+      hit_left = hit_left | (entry_left[e] & {5{cap_hit[e]}});
     end
   end
 
-  assign merge_done = |closed;
+  assign own_count = ones(cap.own);
+  assign merge_done = (|hit) & (hit_left == own_count);
+  assign closed = merge_done ? hit : '0;
   assign open_new = cap_valid & cap_open;
+  assign entry_load = open_new ? free_one : '0;
+  assign left_next = (open_new ? ones(~cap.flag) : hit_left) - own_count;
 
   always_comb begin
     job_new.write = 1'b0;
@@ -190,7 +212,6 @@ module prd_combiner
     job_push = cap_valid & (cap.last | cap_whole);
     if (merge_done) begin
       job_new.write = 1'b1;
-      job_new.flag = hit_flag;
       job_new.value = (hit_value & ~cap.own) | (cap.value & cap.own);
       job_push = 1'b1;
     end else if (cap_whole) begin
@@ -208,26 +229,28 @@ module prd_combiner
     end
   end
 
+  // an opening piece writes every column, a merging piece only those it owns
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (open_new & free_one[e]) begin
+      if (entry_load[e]) begin
         entry_row[e] <= cap.row;
-        entry_flag[e] <= cap.flag;
-        entry_value[e] <= cap.value;
-        entry_cover[e] <= cap.flag | cap.own;
       end
-      if (hit[e]) begin
-        entry_value[e] <= (entry_value[e] & ~cap.own) | (cap.value & cap.own);
-        entry_cover[e] <= entry_cover[e] | cap.own;
+      if (entry_load[e] | hit[e]) begin
+        entry_left[e] <= left_next;
+      end
+      for (int c = 0; c < 18; c++) begin
+        if (entry_load[e] | (hit[e] & cap.own[c])) begin
+          entry_value[e][c] <= cap.value[c];
+        end
       end
     end
   end
 
   // writes leave in order, and a span is done once its last piece has left
   assign job_head = job_mem[job_rd];
-  assign mask_req = (job_count != 3'd0) & job_head.write;
+  assign mask_req = (job_count != '0) & job_head.write;
   assign mask_row = job_head.row;
-  assign job_pop = (job_count != 3'd0) & (~job_head.write | mask_grant);
+  assign job_pop = (job_count != '0) & (~job_head.write | mask_grant);
 
   for (genvar c = 0; c < 18; c++) begin : g_word
     assign mask_wdata[2*c+1] = job_head.flag[c];
@@ -247,12 +270,12 @@ module prd_combiner
       span_done <= '0;
     end else begin
       if (job_push) begin
-        job_wr <= job_wr + 2'd1;
+        job_wr <= (int'(job_wr) == JOBS - 1) ? '0 : job_wr + 1'b1;
       end
       if (job_pop) begin
-        job_rd <= job_rd + 2'd1;
+        job_rd <= (int'(job_rd) == JOBS - 1) ? '0 : job_rd + 1'b1;
       end
-      job_count <= job_count + 3'(job_push) - 3'(job_pop);
+      job_count <= job_count + JOB_COUNT_BITS'(job_push) - JOB_COUNT_BITS'(job_pop);
       span_done <= '0;
       if (job_pop & job_head.last) begin
         span_done[job_head.lane] <= 1'b1;
@@ -271,7 +294,7 @@ module prd_combiner
     if (running & ~unit_rst) begin
       assert (!(open_new && entry_valid == '1))
         else $error("combiner entries exhausted");
-      assert (!(job_push && job_count == 3'd4))
+      assert (!(job_push && job_count == JOB_COUNT_BITS'(JOBS)))
         else $error("write queue overflow");
     end
   end

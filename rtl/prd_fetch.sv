@@ -1,6 +1,8 @@
 module prd_fetch
   import prd_rerun_pkg::*;
-(
+#(
+  parameter int PLACES = 5
+) (
   input  logic               clk,
   input  logic               rst_sync_n,
   input  logic               scan_en,
@@ -10,6 +12,8 @@ module prd_fetch
   input  logic [3:0]         threshold,
   input  logic               span_valid,
   input  span_t              span,
+  input  logic               span_done,
+  output logic [10:0]        oldest_row,
   output logic               row_req,
   output logic [10:0]        row_req_row,
   input  logic               row_grant,
@@ -28,21 +32,32 @@ module prd_fetch
   output logic signed [5:0]  step_sample,
   output logic               step_pinned,
   output logic               step_pin_value,
+  output logic [3:0][5:0]    step_tail_sample,
+  output logic [3:0]         step_tail_value,
   input  logic               dec_valid,
   input  logic [15:0]        dec_pos,
   input  logic               dec_bit,
   input  logic               flush_valid,
   input  logic [15:0]        flush_pos,
-  input  logic [47:0]        flush_bits,
+  input  logic [50:0]        flush_bits,
   output logic               piece_valid,
   output piece_t             piece,
   input  logic               piece_grant
 );
 
-  localparam int PIECE_DEPTH = 8;
-  localparam int TASKS = 8;
-  localparam int TASK_BITS = $clog2(TASKS);
-  localparam int SAMPLE_ROWS = 4;
+  // storage, sized from the places and the read latency
+  localparam int TASKS = PLACES + 1;
+  localparam int SAMPLE_ROWS = 3;
+
+  // cycles from a last step leaving the stepper to its flush
+  localparam int FLUSH_DELAY = 8;
+
+  localparam int SLOT_BITS = (PLACES > 1) ? $clog2(PLACES) : 1;
+  localparam int HELD_BITS = $clog2(PLACES + 1);
+  localparam int TASK_BITS = (TASKS > 1) ? $clog2(TASKS) : 1;
+  localparam int TASK_COUNT_BITS = $clog2(TASKS + 1);
+  localparam int SAMPLE_BITS = (SAMPLE_ROWS > 1) ? $clog2(SAMPLE_ROWS) : 1;
+  localparam int SAMPLE_COUNT_BITS = $clog2(SAMPLE_ROWS + 1);
 
   logic unit_rst;
   logic gated_clk;
@@ -59,89 +74,165 @@ module prd_fetch
     .gated_clk   (gated_clk)
   );
 
-  // held spans
-  span_t      span_mem   [2];
-  logic [2:0] span_flush [2];
-  logic       span_wr;
-  logic [10:0] span_rows;
+  function automatic logic [15:0] position(input logic [10:0] row, input logic [4:0] col);
+    return {1'b0, row, 4'b0} + {4'b0, row, 1'b0} + {11'b0, col};
+  endfunction
 
-  // a flush ending at column 11 or later covers three rows, otherwise four, and never more than the span has
-  assign span_rows = span.last_row - span.first_row;
+  function automatic logic [TASK_BITS-1:0] task_after(input logic [TASK_BITS-1:0] index, input logic two);
+    int next;
+    next = int'(index) + (two ? 2 : 1);
+    return TASK_BITS'((next >= TASKS) ? next - TASKS : next);
+  endfunction
+
+  function automatic logic [SAMPLE_BITS-1:0] sample_after(input logic [SAMPLE_BITS-1:0] index, input logic two);
+    int next;
+    next = int'(index) + (two ? 2 : 1);
+    return SAMPLE_BITS'((next >= SAMPLE_ROWS) ? next - SAMPLE_ROWS : next);
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
+    return (int'(slot) == PLACES - 1) ? '0 : slot + 1'b1;
+  endfunction
+
+  // held spans, one for each place
+  typedef struct packed {
+    logic [10:0] first_row;
+    logic [4:0]  first_col;
+    logic [10:0] last_row;
+    logic [4:0]  last_col;
+    logic [3:0]  start_state;
+    logic        all_valid;
+    logic        sector_end;
+  } held_t;
+
+  held_t                held [PLACES];
+  held_t                incoming;
+  logic [SLOT_BITS-1:0] held_wr;
+  logic [SLOT_BITS-1:0] held_rd;
+  logic [HELD_BITS-1:0] places_held;
+
+  assign incoming = '{span.first_row, span.first_col, span.last_row, span.last_col, span.start_state,
+                      span.all_valid, span.sector_end};
 
   always_ff @(posedge gated_clk) begin
     if (span_valid) begin
-      span_mem[span_wr] <= span;
-      span_flush[span_wr] <= (span_rows < 11'd3) ? 3'(span_rows) + 3'd1 : ((span.last_col >= 5'd11) ? 3'd3 : 3'd4);
+      held[held_wr] <= incoming;
     end
   end
 
-  // row tasks, one per row of a span
-  logic [10:0] task_row   [TASKS];
-  logic [4:0]  task_lo    [TASKS];
-  logic [4:0]  task_hi    [TASKS];
-  logic        task_first [TASKS];
-  logic        task_last  [TASKS];
-  logic        task_slot  [TASKS];
-  logic [17:0] pin_flag   [TASKS];
-  logic [17:0] pin_value  [TASKS];
-  logic [107:0] sample_mem [SAMPLE_ROWS];
+  // first row of the oldest unfinished span, from the scheduler's register while it is on its way
+  assign oldest_row = (places_held == '0) ? span.first_row : held[held_rd].first_row;
 
-  logic [3:0]  req_ptr;
-  logic [3:0]  arrive_ptr;
-  logic [3:0]  ready_ptr;
-  logic [3:0]  step_ptr;
-  logic [3:0]  build_ptr;
+  // a tail that runs into the next row leaves that row with trailing positions only, and the
+  // row is read for the tail but neither stepped nor built
+  function automatic logic crosses(input held_t h);
+    return ~h.sector_end & (h.last_col < 5'd4);
+  endfunction
+
+  // column of the last loop step in the row that holds it
+  function automatic logic [4:0] stop_col(input held_t h);
+    if (h.sector_end) begin
+      return h.last_col;
+    end else if (h.last_col < 5'd4) begin
+      return h.last_col + 5'd14;
+    end else begin
+      return h.last_col - 5'd4;
+    end
+  endfunction
+
+  // columns a task covers in its row
+  function automatic logic [4:0] low_col(input held_t h, input logic first);
+    return first ? h.first_col : 5'd0;
+  endfunction
+
+  function automatic logic [4:0] high_col(input held_t h, input logic stop);
+    return (stop & ~crosses(h)) ? h.last_col : 5'd17;
+  endfunction
+
+  // row tasks, one for each row a span covers, held from the request until the piece is taken
+  logic [10:0]          task_row   [TASKS];
+  logic                 task_first [TASKS];
+  logic                 task_stop  [TASKS];
+  logic [SLOT_BITS-1:0] task_slot  [TASKS];
+  logic [17:0]          task_flag  [TASKS];
+  logic [17:0]          task_value [TASKS];
+  logic [107:0]         sample_mem [SAMPLE_ROWS];
+
+  logic [TASK_BITS-1:0]         req_index;
+  logic [TASK_BITS-1:0]         arrive_index;
+  logic [TASK_BITS-1:0]         step_index;
+  logic [TASK_BITS-1:0]         build_index;
+  logic [TASK_BITS-1:0]         piece_index;
+  logic [SAMPLE_BITS-1:0]       sample_wr;
+  logic [SAMPLE_BITS-1:0]       sample_rd;
+  logic [TASK_COUNT_BITS-1:0]   tasks_held;
+  logic [SAMPLE_COUNT_BITS-1:0] rows_held;
+  logic [SAMPLE_COUNT_BITS-1:0] rows_ready;
+  logic [TASK_COUNT_BITS-1:0]   pieces_held;
 
   // request generator
-  logic [1:0]  gen_spans;
-  logic        gen_slot;
-  logic        gen_fresh;
-  logic [10:0] gen_row;
-  span_t       gen_span;
-  logic [10:0] gen_cur;
-  logic        gen_last;
-  logic [3:0]  ahead_built;
-  logic [3:0]  ahead_stepped;
-  logic        alloc;
+  logic [HELD_BITS-1:0] gen_spans;
+  logic [SLOT_BITS-1:0] gen_slot;
+  logic                 gen_fresh;
+  held_t                gen_span;
+  logic                 gen_idle;
+  logic [10:0]          gen_cur;
+  logic [10:0]          gen_next;
+  logic                 gen_last;
+  logic                 gen_cross;
+  logic                 gen_stop;
+  logic                 alloc;
 
-  assign gen_span = span_mem[gen_slot];
-  assign gen_cur = gen_fresh ? gen_span.first_row : gen_row;
+  // a span handed to an idle generator is requested straight from the scheduler
+  assign gen_idle = gen_spans == '0;
+  assign gen_span = gen_idle ? incoming : held[gen_slot];
+  assign gen_cur = gen_fresh ? gen_span.first_row : row_req_row + 11'd1;
+  assign gen_next = gen_cur + 11'd1;
   assign gen_last = gen_cur == gen_span.last_row;
-  assign ahead_built = req_ptr - build_ptr;
-  assign ahead_stepped = req_ptr - step_ptr;
-  assign alloc = running & (gen_spans != 2'd0) & (~row_req | row_grant) & (ahead_built < 4'(TASKS)) & (ahead_stepped < 4'(SAMPLE_ROWS));
+  assign gen_cross = crosses(gen_span);
+  assign gen_stop = gen_cross ? (gen_next == gen_span.last_row) : gen_last;
+  assign alloc = running & (~gen_idle | span_valid) & (~row_req | row_grant) & (tasks_held < TASK_COUNT_BITS'(TASKS))
+               & (rows_held < SAMPLE_COUNT_BITS'(SAMPLE_ROWS));
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       running <= 1'b0;
-      span_wr <= 1'b0;
+      held_wr <= '0;
+      held_rd <= '0;
+      places_held <= '0;
       gen_spans <= '0;
-      gen_slot <= 1'b0;
+      gen_slot <= '0;
       gen_fresh <= 1'b1;
       row_req <= 1'b0;
-      req_ptr <= '0;
+      req_index <= '0;
     end else if (start) begin
       running <= 1'b1;
-      span_wr <= 1'b0;
+      held_wr <= '0;
+      held_rd <= '0;
+      places_held <= '0;
       gen_spans <= '0;
-      gen_slot <= 1'b0;
+      gen_slot <= '0;
       gen_fresh <= 1'b1;
       row_req <= 1'b0;
-      req_ptr <= '0;
+      req_index <= '0;
     end else begin
       if (finish) begin
         running <= 1'b0;
       end
       if (span_valid) begin
-        span_wr <= ~span_wr;
+        held_wr <= slot_after(held_wr);
       end
-      gen_spans <= gen_spans + 2'(span_valid) - 2'(alloc & gen_last);
+      if (span_done) begin
+        held_rd <= slot_after(held_rd);
+      end
+      places_held <= places_held + HELD_BITS'(span_valid) - HELD_BITS'(span_done);
+      gen_spans <= gen_spans + HELD_BITS'(span_valid) - HELD_BITS'(alloc & gen_last);
       if (alloc) begin
         row_req <= 1'b1;
-        req_ptr <= req_ptr + 4'd1;
+        req_index <= task_after(req_index, 1'b0);
         gen_fresh <= gen_last;
         if (gen_last) begin
-          gen_slot <= ~gen_slot;
+          gen_slot <= slot_after(gen_slot);
         end
       end else if (row_grant) begin
         row_req <= 1'b0;
@@ -152,58 +243,44 @@ module prd_fetch
   always_ff @(posedge gated_clk) begin
     if (alloc) begin
       row_req_row <= gen_cur;
-      gen_row <= gen_cur + 11'd1;
-      task_row[req_ptr[TASK_BITS-1:0]] <= gen_cur;
-      task_lo[req_ptr[TASK_BITS-1:0]] <= gen_fresh ? gen_span.first_col : 5'd0;
-      task_hi[req_ptr[TASK_BITS-1:0]] <= gen_last ? gen_span.last_col : 5'd17;
-      task_first[req_ptr[TASK_BITS-1:0]] <= gen_fresh;
-      task_last[req_ptr[TASK_BITS-1:0]] <= gen_last;
-      task_slot[req_ptr[TASK_BITS-1:0]] <= gen_slot;
+      task_row[req_index] <= gen_cur;
+      task_first[req_index] <= gen_fresh;
+      task_stop[req_index] <= gen_stop;
+      task_slot[req_index] <= gen_slot;
     end
   end
 
   // read data and pins
-  logic [71:0] count_q;
-  logic        count_q_valid;
-  logic [TASK_BITS-1:0] count_q_index;
+  logic [71:0] counts;
   logic [17:0] row_pinned;
   logic [17:0] row_pin_value;
 
+  assign counts = {count1_rdata, count0_rdata};
+
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
-      arrive_ptr <= '0;
-      ready_ptr <= '0;
-      count_q_valid <= 1'b0;
+      arrive_index <= '0;
+      sample_wr <= '0;
     end else if (start) begin
-      arrive_ptr <= '0;
-      ready_ptr <= '0;
-      count_q_valid <= 1'b0;
+      arrive_index <= '0;
+      sample_wr <= '0;
     end else begin
-      count_q_valid <= row_rvalid;
       if (row_rvalid) begin
-        arrive_ptr <= arrive_ptr + 4'd1;
-      end
-      if (count_q_valid) begin
-        ready_ptr <= ready_ptr + 4'd1;
+        arrive_index <= task_after(arrive_index, 1'b0);
+        sample_wr <= sample_after(sample_wr, 1'b0);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (row_rvalid) begin
-      count_q <= {count1_rdata, count0_rdata};
-      count_q_index <= arrive_ptr[TASK_BITS-1:0];
-      sample_mem[arrive_ptr[$clog2(SAMPLE_ROWS)-1:0]] <= sample_rdata;
-    end
-    if (count_q_valid) begin
-      pin_flag[count_q_index] <= row_pinned;
-      pin_value[count_q_index] <= row_pin_value;
+      sample_mem[sample_wr] <= sample_rdata;
     end
   end
 
   for (genvar c = 0; c < 18; c++) begin : g_pin
     prd_pin_rule u_pin_rule (
-      .count1    (count_q[4*c +: 4]),
+      .count1    (counts[4*c +: 4]),
       .reads     (reads),
       .threshold (threshold),
       .pinned    (row_pinned[c]),
@@ -212,80 +289,95 @@ module prd_fetch
   end
 
   // stepper
-  logic [TASK_BITS-1:0] step_index;
-  logic         step_fresh;
-  logic [4:0]   step_col;
-  logic [15:0]  step_next_pos;
-  logic [4:0]   s_col;
-  logic         s_first;
-  logic         s_row_end;
-  logic         s_last;
-  span_t        s_span;
-  logic [15:0]  s_pos;
-  logic [107:0] s_samples;
-  logic [17:0]  s_flags;
-  logic [17:0]  s_values;
-  logic [3:0]   owed_rows;
-  logic [3:0]   owed_next;
-  logic [2:0]   s_flush_rows;
-  logic         flush_row;
-  logic [3:0]   piece_count;
-  logic [3:0]   piece_count_next;
-  logic [4:0]   fits;
-  logic         step_go;
+  logic                   step_fresh;
+  logic [4:0]             step_col;
+  held_t                  s_span;
+  logic [TASK_BITS-1:0]   s_next_index;
+  logic [4:0]             s_col;
+  logic [4:0]             s_end;
+  logic                   s_first;
+  logic                   s_row_end;
+  logic                   s_last;
+  logic                   s_skip;
+  logic [15:0]            s_pos;
+  logic [107:0]           s_samples;
+  logic [21:0][5:0]       s_window;
+  logic [21:0]            s_window_value;
+  logic [2:0]             step_rows;
+  logic [2:0]             s_rows;
+  logic [4:0]             build_wait;
+  logic                   s_tail_ready;
+  logic                   s_flush_room;
+  logic                   step_go;
+  logic                   step_advance;
 
-  assign step_index = step_ptr[TASK_BITS-1:0];
-  assign s_col = step_fresh ? task_lo[step_index] : step_col;
+  assign s_span = held[task_slot[step_index]];
+  assign s_next_index = task_after(step_index, 1'b0);
+  assign s_col = step_fresh ? low_col(s_span, task_first[step_index]) : step_col;
+  assign s_end = task_stop[step_index] ? stop_col(s_span) : 5'd17;
   assign s_first = task_first[step_index] & step_fresh;
-  assign s_row_end = s_col == task_hi[step_index];
-  assign s_last = task_last[step_index] & s_row_end;
-  assign s_span = span_mem[task_slot[step_index]];
-  assign s_pos = s_first ? s_span.first_pos : step_next_pos;
-  assign s_samples = sample_mem[step_ptr[$clog2(SAMPLE_ROWS)-1:0]];
-  assign s_flags = pin_flag[step_index];
-  assign s_values = pin_value[step_index];
+  assign s_row_end = s_col == s_end;
+  assign s_last = task_stop[step_index] & s_row_end;
+  assign s_skip = s_last & crosses(s_span);
+  assign s_pos = s_first ? position(task_row[step_index], s_span.first_col) : step_pos + 16'd1;
+  assign s_samples = sample_mem[sample_rd];
 
-  assign s_flush_rows = span_flush[task_slot[step_index]];
+  // trailing positions of L, from its row and the first four of the next
+  assign s_window = {sample_mem[sample_after(sample_rd, 1'b0)][23:0], s_samples};
+  assign s_window_value = {task_value[s_next_index][3:0], task_value[step_index]};
 
-  // Hold steps while the piece queue could not take what the lane still owes. The room is
-  // registered from the next-state counts, so fits[k] is exact for a flush of k rows.
-  assign step_go = (step_ptr != ready_ptr) & (~step_valid | step_ready) & fits[s_last ? s_flush_rows : 3'd0];
-  assign owed_next = owed_rows + ((step_go & s_last) ? 4'(s_flush_rows) : 4'd0) - 4'(flush_row);
+  // rows of the span so far, at most the four that a flush can reach
+  always_comb begin
+    s_rows = step_rows;
+    if (step_fresh) begin
+      s_rows = task_first[step_index] ? 3'd1 : ((step_rows == 3'd4) ? 3'd4 : step_rows + 3'd1);
+    end
+  end
+
+  // The last step waits for the row its tail runs into, and until the builder will be idle
+  // when its flush returns, because the lane cannot hold a flush back. build_wait counts the
+  // cycles until the builder is idle, with every flush taken at its largest row count.
+  assign s_tail_ready = ~s_skip | (rows_ready >= SAMPLE_COUNT_BITS'(2));
+  assign s_flush_room = ~s_last | (build_wait <= 5'(FLUSH_DELAY));
+  assign step_go = (rows_ready != '0) & s_tail_ready & s_flush_room & (~step_valid | step_ready);
+  assign step_advance = step_go & s_row_end;
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       step_valid <= 1'b0;
-      step_ptr <= '0;
+      step_index <= '0;
+      sample_rd <= '0;
       step_fresh <= 1'b1;
-      owed_rows <= '0;
-      fits <= '0;
+      build_wait <= '0;
     end else if (start) begin
       step_valid <= 1'b0;
-      step_ptr <= '0;
+      step_index <= '0;
+      sample_rd <= '0;
       step_fresh <= 1'b1;
-      owed_rows <= '0;
-      fits <= '1;
+      build_wait <= '0;
     end else begin
-      for (int k = 0; k < 5; k++) begin
-        fits[k] <= 6'(piece_count_next) + 6'(owed_next) + 6'(k) + 6'd2 <= 6'(PIECE_DEPTH);
+      if (step_go & s_last) begin
+        build_wait <= 5'(FLUSH_DELAY) + 5'(s_rows);
+      end else if (build_wait != '0) begin
+        build_wait <= build_wait - 5'd1;
       end
       if (step_go) begin
         step_valid <= 1'b1;
         step_fresh <= s_row_end;
         if (s_row_end) begin
-          step_ptr <= step_ptr + 4'd1;
+          step_index <= task_after(step_index, s_skip);
+          sample_rd <= sample_after(sample_rd, s_skip);
         end
       end else if (step_ready) begin
         step_valid <= 1'b0;
       end
-      owed_rows <= owed_next;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (step_go) begin
+      step_rows <= s_rows;
       step_col <= s_col + 5'd1;
-      step_next_pos <= s_pos + 16'd1;
       step_pos <= s_pos;
       step_first <= s_first;
       step_all_valid <= s_span.all_valid;
@@ -293,66 +385,49 @@ module prd_fetch
       step_last <= s_last;
       step_sector_end <= s_span.sector_end & s_last;
       step_sample <= s_samples[6*s_col +: 6];
-      step_pinned <= s_flags[s_col];
-      step_pin_value <= s_values[s_col];
+      step_pinned <= task_flag[step_index][s_col];
+      step_pin_value <= task_value[step_index][s_col];
+      for (int k = 0; k < 4; k++) begin
+        step_tail_sample[k] <= s_window[s_col + 5'(k + 1)];
+        step_tail_value[k] <= s_window_value[s_col + 5'(k + 1)];
+      end
     end
   end
 
   // row builder
-  logic [TASK_BITS-1:0] build_index;
-  logic         build_fresh;
-  logic [4:0]   build_col;
-  logic [15:0]  build_pos;
-  logic [17:0]  dec_bits;
-  logic         flush_active;
-  logic [64:0]  flush_stream;
-  logic         flush_armed;
-  logic [47:0]  armed_bits;
-  logic [6:0]   armed_shift;
-  logic [4:0]   b_col;
-  logic [4:0]   b_hi;
-  logic [4:0]   b_lo;
-  span_t        b_span;
-  logic [15:0]  b_pos;
-  logic         b_done;
-  logic [17:0]  b_bits;
-  logic [17:0]  b_fill_mask;
-  logic [17:0]  b_range;
-  logic [17:0]  b_own;
-  logic [47:0]  flush_reversed;
-  logic [5:0]   flush_span;
-  logic [47:0]  flush_wait_bits [2];
-  logic [5:0]   flush_wait_pos  [2];
-  logic [1:0]   flush_waiting;
-  logic         flush_wait_wr;
-  logic         flush_wait_rd;
-  logic         flush_take;
-  logic [47:0]  take_bits;
-  logic [5:0]   take_pos;
-  logic         piece_push;
-  piece_t       piece_new;
+  held_t                 b_span;
+  logic                  build_fresh;
+  logic [4:0]            build_col;
+  logic [17:0]           dec_bits;
+  logic                  flush_active;
+  logic [67:0]           flush_stream;
+  logic [4:0]            b_col;
+  logic [4:0]            b_hi;
+  logic [15:0]           b_row_pos;
+  logic [6:0]            b_base;
+  logic                  b_done;
+  logic                  b_skip;
+  logic [17:0]           b_bits;
+  logic [17:0]           b_fill_mask;
+  logic [50:0]           flush_reversed;
+  logic [6:0]            flush_shift;
 
-  assign build_index = build_ptr[TASK_BITS-1:0];
-  assign b_lo = task_lo[build_index];
-  assign b_hi = task_hi[build_index];
-  assign b_col = build_fresh ? b_lo : build_col;
-  assign b_span = span_mem[task_slot[build_index]];
-  assign b_pos = (task_first[build_index] & build_fresh) ? b_span.first_pos : build_pos;
+  assign b_span = held[task_slot[build_index]];
+  assign b_hi = high_col(b_span, task_stop[build_index]);
+  assign b_col = build_fresh ? low_col(b_span, task_first[build_index]) : build_col;
+  assign b_row_pos = position(task_row[build_index], 5'd0);
+  assign b_base = b_row_pos[6:0];
+  assign b_skip = task_stop[build_index] & crosses(b_span);
 
-  // the final span of a sector can end one step after the span before it, so flushes can queue
-  assign flush_take = ~flush_active & ~flush_armed & ((flush_waiting != 2'd0) | flush_valid);
-  assign take_bits = (flush_waiting != 2'd0) ? flush_wait_bits[flush_wait_rd] : flush_bits;
-  assign take_pos = (flush_waiting != 2'd0) ? flush_wait_pos[flush_wait_rd] : flush_pos[5:0];
-
-  // Flush bit i is position flush_pos - i. A taken flush waits one cycle while its shift is
-  // found, and then stream bit j is column j of the row being built, so each row shifts by 18.
+  // Flush bit i is position flush_pos - i. The stream is aligned so that its bit j is column j
+  // of the row being built, and each further row shifts it by 18.
   always_comb begin
-    for (int i = 0; i < 48; i++) begin
-      flush_reversed[i] = armed_bits[47-i];
+    for (int i = 0; i < 51; i++) begin
+      flush_reversed[i] = flush_bits[50-i];
     end
   end
 
-  assign flush_span = take_pos - b_pos[5:0];
+  assign flush_shift = 7'd67 - flush_pos[6:0] + b_base;
 
   always_comb begin
     b_fill_mask = '0;
@@ -368,55 +443,25 @@ module prd_fetch
     end
   end
 
-  assign b_range = (18'h3ffff << b_lo) & (18'h3ffff >> (5'd17 - b_hi));
-  assign b_own = b_range & ~pin_flag[build_index];
-  assign flush_row = flush_active;
-  assign piece_push = b_done & ((|b_own) | task_last[build_index]);
-
-  always_comb begin
-    piece_new.row = task_row[build_index];
-    piece_new.flag = pin_flag[build_index];
-    piece_new.value = (pin_value[build_index] & pin_flag[build_index]) | (b_bits & b_own);
-    piece_new.own = b_own;
-    piece_new.last = task_last[build_index];
-  end
-
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
-      build_ptr <= '0;
+      build_index <= '0;
       build_fresh <= 1'b1;
       flush_active <= 1'b0;
-      flush_armed <= 1'b0;
-      flush_waiting <= '0;
-      flush_wait_wr <= 1'b0;
-      flush_wait_rd <= 1'b0;
     end else if (start) begin
-      build_ptr <= '0;
+      build_index <= '0;
       build_fresh <= 1'b1;
       flush_active <= 1'b0;
-      flush_armed <= 1'b0;
-      flush_waiting <= '0;
-      flush_wait_wr <= 1'b0;
-      flush_wait_rd <= 1'b0;
     end else begin
-      flush_armed <= flush_take;
-      if (flush_armed) begin
-        flush_active <= 1'b1;
-      end
-      if (flush_valid & ~(flush_take & (flush_waiting == 2'd0))) begin
-        flush_wait_wr <= ~flush_wait_wr;
-      end
-      if (flush_take & (flush_waiting != 2'd0)) begin
-        flush_wait_rd <= ~flush_wait_rd;
-      end
-      flush_waiting <= flush_waiting + {1'b0, flush_valid & ~(flush_take & (flush_waiting == 2'd0))} - {1'b0, flush_take & (flush_waiting != 2'd0)};
       if (b_done) begin
-        build_ptr <= build_ptr + 4'd1;
+        build_index <= task_after(build_index, b_skip);
         build_fresh <= 1'b1;
       end else if (dec_valid) begin
         build_fresh <= 1'b0;
       end
-      if (flush_active & task_last[build_index]) begin
+      if (flush_valid) begin
+        flush_active <= 1'b1;
+      end else if (flush_active & task_stop[build_index]) begin
         flush_active <= 1'b0;
       end
     end
@@ -426,72 +471,98 @@ module prd_fetch
     dec_bits <= b_bits;
     if (dec_valid) begin
       build_col <= b_col + 5'd1;
-      build_pos <= b_pos + 16'd1;
     end
-    // the free slot takes every flush, and only a queued one moves the pointer
     if (flush_valid) begin
-      flush_wait_bits[flush_wait_wr] <= flush_bits;
-      flush_wait_pos[flush_wait_wr] <= flush_pos[5:0];
-    end
-    if (flush_take) begin
-      armed_bits <= take_bits;
-      armed_shift <= 7'd64 - 7'(flush_span) - 7'(b_col);
-    end
-    if (flush_armed) begin
-      flush_stream <= {flush_reversed, 17'b0} >> armed_shift;
+      flush_stream <= {flush_reversed, 17'b0} >> flush_shift;
     end else if (flush_active) begin
       flush_stream <= flush_stream >> 18;
     end
   end
 
-  // pieces waiting for the combiner
-  piece_t      piece_mem [PIECE_DEPTH];
-  logic [2:0]  piece_wr;
-  logic [2:0]  piece_rd;
-
-  assign piece_valid = piece_count != 4'd0;
-  assign piece_count_next = piece_count + 4'(piece_push) - 4'(piece_grant);
-  assign piece = piece_mem[piece_rd];
-
+  // pins at arrival, then a built row keeps its pinned values and takes the decisions elsewhere
   always_ff @(posedge gated_clk) begin
-    if (unit_rst) begin
-      piece_wr <= '0;
-      piece_rd <= '0;
-      piece_count <= '0;
-    end else if (start) begin
-      piece_wr <= '0;
-      piece_rd <= '0;
-      piece_count <= '0;
-    end else begin
-      if (piece_push) begin
-        piece_wr <= piece_wr + 3'd1;
-      end
-      if (piece_grant) begin
-        piece_rd <= piece_rd + 3'd1;
-      end
-      piece_count <= piece_count_next;
+    if (row_rvalid) begin
+      task_flag[arrive_index] <= row_pinned;
+      task_value[arrive_index] <= row_pin_value;
+    end
+    if (b_done) begin
+      task_value[build_index] <= (task_value[build_index] & task_flag[build_index]) | (b_bits & ~task_flag[build_index]);
     end
   end
 
+  // built rows wait in their tasks for the combiner
+  held_t       p_span;
+  logic [17:0] p_range;
+  logic        p_skip;
+
+  assign p_span = held[task_slot[piece_index]];
+  assign p_range = (18'h3ffff << low_col(p_span, task_first[piece_index]))
+                 & (18'h3ffff >> (5'd17 - high_col(p_span, task_stop[piece_index])));
+  assign p_skip = task_stop[piece_index] & crosses(p_span);
+  assign piece_valid = pieces_held != '0;
+
+  always_comb begin
+    piece.row = task_row[piece_index];
+    piece.flag = task_flag[piece_index];
+    piece.value = task_value[piece_index];
+    piece.own = p_range & ~task_flag[piece_index];
+    piece.last = task_stop[piece_index];
+  end
+
+  // occupancy counts
   always_ff @(posedge gated_clk) begin
-    if (piece_push) begin
-      piece_mem[piece_wr] <= piece_new;
+    if (unit_rst) begin
+      piece_index <= '0;
+      tasks_held <= '0;
+      rows_held <= '0;
+      rows_ready <= '0;
+      pieces_held <= '0;
+    end else if (start) begin
+      piece_index <= '0;
+      tasks_held <= '0;
+      rows_held <= '0;
+      rows_ready <= '0;
+      pieces_held <= '0;
+    end else begin
+      if (piece_grant) begin
+        piece_index <= task_after(piece_index, p_skip);
+      end
+      tasks_held <= tasks_held + TASK_COUNT_BITS'(alloc)
+                  - (piece_grant ? TASK_COUNT_BITS'(p_skip ? 2 : 1) : '0);
+      rows_held <= rows_held + SAMPLE_COUNT_BITS'(alloc)
+                 - (step_advance ? SAMPLE_COUNT_BITS'(s_skip ? 2 : 1) : '0);
+      rows_ready <= rows_ready + SAMPLE_COUNT_BITS'(row_rvalid)
+                  - (step_advance ? SAMPLE_COUNT_BITS'(s_skip ? 2 : 1) : '0);
+      pieces_held <= pieces_held + TASK_COUNT_BITS'(b_done) - TASK_COUNT_BITS'(piece_grant);
     end
   end
 
 `ifndef SYNTHESIS
+  logic [15:0] build_pos;
+  logic [15:0] b_pos;
+
+  assign b_pos = (task_first[build_index] & build_fresh) ? position(task_row[build_index], b_span.first_col) : build_pos;
+
+  always_ff @(posedge gated_clk) begin
+    if (dec_valid) begin
+      build_pos <= b_pos + 16'd1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (running & ~unit_rst) begin
-      assert (!(piece_push && piece_count == 4'(PIECE_DEPTH)))
-        else $error("piece queue overflow");
-      assert (!(flush_valid && flush_waiting == 2'd2))
-        else $error("flush queue overflow");
+      assert (!(flush_valid && flush_active))
+        else $error("flush while the builder is busy");
+      assert (!(step_valid && step_last && !step_ready))
+        else $error("last step held by the lane");
       assert (!(flush_valid && dec_valid))
         else $error("flush and decision together");
       assert (!(dec_valid && flush_active))
         else $error("decision during a flush");
       assert (!(dec_valid && dec_pos != b_pos))
         else $error("decision out of order");
+      assert (!(flush_valid && (flush_pos[6:0] - b_pos[6:0]) > 7'd50))
+        else $error("flush does not reach the next undecided position");
     end
   end
 `endif

@@ -14,12 +14,14 @@ module prd_lane (
   input  logic signed [5:0] step_sample,
   input  logic              step_pinned,
   input  logic              step_pin_value,
+  input  logic [3:0][5:0]   step_tail_sample,
+  input  logic [3:0]        step_tail_value,
   output logic              dec_valid,
   output logic [15:0]       dec_pos,
   output logic              dec_bit,
   output logic              flush_valid,
   output logic [15:0]       flush_pos,
-  output logic [47:0]       flush_bits,
+  output logic [50:0]       flush_bits,
   output logic              idle
 );
 
@@ -39,12 +41,19 @@ module prd_lane (
   logic signed [5:0] input_sample;
   logic              input_pinned;
   logic              input_pin_value;
+  logic [3:0][5:0]   input_tail_sample;
+  logic [3:0]        input_tail_value;
   logic [31:0][8:0]  expected_copy;
   logic [5:0]        span_depth;
   logic [5:0]        step_index;
 
   logic [31:0][5:0]  metric_of_branch;
   logic [15:0][7:0]  offset_of_state;
+  logic [3:0]        trail;
+  logic [15:0][3:0]  tail_error1;
+  logic [7:0][3:0]   tail_error2;
+  logic [3:0][3:0]   tail_error3;
+  logic [1:0][3:0]   tail_error4;
 
   logic              branch_valid;
   logic [15:0]       branch_pos;
@@ -56,6 +65,11 @@ module prd_lane (
   logic [31:0][5:0]  branch_metric;
   logic [15:0][7:0]  branch_offset;
   logic [15:0]       branch_allowed;
+  logic [15:0][3:0]  branch_error1;
+  logic [7:0][3:0]   branch_error2;
+  logic [3:0][3:0]   branch_error3;
+  logic [1:0][3:0]   branch_error4;
+  logic [3:0]        branch_trail;
 
   logic [15:0][9:0]  metric;
   logic [15:0]       state_valid;
@@ -73,8 +87,6 @@ module prd_lane (
   logic              search_last;
   logic              search_sector_end;
   logic              search_emit;
-  logic [47:0]       end_row;
-  logic [47:0]       end_survivor;
 
   logic [7:0][9:0]   pair_metric;
   logic [7:0]        pair_valid;
@@ -105,6 +117,10 @@ module prd_lane (
   logic [3:0]        best_state;
   logic [15:0]       oldest_late;
 
+  logic              close_valid;
+  logic              close_sector_end;
+  logic [50:0]       tail_bits;
+
   // true when the upper entry is the better state: valid first, then the
   // smaller metric by modulo difference, ties to the lower entry
   function automatic logic prefer_upper(
@@ -118,12 +134,34 @@ module prd_lane (
     return upper_valid & (~lower_valid | (difference < 0));
   endfunction
 
+  // Only errors of -7 to 7 square to less than 63, so a far flag and three bits of magnitude
+  // hold every branch metric.
+  function automatic logic [3:0] clipped_error(
+    input logic signed [5:0] sample,
+    input logic signed [8:0] target
+  );
+    logic signed [9:0] error;
+    logic              near;
+    error = 10'(sample) - 10'(target);
+    near = (error[9:3] == 7'd0) | ((error[9:3] == 7'h7f) & (error[2:0] != 3'd0));
+    return {~near, error[9] ? -error[2:0] : error[2:0]};
+  endfunction
+
+  function automatic logic [5:0] clipped_square(
+    input logic signed [5:0] sample,
+    input logic signed [8:0] target
+  );
+    logic [3:0] error;
+    error = clipped_error(sample, target);
+    return error[3] ? 6'd63 : {3'b0, error[2:0]} * {3'b0, error[2:0]};
+  endfunction
+
   // reset and clock gates
   always_ff @(posedge clk) begin
     unit_rst <= ~rst_sync_n;
   end
 
-  assign busy = input_valid | branch_valid | search_valid | tree_valid | best_valid | dec_valid | flush_valid;
+  assign busy = input_valid | branch_valid | search_valid | tree_valid | best_valid | close_valid | dec_valid | flush_valid;
   assign idle = ~busy;
 
   // step_valid opens the gate so that the table copy is current when a step is taken
@@ -166,6 +204,8 @@ module prd_lane (
     input_sample <= step_sample;
     input_pinned <= step_pinned;
     input_pin_value <= step_pin_value;
+    input_tail_sample <= step_tail_sample;
+    input_tail_value <= step_tail_value;
     expected_copy <= expected;
   end
 
@@ -180,22 +220,35 @@ module prd_lane (
     end
   end
 
-  // branch metrics; only errors of -7 to 7 square to less than 63, so three bits of magnitude suffice
+  // branch metrics
   for (genvar j = 0; j < 32; j++) begin : g_branch
-    logic signed [8:0] target;
-    logic signed [9:0] error;
-    logic              near;
-    logic [2:0]        magnitude;
-
-    assign target = expected_copy[j];
-    assign error = 10'(input_sample) - 10'(target);
-    assign near = (error[9:3] == 7'd0) | ((error[9:3] == 7'h7f) & (error[2:0] != 3'd0));
-    assign magnitude = error[9] ? -error[2:0] : error[2:0];
-    assign metric_of_branch[j] = near ? {3'b0, magnitude} * {3'b0, magnitude} : 6'd63;
+    assign metric_of_branch[j] = clipped_square(input_sample, expected_copy[j]);
   end
 
   for (genvar s = 0; s < 16; s++) begin : g_offset
     assign offset_of_state[s] = {2'b0, metric_of_branch[16 + s]} - {2'b0, metric_of_branch[s]} + 8'd1;
+  end
+
+  // Tail branch errors, taken from the table copy of step L because a new table can arrive in
+  // the next cycle. They travel as far flag and magnitude, two bits narrower than a metric.
+  // Level k takes only the branches whose k newest bits are the trailing values, which are
+  // held with L+1 at bit 3 as in the survivors.
+  assign trail = {input_tail_value[0], input_tail_value[1], input_tail_value[2], input_tail_value[3]};
+
+  for (genvar i = 0; i < 16; i++) begin : g_tail1
+    assign tail_error1[i] = clipped_error(input_tail_sample[0], expected_copy[{4'(i), trail[3]}]);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_tail2
+    assign tail_error2[i] = clipped_error(input_tail_sample[1], expected_copy[{3'(i), trail[3:2]}]);
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_tail3
+    assign tail_error3[i] = clipped_error(input_tail_sample[2], expected_copy[{2'(i), trail[3:1]}]);
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_tail4
+    assign tail_error4[i] = clipped_error(input_tail_sample[3], expected_copy[{1'(i), trail}]);
   end
 
   always_ff @(posedge lane_clk) begin
@@ -212,12 +265,17 @@ module prd_lane (
     branch_start_valid <= input_all_valid ? 16'hffff : 16'd1 << input_start_state;
     branch_last <= input_last;
     branch_sector_end <= input_sector_end;
-    branch_emit <= (step_index == 6'd47) & ~input_last;
+    branch_emit <= (step_index == 6'd47) & ~(input_last & input_sector_end);
     branch_metric <= metric_of_branch;
     branch_offset <= offset_of_state;
     for (int s = 0; s < 16; s++) begin
       branch_allowed[s] <= ~input_pinned | (input_pin_value == s[0]);
     end
+    branch_error1 <= tail_error1;
+    branch_error2 <= tail_error2;
+    branch_error3 <= tail_error3;
+    branch_error4 <= tail_error4;
+    branch_trail <= trail;
   end
 
   // add-compare-select
@@ -254,16 +312,6 @@ module prd_lane (
     survivor_stored <= survivor_next;
   end
 
-  // end state of a span closed by four pinned steps
-  always_comb begin
-    end_row = '0;
-    for (int s = 0; s < 16; s++) begin
-      if (state_valid[s]) begin
-        end_row = end_row | survivor[s];
-      end
-    end
-  end
-
   always_ff @(posedge lane_clk) begin
     if (unit_rst) begin
       search_valid <= 1'b0;
@@ -277,12 +325,6 @@ module prd_lane (
     search_last <= branch_last;
     search_sector_end <= branch_sector_end;
     search_emit <= branch_emit;
-  end
-
-  always_ff @(posedge lane_clk) begin
-    if (search_valid & search_last & ~search_sector_end) begin
-      end_survivor <= end_row;
-    end
   end
 
   // best state, first half
@@ -357,30 +399,48 @@ module prd_lane (
     oldest_late <= oldest_early;
   end
 
-  // decisions
+  // trailing pinned steps
+  prd_lane_tail u_tail (
+    .clk           (lane_clk),
+    .branch_error1 (branch_error1),
+    .branch_error2 (branch_error2),
+    .branch_error3 (branch_error3),
+    .branch_error4 (branch_error4),
+    .branch_trail  (branch_trail),
+    .metric        (metric),
+    .state_valid   (state_valid),
+    .survivor      (survivor_stored),
+    .park          (best_last & best_sector_end),
+    .park_survivor (survivor[best_state]),
+    .bits          (tail_bits)
+  );
+
+  // decisions and flushes
   always_ff @(posedge lane_clk) begin
     if (unit_rst) begin
       dec_valid <= 1'b0;
+      close_valid <= 1'b0;
       flush_valid <= 1'b0;
     end else begin
       dec_valid <= best_valid & best_emit;
-      flush_valid <= best_valid & best_last;
+      close_valid <= best_valid & best_last;
+      flush_valid <= close_valid;
     end
   end
 
+  // dec_pos follows every step, so that a flush can take its position from it a cycle later
   always_ff @(posedge lane_clk) begin
-    if (best_valid & best_emit) begin
+    if (best_valid) begin
       dec_pos <= best_pos - 16'd47;
       dec_bit <= oldest_late[best_state];
     end
   end
 
-  // a sector end takes the survivor of the best state, which the stall keeps in place
+  // a sector-end flush waits a cycle in the tail, so both kinds leave at the same latency
   always_ff @(posedge lane_clk) begin
-    if (best_valid & best_last) begin
-      flush_pos <= best_pos;
-      flush_bits <= best_sector_end ? survivor[best_state] : end_survivor;
-    end
+    close_sector_end <= best_last & best_sector_end;
+    flush_pos <= dec_pos + (close_sector_end ? 16'd47 : 16'd51);
+    flush_bits <= tail_bits;
   end
 
 endmodule

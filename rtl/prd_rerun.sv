@@ -1,7 +1,8 @@
 module prd_rerun
   import prd_rerun_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int PLACES = 5
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -33,10 +34,12 @@ module prd_rerun
   logic [LANES-1:0] span_valid;
   span_t            span;
   logic [LANES-1:0] span_done;
+  logic [10:0]      lane_oldest [LANES];
   logic [11:0]      bound_row;
 
   prd_scheduler #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .PLACES (PLACES)
   ) u_scheduler (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
@@ -52,6 +55,7 @@ module prd_rerun
     .span_valid  (span_valid),
     .span        (span),
     .span_done   (span_done),
+    .lane_oldest (lane_oldest),
     .bound_row   (bound_row),
     .busy        (busy)
   );
@@ -77,14 +81,18 @@ module prd_rerun
     logic signed [5:0] step_sample;
     logic              step_pinned;
     logic              step_pin_value;
+    logic [3:0][5:0]   step_tail_sample;
+    logic [3:0]        step_tail_value;
     logic              dec_valid;
     logic [15:0]       dec_pos;
     logic              dec_bit;
     logic              flush_valid;
     logic [15:0]       flush_pos;
-    logic [47:0]       flush_bits;
+    logic [50:0]       flush_bits;
 
-    prd_fetch u_fetch (
+    prd_fetch #(
+      .PLACES (PLACES)
+    ) u_fetch (
       .clk              (clk),
       .rst_sync_n       (rst_sync_n),
       .scan_en          (scan_en),
@@ -94,6 +102,8 @@ module prd_rerun
       .threshold        (threshold),
       .span_valid       (span_valid[i]),
       .span             (span),
+      .span_done        (span_done[i]),
+      .oldest_row       (lane_oldest[i]),
       .row_req          (row_req[i]),
       .row_req_row      (row_req_row[i]),
       .row_grant        (row_grant[i]),
@@ -112,6 +122,8 @@ module prd_rerun
       .step_sample      (step_sample),
       .step_pinned      (step_pinned),
       .step_pin_value   (step_pin_value),
+      .step_tail_sample (step_tail_sample),
+      .step_tail_value  (step_tail_value),
       .dec_valid        (dec_valid),
       .dec_pos          (dec_pos),
       .dec_bit          (dec_bit),
@@ -139,6 +151,8 @@ module prd_rerun
       .step_sample      (step_sample),
       .step_pinned      (step_pinned),
       .step_pin_value   (step_pin_value),
+      .step_tail_sample (step_tail_sample),
+      .step_tail_value  (step_tail_value),
       .dec_valid        (dec_valid),
       .dec_pos          (dec_pos),
       .dec_bit          (dec_bit),
@@ -176,7 +190,8 @@ module prd_rerun
   logic        write_grant;
 
   prd_combiner #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .PLACES (PLACES)
   ) u_combiner (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),

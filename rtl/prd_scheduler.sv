@@ -1,7 +1,8 @@
 module prd_scheduler
   import prd_rerun_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int PLACES = 5
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -17,6 +18,7 @@ module prd_scheduler
   output logic [LANES-1:0] span_valid,
   output span_t            span,
   input  logic [LANES-1:0] span_done,
+  input  logic [10:0]      lane_oldest [LANES],
   output logic [11:0]      bound_row,
   output logic             busy
 );
@@ -190,7 +192,9 @@ module prd_scheduler
   // the first span opens at position 0 and is dropped if positions 0 to 3 are all pinned
   assign drop = (scan_row == 12'd0) & (end_col == 5'd3);
   assign scan_rows_left = scan_row != rows_q;
-  assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & pend_valid);
+
+  // a span can close in the cycle that the pending one is handed
+  assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & pend_valid & ~hand);
   assign emit = scan_step & end_hit & ~drop;
   assign pop = scan_step & ~end_hit;
   assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & pend_valid);
@@ -264,35 +268,29 @@ module prd_scheduler
     end
   end
 
-  // hand-off, idle lanes first
-  logic [1:0]       lane_count [LANES];
-  logic [10:0]      lane_first [LANES][2];
-  logic [LANES-1:0] lane_idle;
-  logic [LANES-1:0] lane_half;
-  logic [LANES-1:0] choice;
+  // hand-off, least loaded lane first, counting a place that frees in this cycle as free
+  localparam int COUNT_BITS = $clog2(PLACES + 1);
 
-  for (genvar i = 0; i < LANES; i++) begin : g_lane_state
-    assign lane_idle[i] = lane_count[i] == 2'd0;
-    assign lane_half[i] = lane_count[i] == 2'd1;
-  end
+  logic [COUNT_BITS-1:0] lane_count [LANES];
+  logic [LANES-1:0]      choice;
+  logic                  lane_free;
 
   always_comb begin
+    logic [COUNT_BITS-1:0] least;
     choice = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_half[i]) begin
+    lane_free = 1'b0;
+    least = COUNT_BITS'(PLACES);
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_count[i] - COUNT_BITS'(span_done[i]) < least) begin
+        least = lane_count[i] - COUNT_BITS'(span_done[i]);
         choice = '0;
         choice[i] = 1'b1;
-      end
-    end
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_idle[i]) begin
-        choice = '0;
-        choice[i] = 1'b1;
+        lane_free = 1'b1;
       end
     end
   end
 
-  assign hand = pend_valid & (|(lane_idle | lane_half));
+  assign hand = pend_valid & lane_free;
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -308,27 +306,14 @@ module prd_scheduler
     end else begin
       span_valid <= hand ? choice : '0;
       for (int i = 0; i < LANES; i++) begin
-        lane_count[i] <= lane_count[i] + 2'(hand & choice[i]) - 2'(span_done[i]);
+        lane_count[i] <= lane_count[i] + COUNT_BITS'(hand & choice[i]) - COUNT_BITS'(span_done[i]);
       end
     end
   end
 
-  // oldest unfinished span of each lane sits in slot 0
   always_ff @(posedge gated_clk) begin
     if (hand) begin
       span <= pend_span;
-    end
-    for (int i = 0; i < LANES; i++) begin
-      if (span_done[i]) begin
-        lane_first[i][0] <= lane_first[i][1];
-      end
-      if (hand & choice[i]) begin
-        if (lane_count[i] == 2'd0 || (lane_count[i] == 2'd1 && span_done[i])) begin
-          lane_first[i][0] <= pend_span.first_row;
-        end else begin
-          lane_first[i][1] <= pend_span.first_row;
-        end
-      end
     end
   end
 
@@ -358,8 +343,8 @@ module prd_scheduler
     end
     floor_row[0] = settled;
     for (int i = 0; i < LANES; i++) begin
-      if (lane_count[i] != 2'd0) begin
-        floor_row[i+1] = {1'b0, lane_first[i][0]};
+      if (lane_count[i] != '0) begin
+        floor_row[i+1] = {1'b0, lane_oldest[i]};
       end
     end
   end

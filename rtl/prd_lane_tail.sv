@@ -1,0 +1,235 @@
+module prd_lane_tail (
+  input  logic              clk,
+  input  logic [15:0][3:0]  branch_error1,
+  input  logic [7:0][3:0]   branch_error2,
+  input  logic [3:0][3:0]   branch_error3,
+  input  logic [1:0][3:0]   branch_error4,
+  input  logic [3:0]        branch_trail,
+  input  logic [15:0][9:0]  metric,
+  input  logic [15:0]       state_valid,
+  input  logic [15:0][47:4] survivor,
+  input  logic              park,
+  input  logic [47:0]       park_survivor,
+  output logic [50:0]       bits
+);
+
+  typedef struct packed {
+    logic       pick;
+    logic       valid;
+    logic [9:0] metric;
+  } choice_t;
+
+  typedef struct packed {
+    logic [9:0] metric;
+    logic       valid;
+    logic       oldest;
+  } candidate_t;
+
+  logic [15:0][3:0]  entry_error1;
+  logic [7:0][3:0]   entry_error2;
+  logic [3:0][3:0]   entry_error3;
+  logic [1:0][3:0]   entry_error4;
+  logic [3:0]        entry_trail;
+
+  logic [7:0][9:0]   metric1;
+  logic [7:0]        valid1;
+  logic [7:0][47:4]  survivor1;
+
+  logic [7:0][9:0]   level1_metric;
+  logic [7:0]        level1_valid;
+  logic [7:0][47:4]  level1_survivor;
+  logic [7:0][3:0]   level1_error2;
+  logic [3:0][3:0]   level1_error3;
+  logic [1:0][3:0]   level1_error4;
+  logic [3:0]        level1_trail;
+  candidate_t [7:0]  level1_candidate;
+  candidate_t [3:0]  level1_pair;
+  candidate_t [1:0]  level1_half;
+
+  logic [3:0][9:0]   metric2;
+  logic [3:0]        valid2;
+  logic [3:0][47:4]  survivor2;
+
+  logic [3:0][9:0]   level2_metric;
+  logic [3:0]        level2_valid;
+  logic [3:0][47:4]  level2_survivor;
+  logic [3:0][3:0]   level2_error3;
+  logic [1:0][3:0]   level2_error4;
+  logic [3:0]        level2_trail;
+  candidate_t [1:0]  level2_half;
+  candidate_t [3:0]  level2_candidate;
+  candidate_t [1:0]  level2_pair;
+  logic              decision1;
+  logic              decision2;
+
+  logic [1:0][9:0]   metric3;
+  logic [1:0]        valid3;
+  logic [1:0][47:4]  survivor3;
+
+  logic [1:0][9:0]   level3_metric;
+  logic [1:0]        level3_valid;
+  logic [1:0][47:4]  level3_survivor;
+  logic [1:0][3:0]   level3_error4;
+  logic [3:0]        level3_trail;
+  logic [1:0]        level3_decision;
+  logic              level3_parked;
+  candidate_t [1:0]  level3_candidate;
+  logic              decision3;
+  choice_t           choice4;
+  logic              end_pick;
+
+  // The rule of prd_lane_acs. The tail is outside the loop, so it compares the two sums
+  // directly, which takes less area than the carry-save form.
+  function automatic choice_t select(
+    input logic [9:0] metric_zero,
+    input logic       valid_zero,
+    input logic [5:0] branch_zero,
+    input logic [9:0] metric_one,
+    input logic       valid_one,
+    input logic [5:0] branch_one
+  );
+    logic [9:0]        sum_zero;
+    logic [9:0]        sum_one;
+    logic signed [9:0] difference;
+    logic              pick;
+    sum_zero = metric_zero + {4'b0, branch_zero};
+    sum_one = metric_one + {4'b0, branch_one};
+    difference = sum_one - sum_zero;
+    pick = valid_one & (~valid_zero | (difference < 0));
+    return '{pick, valid_zero | valid_one, pick ? sum_one : sum_zero};
+  endfunction
+
+  // branch metric from far flag and magnitude
+  function automatic logic [5:0] metric_of(input logic [3:0] error);
+    return error[3] ? 6'd63 : {3'b0, error[2:0]} * {3'b0, error[2:0]};
+  endfunction
+
+  // valid first, then the smaller metric by modulo difference, ties to the lower state
+  function automatic candidate_t better(input candidate_t lower, input candidate_t upper);
+    logic signed [9:0] difference;
+    difference = upper.metric - lower.metric;
+    return (upper.valid & (~lower.valid | (difference < 0))) ? upper : lower;
+  endfunction
+
+  // entry, in the cycle in which the bank holds step L
+  always_ff @(posedge clk) begin
+    entry_error1 <= branch_error1;
+    entry_error2 <= branch_error2;
+    entry_error3 <= branch_error3;
+    entry_error4 <= branch_error4;
+    entry_trail <= branch_trail;
+  end
+
+  // Level k keeps only the states whose k newest bits are the trailing values. State i of a
+  // level of n states has the predecessors i and i + n in the level before, and its choice
+  // becomes the newest stored bit of its survivor.
+
+  // level 1, from the bank
+  for (genvar i = 0; i < 8; i++) begin : g_level1
+    choice_t choice;
+
+    assign choice = select(metric[i], state_valid[i], metric_of(entry_error1[i]),
+                           metric[8 + i], state_valid[8 + i], metric_of(entry_error1[8 + i]));
+    assign metric1[i] = choice.metric;
+    assign valid1[i] = choice.valid;
+    assign survivor1[i] = {choice.pick ? survivor[8 + i][46:4] : survivor[i][46:4], choice.pick};
+  end
+
+  always_ff @(posedge clk) begin
+    level1_metric <= metric1;
+    level1_valid <= valid1;
+    level1_survivor <= survivor1;
+    level1_error2 <= entry_error2;
+    level1_error3 <= entry_error3;
+    level1_error4 <= entry_error4;
+    level1_trail <= entry_trail;
+  end
+
+  // level 2
+  for (genvar i = 0; i < 4; i++) begin : g_level2
+    choice_t choice;
+
+    assign choice = select(level1_metric[i], level1_valid[i], metric_of(level1_error2[i]),
+                           level1_metric[4 + i], level1_valid[4 + i], metric_of(level1_error2[4 + i]));
+    assign metric2[i] = choice.metric;
+    assign valid2[i] = choice.valid;
+    assign survivor2[i] = {choice.pick ? level1_survivor[4 + i][46:4] : level1_survivor[i][46:4], choice.pick};
+  end
+
+  // best state after level 1, first two rounds
+  for (genvar i = 0; i < 8; i++) begin : g_level1_candidate
+    assign level1_candidate[i] = {level1_metric[i], level1_valid[i], level1_survivor[i][47]};
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_level1_pair
+    assign level1_pair[i] = better(level1_candidate[2 * i], level1_candidate[2 * i + 1]);
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_level1_half
+    assign level1_half[i] = better(level1_pair[2 * i], level1_pair[2 * i + 1]);
+  end
+
+  always_ff @(posedge clk) begin
+    level2_metric <= metric2;
+    level2_valid <= valid2;
+    level2_survivor <= survivor2;
+    level2_error3 <= level1_error3;
+    level2_error4 <= level1_error4;
+    level2_trail <= level1_trail;
+    level2_half <= level1_half;
+  end
+
+  // level 3
+  for (genvar i = 0; i < 2; i++) begin : g_level3
+    choice_t choice;
+
+    assign choice = select(level2_metric[i], level2_valid[i], metric_of(level2_error3[i]),
+                           level2_metric[2 + i], level2_valid[2 + i], metric_of(level2_error3[2 + i]));
+    assign metric3[i] = choice.metric;
+    assign valid3[i] = choice.valid;
+    assign survivor3[i] = {choice.pick ? level2_survivor[2 + i][46:4] : level2_survivor[i][46:4], choice.pick};
+  end
+
+  // decisions after levels 1 and 2
+  for (genvar i = 0; i < 4; i++) begin : g_level2_candidate
+    assign level2_candidate[i] = {level2_metric[i], level2_valid[i], level2_survivor[i][47]};
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_level2_pair
+    assign level2_pair[i] = better(level2_candidate[2 * i], level2_candidate[2 * i + 1]);
+  end
+
+  assign decision1 = better(level2_half[0], level2_half[1]).oldest;
+  assign decision2 = better(level2_pair[0], level2_pair[1]).oldest;
+
+  // A sector-end survivor waits a cycle in state 0 of level 3, which no tail holds in that
+  // cycle because the sector-end step is the only step of its cycle.
+  always_ff @(posedge clk) begin
+    level3_metric <= metric3;
+    level3_valid <= valid3;
+    level3_survivor[1] <= survivor3[1];
+    level3_survivor[0] <= park ? {park_survivor[4], park_survivor[47:5]} : survivor3[0];
+    level3_error4 <= level2_error4;
+    level3_trail <= park ? park_survivor[3:0] : level2_trail;
+    level3_decision <= {decision1, decision2};
+    level3_parked <= park;
+  end
+
+  // decision after level 3
+  for (genvar i = 0; i < 2; i++) begin : g_level3_candidate
+    assign level3_candidate[i] = {level3_metric[i], level3_valid[i], level3_survivor[i][47]};
+  end
+
+  assign decision3 = better(level3_candidate[0], level3_candidate[1]).oldest;
+
+  // level 4, the end state
+  assign choice4 = select(level3_metric[0], level3_valid[0], metric_of(level3_error4[0]),
+                          level3_metric[1], level3_valid[1], metric_of(level3_error4[1]));
+
+  assign end_pick = choice4.pick & ~level3_parked;
+  assign bits[50:48] = level3_parked ? 3'b0 : {level3_decision, decision3};
+  assign bits[47:5] = level3_survivor[end_pick][46:4];
+  assign bits[4] = level3_parked ? level3_survivor[0][47] : choice4.pick;
+  assign bits[3:0] = level3_trail;
+
+endmodule
