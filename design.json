@@ -63,8 +63,10 @@
       "+test=workload",
       "+test=short_spans",
       "+test=four_spans",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=one_to_seven",
+      "+test=tail_spans",
+      "+test=long_spans",
+      "+test=random +seed=1 +sectors=16",
       "+test=pinned_head",
       "+test=shared_rows +seed=3",
       "+test=resets +seed=4",

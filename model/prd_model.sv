@@ -154,6 +154,7 @@ package prd_model_pkg;
     int          longest_span;
     int          span_rows;
     int          last_span_row;
+    int          disputed_positions;
 
     // results
     beat_t       result[$];
@@ -318,6 +319,7 @@ package prd_model_pkg;
       span_steps = 0;
       longest_span = 0;
       span_rows = 0;
+      disputed_positions = 0;
       first = -1;
       last = -1;
       pinned_run = 0;
@@ -325,7 +327,7 @@ package prd_model_pkg;
         if (pinned[p]) begin
           pinned_run++;
           if (pinned_run == 4 && first >= 0) begin
-            close_span(first, last + 4);
+            close_span(first, last, p);
             first = -1;
           end
         end else begin
@@ -333,20 +335,21 @@ package prd_model_pkg;
             first = (p < 4) ? 0 : p;
           last = p;
           pinned_run = 0;
+          disputed_positions++;
         end
       end
       if (first >= 0)
-        close_span(first, positions - 1);
+        close_span(first, positions - 1, positions - 1);
     endfunction
 
-    // rows are counted once even when two spans share them
-    function void close_span(input int first, input int last);
+    // the loop steps first to last, the tail runs on to touched; rows shared by two spans count once
+    function void close_span(input int first, input int last, input int touched);
       int first_row;
       first_row = first / 18;
       if (spans > 0 && first_row == last_span_row)
         first_row++;
-      span_rows += last / 18 - first_row + 1;
-      last_span_row = last / 18;
+      span_rows += touched / 18 - first_row + 1;
+      last_span_row = touched / 18;
       spans++;
       span_steps += last - first + 1;
       if (last - first + 1 > longest_span)

@@ -7,6 +7,7 @@ module prd_tb;
   localparam int STALL_CYCLES = 60000;
   localparam int RERUN_ALLOWANCE = 400;
   localparam int PINNED_RERUN_ALLOWANCE = 32;
+  localparam int LANE_CYCLE_BUDGET = 30000;
 
   // clocks
   real period_ns = 1.0;
@@ -89,6 +90,7 @@ module prd_tb;
   string    test_name = "workload";
   int       seed = 1;
   int       errors = 0;
+  string    first_error = "";
   longint   cycle = 0;
   int       lanes = 0;
 
@@ -118,31 +120,51 @@ module prd_tb;
   int       beats_seen = 0;
   int       beats_accepted = 0;
 
+  // bounds; plusargs may only tighten them
+  int       rerun_allowance = RERUN_ALLOWANCE;
+  int       pinned_rerun_allowance = PINNED_RERUN_ALLOWANCE;
+  int       lane_cycle_budget = LANE_CYCLE_BUDGET;
+  int       rerun_limit = 0;
+  bit       sector_reported = 0;
+
   task automatic fail(input string message);
     errors++;
+    if (errors == 1)
+      first_error = message;
     if (errors <= MAX_ERRORS)
       $display("ERROR %s: cycle %0d: %s", test_name, cycle, message);
     if (errors == MAX_ERRORS) begin
-      $display("BENCH FAIL after %0d errors", errors);
+      $display("BENCH FAIL after %0d errors, first: %s", errors, first_error);
       $error("prd_tb: too many errors");
       $finish;
     end
   endtask
 
-  // rerun time against the throughput model, decoder waits excluded
+  // rerun time against the stepped-position model, decoder waits excluded
   task automatic check_rerun_time();
-    int rows, lane_cycles, mask_cycles, limit;
+    int rows, lane_cycles, mask_cycles;
     rows = model.positions / 18;
+
+    // an unknown lane count would make the limit X, and an X compare never fails
+    if (lanes < 2 || lanes > 4) begin
+      fail($sformatf("rerun of result %0d not checked, lane count %0d not read", results_seen, lanes));
+      return;
+    end
+
     if (model.spans == 0)
-      limit = 2 * rows + PINNED_RERUN_ALLOWANCE;
+      rerun_limit = 2 * rows + pinned_rerun_allowance;
     else begin
       lane_cycles = (model.span_steps + 2 * model.spans) / lanes + model.longest_span;
       mask_cycles = 2 * rows + model.span_rows;
-      limit = ((lane_cycles > mask_cycles) ? lane_cycles : mask_cycles) + RERUN_ALLOWANCE;
+      rerun_limit = ((lane_cycles > mask_cycles) ? lane_cycles : mask_cycles) + rerun_allowance;
     end
-    if (rerun_cycles - rerun_waits > limit)
-      fail($sformatf("rerun of result %0d took %0d cycles and %0d waits, limit %0d (%0d spans, %0d steps, longest %0d)",
-                     results_seen, rerun_cycles, rerun_waits, limit, model.spans, model.span_steps, model.longest_span));
+    $display("rerun of result %0d: %0d cycles, %0d waits, model limit %0d (%0d spans, %0d stepped, longest %0d, %0d of %0d rows)",
+             results_seen, rerun_cycles, rerun_waits, rerun_limit, model.spans, model.span_steps, model.longest_span,
+             model.span_rows, rows);
+    if (rerun_cycles - rerun_waits > rerun_limit)
+      fail($sformatf("rerun of result %0d took %0d cycles less %0d waits, above the model limit %0d (%0d spans, %0d stepped, longest %0d, %0d rows)",
+                     results_seen, rerun_cycles, rerun_waits, rerun_limit, model.spans, model.span_steps, model.longest_span,
+                     model.span_rows));
   endtask
 
   // stream checker, source, sink and core reset, all on one edge
@@ -505,19 +527,138 @@ module prd_tb;
     return n;
   endfunction
 
+  // built sector measured by the span rule
+  int       shape_spans;
+  int       shape_stepped;
+  int       shape_shortest;
+  int       shape_longest;
+  int       shape_head;
+  int       shape_gap_min;
+  int       shape_gap_max;
+  bit       shape_last_tail;
+  int       shape_lengths[int];
+
+  function automatic void add_shape_span(input int first, input int last);
+    int length;
+    length = last - first + 1;
+    shape_spans++;
+    shape_stepped += length;
+    if (length < shape_shortest)
+      shape_shortest = length;
+    if (length > shape_longest)
+      shape_longest = length;
+    if (shape_lengths.exists(length))
+      shape_lengths[length]++;
+    else
+      shape_lengths[length] = 1;
+  endfunction
+
+  function automatic void measure_shape();
+    int first, last, run;
+    shape_spans = 0;
+    shape_stepped = 0;
+    shape_shortest = positions;
+    shape_longest = 0;
+    shape_head = 0;
+    shape_gap_min = positions;
+    shape_gap_max = 0;
+    shape_lengths.delete();
+    first = -1;
+    last = -1;
+    run = 0;
+    for (int p = 0; p < positions; p++) begin
+      if (!disputed[p]) begin
+        run++;
+        if (run == 4 && first >= 0) begin
+          add_shape_span(first, last);
+          first = -1;
+        end
+      end else begin
+        if (first < 0 && last < 0)
+          shape_head = p;
+        else if (first < 0) begin
+          if (run < shape_gap_min)
+            shape_gap_min = run;
+          if (run > shape_gap_max)
+            shape_gap_max = run;
+        end
+        if (first < 0)
+          first = (last < 0 && p < 4) ? 0 : p;
+        last = p;
+        run = 0;
+      end
+    end
+    shape_last_tail = first < 0;
+    if (first >= 0)
+      add_shape_span(first, positions - 1);
+  endfunction
+
+  function automatic void show_shape();
+    string last_span;
+    if (shape_last_tail)
+      last_span = "last span with tail";
+    else
+      last_span = "last span at the sector end";
+    $display("%s: %0d positions, %0d spans, %0d disputed, %0d stepped, span lengths %0d to %0d, head %0d, pinned runs %0d to %0d, %s",
+             test_name, positions, shape_spans, disputed_count(), shape_stepped, shape_shortest, shape_longest, shape_head,
+             shape_gap_min, shape_gap_max, last_span);
+  endfunction
+
+  task automatic expect_shape(input bit ok, input string what);
+    if (!ok)
+      fail({"sector not as built: ", what});
+  endtask
+
+  // span lengths seen, each from first to last and nothing else
+  task automatic expect_lengths(input int first, input int last);
+    for (int length = first; length <= last; length++)
+      expect_shape(shape_lengths.exists(length), $sformatf("no span of %0d positions", length));
+    expect_shape(shape_shortest >= first && shape_longest <= last,
+                 $sformatf("span lengths %0d to %0d, expected %0d to %0d", shape_shortest, shape_longest, first, last));
+  endtask
+
+  // figures of a sector run
+  // The model's span figures of the last rerun must equal the bench's measure of the built sector,
+  // because the model limit is computed from them.
+  task automatic report_sector(input string figure, input int expected_results, input bit lane_budget);
+    if (results_seen != expected_results)
+      fail($sformatf("%0d results, expected %0d", results_seen, expected_results));
+    if (model.spans != shape_spans || model.span_steps != shape_stepped || model.longest_span != shape_longest ||
+        model.disputed_positions != disputed_count())
+      fail($sformatf("model counts %0d spans, %0d stepped, longest %0d, %0d disputed; bench built %0d, %0d, %0d, %0d",
+                     model.spans, model.span_steps, model.longest_span, model.disputed_positions, shape_spans,
+                     shape_stepped, shape_longest, disputed_count()));
+    if (rerun_cycles <= 0) begin
+      fail({"no rerun time measured for ", figure});
+      return;
+    end
+    if (lanes < 2 || lanes > 4) begin
+      fail($sformatf("no figures for %s, lane count %0d not read", figure, lanes));
+      return;
+    end
+
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE %s %0d", figure, rerun_cycles);
+    if (lane_budget)
+      $display("%s: model limit %0d, %0d lane cycles against %0d", figure, rerun_limit, rerun_cycles * lanes,
+               lane_cycle_budget);
+    else
+      $display("%s: model limit %0d, %0d lane cycles, not held to %0d", figure, rerun_limit, rerun_cycles * lanes,
+               lane_cycle_budget);
+    sector_reported = 1;
+    if (lane_budget && rerun_cycles * lanes > lane_cycle_budget)
+      fail($sformatf("%s %0d times %0d lanes is above %0d", figure, rerun_cycles, lanes, lane_cycle_budget));
+  endtask
+
   // runs
   task automatic test_workload();
     read_lanes();
-    $display("FIGURE lanes %0d", lanes);
     new_sector(255);
     fill_runs(0, positions, 1, 512, 4, 509, 1);
-    $display("workload: %0d positions, %0d disputed", positions, disputed_count());
+    measure_shape();
+    show_shape();
     run_pattern(3, 5);
-    $display("FIGURE rerun_cycles %0d", rerun_cycles);
-    if (results_seen != 3)
-      fail($sformatf("%0d results, expected 3", results_seen));
-    if (rerun_cycles * lanes > 30000)
-      fail($sformatf("rerun cycles %0d times %0d lanes exceed 30000", rerun_cycles, lanes));
+    report_sector("rerun_cycles", 3, 1);
     apb_check(ADDR_STATUS);
   endtask
 
@@ -525,26 +666,198 @@ module prd_tb;
     read_lanes();
     new_sector(255);
     fill_runs(0, positions, 1, 64, 4, 64, 1);
-    $display("short spans: %0d positions, %0d disputed", positions, disputed_count());
+    measure_shape();
+    show_shape();
     ready_percent = 100;
     run_pattern(2, 6);
-    $display("FIGURE short_span_rerun_cycles %0d", rerun_cycles);
-    if (results_seen != 2)
-      fail($sformatf("%0d results, expected 2", results_seen));
-    if (rerun_cycles * lanes > 30000)
-      fail($sformatf("rerun cycles %0d times %0d lanes exceed 30000", rerun_cycles, lanes));
+    report_sector("short_span_rerun_cycles", 2, 1);
   endtask
 
   task automatic test_four_spans();
     read_lanes();
     new_sector(255);
     fill_runs(0, positions, 4, 4, 4, 4, 1);
+    measure_shape();
+    show_shape();
+    expect_shape(shape_spans == 4608 && shape_gap_min == 4 && shape_gap_max == 4 && shape_head == 4,
+                 "four-position spans");
+    expect_lengths(4, 4);
     run_pattern(2, 6);
-    $display("FIGURE four_span_rerun_cycles %0d", rerun_cycles);
-    if (results_seen != 2)
-      fail($sformatf("%0d results, expected 2", results_seen));
-    if (rerun_cycles * lanes > 30000)
-      fail($sformatf("rerun cycles %0d times %0d lanes exceed 30000", rerun_cycles, lanes));
+    report_sector("four_span_rerun_cycles", 2, 1);
+  endtask
+
+  // one to seven
+  // Each length from 1 to 7 is drawn 658 times and two more spans of four are added, in random
+  // order, every span behind a pinned run of four. The 4,608 spans then hold exactly half of the
+  // sector and the last one ends at the sector end, without a tail.
+  task automatic test_one_to_seven();
+    int lengths[$];
+    int p;
+    read_lanes();
+    new_sector(255);
+    for (int length = 1; length <= 7; length++)
+      repeat (658) lengths.push_back(length);
+    lengths.push_back(4);
+    lengths.push_back(4);
+    for (int i = lengths.size() - 1; i > 0; i--) begin
+      int j, swap;
+      j = $urandom_range(0, i);
+      swap = lengths[i];
+      lengths[i] = lengths[j];
+      lengths[j] = swap;
+    end
+    p = 0;
+    foreach (lengths[i]) begin
+      p += 4;
+      mark(p, lengths[i]);
+      p += lengths[i];
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(p == positions, $sformatf("spans fill %0d of %0d positions", p, positions));
+    expect_shape(shape_spans == 4608 && disputed_count() == positions / 2, "4,608 spans holding half the sector");
+    expect_shape(shape_head == 4 && shape_gap_min == 4 && shape_gap_max == 4, "pinned runs of exactly four");
+    expect_lengths(1, 7);
+    for (int length = 1; length <= 7; length++)
+      expect_shape(shape_lengths.exists(length) && shape_lengths[length] >= 658,
+                   $sformatf("too few spans of %0d positions", length));
+    run_pattern(2, 12);
+    report_sector("one_to_seven_rerun_cycles", 2, 1);
+  endtask
+
+  // tail decisions
+  // Pinned runs and spans of 45 to 60 alternate until at most 540 positions are left. Four more
+  // pairs and a closing pinned run then take the rest, each grown from 45 by random steps, so every
+  // span ends with a tail.
+  // With ordinary taps every valid state has the same survivor bit 47 steps back, so a wrong best
+  // state goes unseen. Taps h0 = 3 and h4 = -3 with a period-four truth in the spans and no noise
+  // keep survivors apart, and the best state then decides bits in the loop and the tail.
+  task automatic test_tail_spans();
+    int runs[$];
+    int p, left, tail_inside;
+    read_lanes();
+    apb_write(ADDR_TAPS_A, 32'h0000_0003);
+    apb_write(ADDR_TAPS_B, 32'h0000_003D);
+    new_sector(255);
+    p = 0;
+    while (positions - p > 540) begin
+      int pinned, length;
+      pinned = $urandom_range(45, 60);
+      length = $urandom_range(45, 60);
+      mark(p + pinned, length);
+      p += pinned + length;
+    end
+    left = positions - p - 9 * 45;
+    repeat (9) runs.push_back(45);
+    while (left > 0) begin
+      int k;
+      k = $urandom_range(0, 8);
+      if (runs[k] < 60) begin
+        runs[k]++;
+        left--;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      mark(p + runs[2 * k], runs[2 * k + 1]);
+      p += runs[2 * k] + runs[2 * k + 1];
+    end
+    p += runs[8];
+    for (int q = 4; q < positions; q++)
+      if (disputed[q])
+        truth[q] = truth[q - 4];
+    measure_shape();
+    show_shape();
+    tail_inside = 0;
+    foreach (shape_lengths[length])
+      if (length >= 47)
+        tail_inside += shape_lengths[length];
+    $display("%s: %0d spans with all three tail decisions inside the span", test_name, tail_inside);
+    expect_shape(p == positions, $sformatf("runs fill %0d of %0d positions", p, positions));
+    expect_shape(shape_head >= 45 && shape_head <= 60 && shape_gap_min >= 45 && shape_gap_max <= 60,
+                 "pinned runs of 45 to 60");
+    expect_shape(shape_last_tail, "last span without a tail");
+    expect_lengths(45, 60);
+    run_pattern(2, 0);
+    report_sector("tail_span_rerun_cycles", 2, 1);
+  endtask
+
+  // long spans
+  // Each span is 256 disputed positions with a single pinned position in 252 of the 255 gaps
+  // between them. A pinned run of four comes before every span, so the last span ends at the
+  // sector end.
+  task automatic test_long_spans();
+    int p;
+    read_lanes();
+    new_sector(255);
+    p = 0;
+    for (int s = 0; s < 72; s++) begin
+      bit adjacent[255];
+      int left;
+      p += 4;
+      adjacent = '{default: 0};
+      left = 3;
+      while (left > 0) begin
+        int k;
+        k = $urandom_range(0, 254);
+        if (!adjacent[k]) begin
+          adjacent[k] = 1;
+          left--;
+        end
+      end
+      for (int d = 0; d < 256; d++) begin
+        mark(p, 1);
+        p += (d < 255 && !adjacent[d]) ? 2 : 1;
+      end
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(p == positions, $sformatf("spans fill %0d of %0d positions", p, positions));
+    expect_shape(shape_spans == 72 && disputed_count() == 72 * 256 && shape_stepped == 72 * 508,
+                 "72 spans of 508 with 256 disputed each");
+    expect_shape(shape_head == 4 && shape_gap_min == 4 && shape_gap_max == 4, "pinned runs of four");
+    expect_lengths(508, 508);
+    run_pattern(2, 12);
+    report_sector("long_span_rerun_cycles", 2, 0);
+  endtask
+
+  // mixed spans
+  // 4,580 spans of one position, one of 28 and 27 of 512 in random order, every span behind a
+  // pinned run of four. The spans hold exactly half of the sector and the last one ends at the
+  // sector end. Most spans are too short to cover the time that a place is held, which the
+  // stepped-position model does not count.
+  task automatic test_mixed_spans();
+    int lengths[$];
+    int p;
+    read_lanes();
+    new_sector(255);
+    repeat (4580) lengths.push_back(1);
+    lengths.push_back(28);
+    repeat (27) lengths.push_back(512);
+    for (int i = lengths.size() - 1; i > 0; i--) begin
+      int j, swap;
+      j = $urandom_range(0, i);
+      swap = lengths[i];
+      lengths[i] = lengths[j];
+      lengths[j] = swap;
+    end
+    p = 0;
+    foreach (lengths[i]) begin
+      p += 4;
+      mark(p, lengths[i]);
+      p += lengths[i];
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(p == positions, $sformatf("spans fill %0d of %0d positions", p, positions));
+    expect_shape(shape_spans == 4608 && disputed_count() == positions / 2 && shape_stepped == positions / 2,
+                 "4,608 spans holding half the sector");
+    expect_shape(shape_head == 4 && shape_gap_min == 4 && shape_gap_max == 4, "pinned runs of exactly four");
+    expect_shape(!shape_last_tail, "last span not at the sector end");
+    expect_shape(shape_lengths.size() == 3 && shape_lengths.exists(1) && shape_lengths.exists(28) &&
+                 shape_lengths.exists(512) && shape_lengths[1] == 4580 && shape_lengths[28] == 1 &&
+                 shape_lengths[512] == 27, "4,580 spans of one, one of 28 and 27 of 512");
+    run_pattern(2, 12);
+    report_sector("mixed_span_rerun_cycles", 2, 1);
   endtask
 
   task automatic random_config();
@@ -564,8 +877,12 @@ module prd_tb;
   endtask
 
   task automatic test_random();
+    int sectors;
+    sectors = 8;
+    if ($value$plusargs("sectors=%d", sectors))
+      ;
     read_lanes();
-    for (int sector = 0; sector < 8; sector++) begin
+    for (int sector = 0; sector < sectors; sector++) begin
       int reads, flip, noise, taps[5];
       random_config();
       new_sector(model.sector_units_m1);
@@ -1046,6 +1363,19 @@ module prd_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
+    if ($value$plusargs("rerun_allowance=%d", rerun_allowance))
+      ;
+    if ($value$plusargs("pinned_rerun_allowance=%d", pinned_rerun_allowance))
+      ;
+    if ($value$plusargs("lane_cycle_budget=%d", lane_cycle_budget))
+      ;
+    if (rerun_allowance != RERUN_ALLOWANCE || pinned_rerun_allowance != PINNED_RERUN_ALLOWANCE ||
+        lane_cycle_budget != LANE_CYCLE_BUDGET)
+      $display("bounds changed: allowance %0d, pinned allowance %0d, lane cycle budget %0d",
+               rerun_allowance, pinned_rerun_allowance, lane_cycle_budget);
+    if (rerun_allowance > RERUN_ALLOWANCE || pinned_rerun_allowance > PINNED_RERUN_ALLOWANCE ||
+        lane_cycle_budget > LANE_CYCLE_BUDGET)
+      fail("a bound plusarg may only tighten its bound");
     void'($urandom(seed));
 
     max_cycles = 3_000_000;
@@ -1067,22 +1397,30 @@ module prd_tb;
     wait_clk(40);
 
     case (test_name)
-      "workload":    test_workload();
-      "short_spans": test_short_spans();
-      "four_spans":  test_four_spans();
-      "random":      test_random();
-      "pinned_head": test_pinned_head();
-      "shared_rows": test_shared_rows();
-      "resets":      test_resets();
-      "framing":     test_framing();
-      "config":      test_config();
-      default:       fail({"unknown test ", test_name});
+      "workload":     test_workload();
+      "short_spans":  test_short_spans();
+      "four_spans":   test_four_spans();
+      "one_to_seven": test_one_to_seven();
+      "tail_spans":   test_tail_spans();
+      "long_spans":   test_long_spans();
+      "mixed_spans":  test_mixed_spans();
+      "random":       test_random();
+      "pinned_head":  test_pinned_head();
+      "shared_rows":  test_shared_rows();
+      "resets":       test_resets();
+      "framing":      test_framing();
+      "config":       test_config();
+      default:        fail({"unknown test ", test_name});
     endcase
 
     wait_quiet();
+    if (test_name inside {"workload", "short_spans", "four_spans", "one_to_seven", "tail_spans", "long_spans",
+                          "mixed_spans"} &&
+        !sector_reported)
+      fail("sector run ended without its rerun figure");
     $display("%s: %0d results, %0d beats accepted, %0d cycles", test_name, results_seen, beats_accepted, cycle);
     if (errors > 0) begin
-      $display("BENCH FAIL with %0d errors", errors);
+      $display("BENCH FAIL with %0d errors, first: %s", errors, first_error);
       $error("prd_tb: %0d errors", errors);
     end else
       $display("BENCH PASS");
