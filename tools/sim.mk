@@ -8,7 +8,7 @@ SIM_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); exe
 BENCH_TOP = $(shell $(SIM_JSON) 'print(d["bench"]["top"])')
 BENCH_RUNS = $(SIM_JSON) 'import re; [print(",".join(a.replace("+", "").split()), (re.findall(r"\+seed=(\d+)", a) or ["1"])[0], a) for a in d["bench"]["plusargs"]]'
 
-.PHONY: bench bench-verilator bench-lanes tput-short sim-files
+.PHONY: bench bench-verilator bench-lanes tput-mixed sim-files
 
 sim-files:
 	@mkdir -p $(SIM_DIR)
@@ -66,11 +66,11 @@ bench-lanes: sim-files
 	done; \
 	exit $$status
 
-# four-position spans between four pinned positions; fails above 30,000 lane cycles
-tput-short: sim-files
+# one-position spans mixed with spans of 512; fails above the model limit or 30,000 lane cycles
+tput-mixed: sim-files
 	@mkdir -p $(SIM_DIR)/poppy
 	@poppy sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-	  +test=four_spans $(SIM_PERIOD) > $(SIM_DIR)/poppy/four_spans.log 2>&1; rc=$$?; \
-	grep -h '^FIGURE\|^ERROR' $(SIM_DIR)/poppy/four_spans.log; \
-	last=$$(grep -v '^poppy: ' $(SIM_DIR)/poppy/four_spans.log | tail -n 1); \
+	  +test=mixed_spans $(SIM_PERIOD) > $(SIM_DIR)/poppy/mixed_spans.log 2>&1; rc=$$?; \
+	grep -h '^FIGURE\|^ERROR\|model limit\|^BENCH' $(SIM_DIR)/poppy/mixed_spans.log; \
+	last=$$(grep -v '^poppy: ' $(SIM_DIR)/poppy/mixed_spans.log | tail -n 1); \
 	[ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]
