@@ -9,7 +9,7 @@ if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_d
   read_spef -corner slow $spef_dir/slow.spef
   read_spef -corner fast $spef_dir/fast.spef
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -71,7 +71,7 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires
 report_worst_slack -max
 report_worst_slack -min
 report_tns

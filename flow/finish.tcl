@@ -8,7 +8,7 @@ global_connect
 check_placement
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -123,6 +123,21 @@ proc load_stage {name {clocked 0}} {
   set_dont_use $::dont_use_cells
 }
 
+# Extracted parasitics reach timing here only through a parasitics file, so each extraction is
+# written out and read back for every loaded corner.
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef [file join $::scratch_dir extracted_[pid].spef]
+  write_spef $spef
+  if {[info exists ::view_corner]} {
+    read_spef $spef
+  } else {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
+  file delete $spef
+}
+
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
 }

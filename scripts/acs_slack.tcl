@@ -4,7 +4,7 @@ set stage [expr {[info exists ::env(ACS_STAGE)] ? $::env(ACS_STAGE) : "3_place"}
 set routed [expr {$stage ni {2_floorplan 3_place 4_cts}}]
 load_stage $stage [expr {$stage ni {2_floorplan 3_place}}]
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires
 } else {
   estimate_parasitics -placement
 }
@@ -21,6 +21,18 @@ if {[dict size $lanes] == 0} {
   exit 1
 }
 
+# tail registers of each lane: its four levels and the flush register they end in
+set tails {}
+foreach cell [get_cells -quiet {*u_lane.u_tail.level* *u_lane.flush_bits[*}] {
+  if {[regexp {^(.*u_lane)\.(u_tail\.level|flush_bits\[)} [get_full_name $cell] -> lane]} {
+    dict lappend tails $lane $cell
+  }
+}
+if {[dict size $tails] != [dict size $lanes]} {
+  puts "acs: [dict size $tails] tails found for [dict size $lanes] lanes"
+  exit 1
+}
+
 set worst inf
 dict for {lane cells} $lanes {
   set path [lindex [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count 1] 0]
@@ -34,7 +46,20 @@ dict for {lane cells} $lanes {
   puts [format "acs %-40s %4d registers  slack %7.1f ps  %s -> %s" $lane [llength $cells] $slack $from $to]
   set worst [expr {min($worst, $slack)}]
 }
-puts [format "acs worst slack %.1f ps" $worst]
+
+dict for {lane cells} $tails {
+  set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts "acs: $lane has no timed tail path"
+    exit 1
+  }
+  set slack [get_property $path slack]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts [format "tail %-39s %4d registers  slack %7.1f ps  %s -> %s" $lane [llength $cells] $slack $from $to]
+  set worst [expr {min($worst, $slack)}]
+}
+puts [format "acs worst slack %.1f ps, loop and tail" $worst]
 if {$worst < 0} {
   exit 1
 }

@@ -5,7 +5,7 @@ load_stage $stage 1
 if {$stage in {4_cts}} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires
 }
 
 set port_groups {
