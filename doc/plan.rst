@@ -612,7 +612,12 @@ the same derivation. The RTL was frozen at commit 04af72c. Its netlist (two lane
 insertion) has 6,702 um2 of standard cells, so cells and SRAMs take 27,024 um2 and the core at
 53% is 51,003 um2. Rounded to the placement grid at 7:1 the core is 85.32 um wide and 597.78 um
 tall (aspect 7.01). With a 1.08 um margin on every side the die is 87.48 um by
-599.94 um, or 52,483 um2. The floorplan check holds the layout to this outline.
+599.94 um, or 52,483 um2. The floorplan takes these figures as fixed, and the floorplan check
+holds the layout to them and reports the starting utilization of the netlist it reads.
+
+The rerun change (tail and span places) added cells after the freeze. Its netlist has 7,516 um2
+of standard cells, so the starting utilization in the frozen outline is 54.6%, and 57.1% after
+placement. The fetch storage was sized to need so that the outline stays as frozen.
 
 Three SRAMs stand in a column against the west core edge and three against the east edge,
 unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
@@ -644,8 +649,12 @@ activity of the workload run. The block is flat, so the whole 2% is the block's 
 
 ``clk`` enters at mid-height on the west edge, so no sink is more than about 300 um from the
 pin. The tree builder balances one buffered tree from there over the strip, with clock wires
-estimated on M5, and the signed-off layout has 327 ps of latency and 50 ps of skew at the slow
-corner. The SRAM clock pins are taken off the net while the tree is built and are then connected
+estimated on M5. In the layout of the rerun change the mean latency of the ``clk`` registers is
+341 ps at the slow corner and 193 ps at the fast corner, the skew between registers is 60 ps,
+the port registers lie within 14 ps of the mean at the slow corner and 7 ps at the fast one, and
+the worst clock slew is 58 ps against a limit of 60 ps, all as measured by the sign-off run of
+the closure (run record "Closure in the frozen outline"). ``pclk`` reaches its registers at
+68 ps and 37 ps. The SRAM clock pins are taken off the net while the tree is built and are then connected
 to the nearest leaf of the register tree, so that each macro is clocked with its own pin
 registers and not early by a tree of its own. An SRAM clock pin loads about 25 fF, so each leaf
 driver that takes one is upsized to keep the slew at its other sinks within the limit. ``pclk`` enters on the north edge and drives only the bridge and its synchronizers.
@@ -733,56 +742,68 @@ whole block (six SRAMs counted as six cells). The lane count is set to 2, whose 
      - 76,095
      - 19,407
 
-With two lanes at the frozen RTL, synthesis gives the units these counts.
+With two lanes, synthesis gives the units these counts at the frozen RTL and after the rerun
+change (commit ab27b39).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - unit
      - planned
-     - synthesized
-   * - trellis lanes (two)
+     - frozen RTL
+     - rerun change
+   * - trellis lanes (two), loops and tails
      - 24,000
      - 14,965
+     - 26,241
    * - vote accumulator and pin rule
      - 2,500
      - 1,678
+     - 1,711
    * - input assembler
      - 1,000
      - 1,174
+     - 1,181
    * - SRAM wrappers and port arbiters
      - 3,000
      - 1,371
+     - 1,289
    * - span scheduler
      - 1,500
      - 1,615
+     - 1,491
    * - row fetch (two) and write combiner
      - 2,000
      - 18,205
+     - 14,611
    * - output merger
      - 1,200
      - 1,290
+     - 1,308
    * - APB bridge, registers, expected-sample table
      - 2,500
+     - 1,429
      - 1,429
    * - sequencer, resets, clock gates
      - 500
      - 60
+     - 60
    * - wrapper and top-level glue
      -
      - 836
+     - 1,498
    * - total
      - 38,200
      - 42,623
+     - 50,819
 
-A lane is about 7,500 cells against the planned 12,000, and each lane's row fetch is about 7,200
-against about 1,000, because it holds eight span tasks, four sample rows and eight finished rows
-so that decisions, which arrive 47 positions behind the steps, can be built into rows without
-stalling the lane. A fetch with four tasks lengthened the workload rerun from about 6,755 to
-about 9,070 cycles with three lanes. The counts come from the synthesis of one module at a time;
-the flat netlist has 42,493 cells. The layout adds scan, clock tree, hold and repair buffers and
-taps, for 51,535 placed cells.
+After the change a lane with its tail is about 13,100 cells against the planned 12,000, and each
+lane's row fetch is about 4,900 against about 1,000. The fetch holds six row tasks and three
+sample rows, sized in "Fetch and lanes", down from eight tasks, four sample rows and eight
+finished rows. The counts come from the synthesis of one module at a time, which moves some
+cells across module borders. The flat netlist has 50,418 cells after the change, against
+42,493 at the freeze.
 
 The signed-off bench runs the chosen lane count with spans that finish out of order and share
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set

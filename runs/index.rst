@@ -72,5 +72,5 @@ standard-cell area reported at placement.
      - 7,973 (55.6%)
      - Signed-off layout
 
-The four-position span measurement, which is outside sign-off, is recorded under Four-position
-spans.
+The four-position span measurement of the first release is recorded under Four-position
+spans, and the change that covers it under Rerun throughput change.
