@@ -158,14 +158,14 @@ named as in the testbench.
      - high
      - Not met. The specification states the places' floor on the cost of a span, and the
        mixed sector is measured outside the judged runs and listed as a miss.
-     - the mixed-span measurement, listed in the testbench's pending list
+     - the mixed-span measurement, listed in the pending list
    * - U3
      - The long-span sector is what the requirement's words describe, so reading the
        requirement as a sector whose spans hold half its positions departs from its wording.
      - high
      - The specification states the departure and its reason, and the sector's figure is
        listed as a miss against the literal wording.
-     - ``long_spans``, listed in the testbench's pending list
+     - ``long_spans``, listed in the pending list
    * - U4
      - With the tail's stages as first described, a tail flush and the flush of a following
        one-position span at the sector end could leave in the same cycle.

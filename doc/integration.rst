@@ -1,17 +1,18 @@
 Lilacwood-PRD integration
 =========================
 
-Lilacwood-PRD is the pinned-bit retry detector of the read channel. It is a flat ASAP7 block
-with the top module ``prd_top``, built with two trellis lanes (CONFIG.LANES reads 2) and six
-``fakeram7_2048x39`` SRAMs. It takes the AXI4-Stream of the primary detector on ``clk``, sends
-one to the LDPC decoder on the same clock, and is configured over APB on ``pclk``. What the block
-computes is defined in the Lilacwood-PRD specification, and its ports and registers in the
-Lilacwood-PRD interface. This document gives what the SoC needs to place, supply, clock, reset,
-test and time the block.
+Lilacwood-PRD is the pinned-bit retry detector of the read channel. It is a flat ASAP7 block with
+the top module ``prd_top``, built with two trellis lanes (CONFIG.LANES reads 2), each with a
+pipelined tail and five span places, and six ``fakeram7_2048x39`` SRAMs. It takes the AXI4-Stream
+of the primary detector on ``clk``, sends one to the LDPC decoder on the same clock, and is
+configured over APB on ``pclk``. What the block computes is defined in the Lilacwood-PRD
+specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
+the SoC needs to place, supply, clock, reset, test and time the block.
 
-The block is not signed off, because one judged bench run misses the rerun bound (see Known
-limits). Every table names the run that its figures come from, and the runs are listed under
-Sources.
+The block is not signed off, because two sectors miss the rerun bound (see Known limits). The
+whole sign-off run of commit 545452a passed every check except the comparison with the recorded
+figures, which still held those of the earlier layout. Every table names the run that its
+figures come from, and the runs are listed under Sources.
 
 Outline and orientation
 -----------------------
@@ -41,11 +42,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 51,535
+     - 60,548
    * - standard-cell area
-     - 8,334 um2
+     - 9,261 um2
    * - utilization, cells and SRAMs over the core
-     - 56.5%
+     - 58.3%
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -96,7 +97,8 @@ Pins
 ----
 
 The stream pins are placed within a band 40 um high centred on the core's mid-height, and the
-north pins along the north edge. Pins are at least 0.128 um apart and 2 um clear of the corners.
+north pins along the north edge. Pins on one layer are at least 0.128 um apart, and all pins are
+2 um clear of the corners.
 Each pin is a single rectangle on the die edge, and the abstract gives the exact rectangle of
 each. Ranges below are pin centres, from the die origin.
 
@@ -117,14 +119,14 @@ Figures from the routed layout.
      - ``clk``, ``rst_n``, ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser``, ``s_axis_tready``
      - M6
-     - y 280.080 to 305.552, ``clk`` at 290.960
+     - y 280.080 to 284.688, ``s_axis_tdata[15]`` at 317.968, ``clk`` at 283.024
      - 0.069 x 0.032
    * - east
      - output stream
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
        ``m_axis_tready``
      - M6
-     - y 280.976 to 294.032
+     - y 280.080 to 284.560
      - 0.069 x 0.032
    * - north
      - scan inputs
@@ -142,18 +144,19 @@ Figures from the routed layout.
      - scan outputs
      - ``scan_out[16:0]``
      - M5, M7
-     - x 40.908 to 42.924
+     - x 40.764 to 42.768
      - see below
    * - north
      - APB, bus clock and reset, scan enable
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:2]``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``, ``scan_en``
      - M5, M7
-     - x 44.816 to 51.132, ``pclk`` at 47.120
+     - x 45.712 to 63.660, ``pclk`` at 55.164
      - see below
 
-North pins alternate between M5 (0.024 um by 0.084 um) and M7 (0.032 um by 0.069 um). ``pclk``,
-``presetn`` and ``scan_en`` are on M7. The block has 192 signal pins and the two supply pins.
+North pins are on M5 (0.024 um by 0.084 um) or M7 (0.032 um by 0.069 um). ``pclk`` is on M5,
+and ``presetn`` and ``scan_en`` are on M7. The block has 192 signal pins and the two supply
+pins.
 
 Power
 -----
@@ -243,15 +246,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.78% (5.47 mV)
+     - 0.80% (5.58 mV)
      - 2%
-     - 24.57, 149.85
+     - 23.841, 286.47
    * - VSS
-     - 0.83% (5.78 mV)
+     - 0.84% (5.89 mV)
      - 2%
-     - 24.57, 149.58
+     - 23.895, 286.74
    * - power, workload, TT
-     - 54.1 mW, of which 41.1 mW in the SRAMs
+     - 56.7 mW, of which 41.1 mW in the SRAMs
      -
      -
 
@@ -301,33 +304,33 @@ Sources.
      - mean from the pin (ps)
    * - ``clk``
      - SS
-     - 301.0
-     - 327.1
-     - 351.1
-     - 50.1
-     - 25.5
-     - 294.3
+     - 329.6
+     - 340.8
+     - 389.6
+     - 60.0
+     - 13.7
+     - 316.1
    * - ``clk``
      - FF
-     - 167.4
-     - 182.5
-     - 189.8
-     - 22.4
-     - 14.4
-     - 167.8
+     - 183.3
+     - 193.1
+     - 209.9
+     - 26.6
+     - 6.6
+     - 181.0
    * - ``pclk``
      - SS
-     - 68.2
-     - 68.7
-     - 69.1
+     - 67.7
+     - 68.3
+     - 68.8
      - 1.0
-     - 0.5
-     - 56.7
+     - 0.6
+     - 56.9
    * - ``pclk``
      - FF
-     - 36.9
-     - 37.5
-     - 38.0
+     - 36.6
+     - 37.3
+     - 37.7
      - 1.1
      - 0.6
      - 32.1
@@ -436,13 +439,13 @@ Figures from the chain trace of the routed netlist.
      - clock
      - flops
      - polarity
-   * - 0, 8
+   * - 0 to 6, 8 to 14
      - ``clk``
-     - 698
+     - 724
      - non-inverting
-   * - 1 to 7, 9 to 15
+   * - 7, 15
      - ``clk``
-     - 699
+     - 725
      - inverting
    * - 16
      - ``pclk``
@@ -450,7 +453,7 @@ Figures from the chain trace of the routed netlist.
      - non-inverting
    * - all
      -
-     - 11,268
+     - 11,672
      -
 
 In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
@@ -462,8 +465,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database after its ECO round, into
-``build/prd/views/``. The GDS is written by ``make layout``. Each view below is of the routed
-layout named under Sources.
+``build/prd/views/``. The GDS is written by ``make layout`` and copied into the views. Each view
+below is of the routed layout named under Sources.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +478,7 @@ layout named under Sources.
      - corner
      - made from
    * - GDS
-     - ``7_eco.gds``
+     - ``prd_top.gds``
      - final merge, DRC and LVS of the SoC
      -
      - routed DEF and the standard cells' GDS
@@ -483,22 +486,24 @@ layout named under Sources.
      - ``prd_top.lef``
      - floorplan, placement and routing of the SoC
      -
-     - routed database, slow session
+     - routed database
    * - netlist
      - ``prd_top.v``
      - gate-level simulation, equivalence check, flat static timing with the SPEF
      -
-     - routed database, slow session
+     - routed database
    * - Liberty, slow
      - ``prd_top_slow.lib``
      - static timing of the SoC, setup
      - SS, 0.63 V, 100 C
-     - functional SDC without the input driving cell, SS libraries alone
+     - routed database with the slow SPEF, functional SDC without the input driving cell, SS
+       libraries alone
    * - Liberty, fast
      - ``prd_top_fast.lib``
      - static timing of the SoC, hold
      - FF, 0.77 V, 0 C
-     - functional SDC without the input driving cell, FF libraries alone
+     - routed database with the fast SPEF, functional SDC without the input driving cell, FF
+       libraries alone
    * - SPEF, slow and fast
      - ``prd_top_slow.spef``, ``prd_top_fast.spef``
      - flat static timing with the netlist
@@ -515,19 +520,29 @@ layout named under Sources.
      - all
      - the shift constraints as committed
 
-Each Liberty view is written in a session of its own, with only its corner's cell libraries
-loaded, since a view written with both corners loaded took the slow clock-to-output. Its SDC
-leaves out the input driving cell, because a timing model would fold the clock port's driver
-into each arc and the SoC sets its own drivers. The SRAM's typical view is used at both corners
-with the derate of the constraints. ``scan_en`` has no case analysis in these views. They keep
-the hold arcs of the scan ports and leave their setup to ``shift``. The model leaves out path
-exceptions given with ``-through`` or ``-to``, which can make it tighter than the block.
+The SPEF and the Liberty view of a corner are written in a session of their own, one corner at a
+time, with only that corner's cell libraries loaded, since a view written with both corners loaded
+took the slow clock-to-output. The session extracts the routed database, writes the SPEF and reads
+it back before it writes the model, so the model holds the wire parasitics of its SPEF. Its SDC
+leaves out the input driving cell, because a timing model would fold the clock port's driver into
+each arc and the SoC sets its own drivers. The SRAM's typical view is used at both corners with the
+derate of the constraints. The models are of ``func`` with ``scan_en`` held at 0, so ``scan_en``
+and ``scan_in`` have no arcs and ``scan_out`` has only a clock-to-output arc. Scan is timed in the
+SoC from the netlist, the SPEF and the shift SDC. Bits 7, 15, 23 and 31 of ``s_axis_tdata`` reach
+no register and have no arc either. The model leaves out path exceptions given with ``-through`` or
+``-to``, which can make it tighter than the block.
 
-The Liberty views of this layout hold no wire parasitics. The extraction is written to the SPEF
-but not read back before the model is written, and each view is identical to a model written
-from the routed database with no parasitics at all. Its clock-tree arcs at SS come out about
-80 ps shorter than those of a model written with the SPEF. Until the views are rewritten, the
-block must be timed in the SoC from the netlist, the SPEF and the SDC.
+The views check passes on the abstract, both SPEF files and the constraints, and fails on the
+Liberty comparison, which allows 3 ps on each arc of the stream ports. The setup and hold arcs of
+the stream inputs and of ``m_axis_tready`` are up to 17.2 ps more pessimistic than static timing of
+the routed layout with the SPEF at the slow corner, and up to 9.2 ps at the fast corner. No arc is
+more than 0.3 ps optimistic. The models agree within 0.8 ps with the timer of the layout flow,
+which wrote them, and the difference lies in how the two timers calculate the delay of the
+resistive nets of the hold buffers on the input paths. The Liberty views are therefore safe for the
+SoC, at the cost of this margin at the stream inputs, and flat timing from the netlist, the SPEF
+and the SDC does not carry it. The LVS section of the check only takes over the result of the LVS
+check of the sign-off, and it failed because it found no sign-off report to read. LVS passed in the
+sign-off run on the same layout.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
 numbering. The fast corner therefore has the same RC as the slow one. The sign-off timing uses
@@ -575,27 +590,43 @@ bound on it, and it is held to the stepped-position model instead.
      - run
    * - workload
      - 15,000
-     - 9,391
+     - 9,208
      - sign-off run
    * - short spans
      - 15,000
-     - 11,032
+     - 9,318
      - sign-off run
    * - four-position
      - 15,000
-     - 35,367 (70,734 lane cycles against 30,000), open
-     - four-position run
+     - 12,164
+     - sign-off run
+   * - one to seven
+     - 15,000
+     - 13,147
+     - sign-off run
+   * - tail decisions
+     - 15,000
+     - 9,324
+     - sign-off run
    * - long spans
      - model, 19,268
-     - see the README's targets table
-     -
+     - 18,502, a miss against 15,000
+     - sign-off run
+   * - mixed
+     - 15,000
+     - 18,072, a miss
+     - mixed-sector run
 
-The four-position sector (4,608 spans of four positions between four pinned positions) misses
-its bound, so the block is not signed off. The run is one of the judged bench runs and is
-pending in the sign-off configuration. A lane holds two spans, each keeps its place for about 31
-cycles, and the four trailing pinned steps run inside the loop. The change that covers it, a
-pipelined tail for the trailing pinned steps and more span places a lane, is given in the
-specification, sections "Throughput" and "Lane pipeline".
+The long-span sector meets its model bound and is listed as a miss against the requirement's
+literal bound of 15,000 cycles. The mixed sector holds 4,580 spans of one position, one of 28
+and 27 of 512, each after four pinned positions. A lane starts at most five spans in the time
+that a place is held, about 25 cycles for a span of one position, so a sector of mostly very
+short spans mixed with long ones exceeds both the stepped-position model (14,736 cycles here)
+and the bound. The judged bench holds at most 12 runs, and the mixed sector is not one of them.
+
+The Liberty views fail the views check. Their setup and hold arcs at the stream inputs and at
+``m_axis_tready`` are up to 17.2 ps more pessimistic than static timing with the SPEF at SS and
+up to 9.2 ps at FF, against a limit of 3 ps (see Hand-off views).
 
 The sign-off checks also have these limits:
 
@@ -614,18 +645,17 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The whole sign-off run on the layout of commit caddf5e, which ended in SIGNOFF PASS (run
-       record "Signed-off layout"). ``make signoff`` from a clean checkout of commit e1b0aae
-       repeated it with the same slacks and drop.
+     - The whole sign-off run of commit 545452a from a clean checkout. It passed 28 checks and
+       failed only the comparison with the recorded figures, which were those of the earlier
+       layout.
    * - routed layout
-     - The database after the ECO round of that layout, which the sign-off run judged, and its
-       DEF.
+     - The database after the ECO round of that run, which the sign-off run judged, and its DEF.
    * - views
-     - ``make views`` on the routed layout.
+     - ``make views`` and ``make views_check`` on the routed layout.
    * - chain trace
      - The chain trace of the scan shift check, on the netlist of the routed layout.
    * - static timing session
      - Static timing of the routed database with the slow or fast libraries alone, the SPEF of
        the views and the functional SDC without the driving cell.
-   * - four-position run
-     - ``make tput-short`` at commit caddf5e (run record "Four-position spans").
+   * - mixed-sector run
+     - ``make tput-mixed`` at commit 2bceb9c, outside the judged bench runs.

@@ -1,18 +1,23 @@
 name,figure,value
+prd,bench_four_span_rerun_cycles,12164
 prd,bench_lanes,2
-prd,bench_rerun_cycles,9391
-prd,bench_short_span_rerun_cycles,11032
-prd,cell_area_um2,8334.34
+prd,bench_long_span_rerun_cycles,18502
+prd,bench_one_to_seven_rerun_cycles,13147
+prd,bench_rerun_cycles,9208
+prd,bench_short_span_rerun_cycles,9318
+prd,bench_tail_span_rerun_cycles,9324
+prd,cell_area_um2,9260.97
 prd,core_area_um2,51002.6
 prd,die_area_um2,52482.8
 prd,excepted_endpoints,714
 prd,exceptions,24
-prd,hold_slack_ns,0.009853
+prd,hold_slack_ns,0.012216
 prd,max_delays_ns,1
 prd,period_ns,1
-prd,power_mw,54.1187
-prd,rerun_lane_cycles,18782
-prd,setup_slack_ns,0.032579
-prd,synth_cells,42487
-prd,timed_endpoints,45824
-prd,wire_length_um,372210
+prd,power_mw,56.6633
+prd,rerun_lane_cycles,18416
+prd,rerun_worst_lane_cycles,24328
+prd,setup_slack_ns,0.016448
+prd,synth_cells,50412
+prd,timed_endpoints,47440
+prd,wire_length_um,432265
