@@ -71,6 +71,36 @@ standard-cell area reported at placement.
      - 0
      - 7,973 (55.6%)
      - Signed-off layout
+   * - rerun change, frozen outline
+     - 312d80a
+     - ECO round, sign-off checks of the layout
+     - placed -27.4, finish -6.3, ECO -6.3, sign-off +16.4
+     - placed -318
+     - finish -1.3, ECO +1.6, sign-off +12.2
+     - 0
+     - 0
+     - 8,805 (57.1%)
+     - Closure in the frozen outline
+   * - clean checkout, make signoff
+     - 545452a
+     - ECO round, sign-off, project checks
+     - sign-off +16.4
+     - 0
+     - sign-off +12.2
+     - 0
+     - 0
+     - 8,805 (57.1%)
+     - Closure in the frozen outline
+   * - clean checkout, make release
+     - e201f1c
+     - ECO round, sign-off PASS, release run PASS, views
+     - sign-off +16.4
+     - 0
+     - sign-off +12.2
+     - 0
+     - 0
+     - 8,805 (57.1%)
+     - Release 1.0
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

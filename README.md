@@ -12,16 +12,16 @@ at 1.0 GHz.
 
 ## Status
 
-`make signoff` from a clean checkout of commit 545452a rebuilt the block to GDS, passed every
-check of the sign-off command but the comparison with the recorded figures, which still held
-the first release's layout, and passed every project check. The recorded figures were renewed
-from that build (`runs/signoff.csv`). The four-position sector, the one open requirement of the
-first release, now takes 12,164 cycles with two lanes against 15,000. The known limits below
-remain.
+`make signoff` from a clean checkout of commit e201f1c rebuilt the block from synthesis to GDS
+and ended in SIGNOFF PASS (29 checks passed, the recorded figures compared), and every project
+check passed in the same run. The four-position sector, the one open requirement of the first
+release, now takes 12,164 cycles with two lanes against 15,000. The known limits below remain,
+and `signoff/pending` lists each with its figure.The release run of the sign-off command on the
+same build also ended in SIGNOFF PASS (run record "Release 1.0").
 
 ## Targets and results
 
-Figures are from the whole sign-off run of a clean checkout of commit 545452a
+Figures are from the whole sign-off run of a clean checkout of commit e201f1c
 (`runs/signoff.csv`) and from the project's own checks in the same run, unless the row says
 otherwise. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths,
 power, IR drop) is an estimate.
@@ -67,11 +67,18 @@ power, IR drop) is an estimate.
   than static timing of the layout, against the views check's 3 ps limit. The two timers
   calculate the resistive hold-buffer nets on the input paths differently (run record "Release
   1.0").
-- Eight mutants survive, each with the reason or the test given in `signoff/pending`.
+- Eight mutants survive. Each still needs a better test or a run that shows it changes nothing
+  at the ports (`signoff/pending`).
 - The row fetch of each lane is about 4,900 cells against the planned 1,000, and a lane with
   its tail 13,100 against 12,000 (run record "Rerun throughput change").
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
 - The block is flat, so flat timing across a hierarchy does not apply.
+
+## Releases
+
+| release | commit | sign-off | notes |
+|---|---|---|---|
+| 1.0 | e201f1c | SIGNOFF PASS, release run PASS | first release that meets the four-position bound; views check fails on the Liberty arcs listed above |
 
 ## Using the block
 
