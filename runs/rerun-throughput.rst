@@ -51,9 +51,11 @@ The "before" column is the old design run by the new testbench under Verilator, 
 column the judged runs of the sign-off command (``build/signoff/prd-bench``) and, for the mixed
 sector, ``make tput-mixed``. Every run is bit-exact against the model.
 
-At three and four lanes the judged runs also pass (``make bench-lanes``): the four-position
-sector takes 8,061 and 6,811 cycles, the one-to-seven sector 9,004 and 7,179, against 10,000 and
-7,500.
+At three and four lanes every judged run also passes: ``make bench-lanes`` on a clean checkout
+of commit e201f1c passed all 36 runs (12 runs at 2, 3 and 4 lanes) on the simulator. The
+four-position sector takes 8,061 and 6,811 cycles, the one-to-seven sector 9,010 and 7,213, and
+the long-span sector 12,423 and 9,418, against 10,000 and 7,500 (the long-span sector against its
+model).
 
 Places and fetch storage
 ------------------------
