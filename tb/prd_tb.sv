@@ -167,6 +167,34 @@ module prd_tb;
                      model.span_rows));
   endtask
 
+  // Idle data and the sink's ready take their own generator, so that the test's stimulus does
+  // not depend on the design's timing and two versions of the design see the same sectors.
+  int unsigned cycle_state = 32'h2545_f491;
+
+  function automatic int unsigned cycle_random();
+    cycle_state ^= cycle_state << 13;
+    cycle_state ^= cycle_state >> 17;
+    cycle_state ^= cycle_state << 5;
+    return cycle_state;
+  endfunction
+
+  // port trace
+  // +port_trace prints every output, and the handshake inputs, at each falling clock edge, so
+  // that two versions of the design can be compared on one run.
+  bit port_trace = 0;
+
+  initial
+    port_trace = $test$plusargs("port_trace");
+
+  always @(negedge clk)
+    if (port_trace)
+      $display("PORT clk %0d %b %h %b %b %b %b %h", cycle, s_axis_tready, m_axis_tdata, m_axis_tvalid,
+               m_axis_tlast, m_axis_tuser, m_ready, scan_out);
+
+  always @(negedge pclk)
+    if (port_trace)
+      $display("PORT pclk %0d %h %b %b %b %b", cycle, prdata, pready, pslverr, psel, penable);
+
   // stream checker, source, sink and core reset, all on one edge
   always @(posedge clk) begin
     bit accepted;
@@ -273,13 +301,13 @@ module prd_tb;
         if (gap_left > 0)
           gap_left--;
         s_valid <= #(clk_skew) 0;
-        s_data <= #(clk_skew) $urandom;
-        s_last <= #(clk_skew) $urandom;
-        s_user <= #(clk_skew) $urandom;
+        s_data <= #(clk_skew) cycle_random();
+        s_last <= #(clk_skew) cycle_random() & 1;
+        s_user <= #(clk_skew) cycle_random() & 1;
       end
     end
 
-    m_ready <= #(clk_skew) ready_percent >= 100 || $urandom_range(0, 99) < ready_percent;
+    m_ready <= #(clk_skew) ready_percent >= 100 || cycle_random() % 100 < ready_percent;
   end
 
   // apb reset checks
@@ -1377,6 +1405,7 @@ module prd_tb;
         lane_cycle_budget > LANE_CYCLE_BUDGET)
       fail("a bound plusarg may only tighten its bound");
     void'($urandom(seed));
+    cycle_state ^= seed;
 
     max_cycles = 3_000_000;
     fork
