@@ -807,6 +807,30 @@ module prd_tb;
     expect_lengths(45, 60);
     run_pattern(2, 0);
     report_sector("tail_span_rerun_cycles", 2, 1);
+
+    // pinned singles inside long spans
+    // Every third position of a span is pinned to 1 and position L-2 to 0. States 4 to 7 of the
+    // tail's first level are then invalid, and some carry stale metrics below the best valid one.
+    set_sector(63);
+    new_sector(63);
+    p = 4;
+    while (positions - p > 165) begin
+      int length;
+      length = $urandom_range(101, 161);
+      mark(p, length);
+      for (int q = p + 2; q < p + length - 1; q += 3)
+        {disputed[q], truth[q]} = 2'b01;
+      {disputed[p + length - 3], truth[p + length - 3]} = 2'b00;
+      p += length + 4;
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(shape_head == 4 && shape_gap_min == 4 && shape_gap_max == 4 && shape_last_tail,
+                 "pinned runs of four, last span with tail");
+    expect_shape(shape_shortest >= 101 && shape_longest <= 161, "span lengths 101 to 161");
+    run_pattern(2, 0);
+    if (results_seen != 4)
+      fail($sformatf("%0d results, expected 4", results_seen));
   endtask
 
   // long spans
