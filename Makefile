@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth equivalence early signoff ci release
+.PHONY: FORCE synth equivalence early signoff ci release mutant_ports mutant_ports_bad
 
 # content stamps
 # A stage depends on a stamp that lists the hash of each input and its settings. The stamp is
@@ -52,7 +52,7 @@ signoff: $(RESULTS_DIR)/7_eco.gds
 # The views are checked against the release run's report. The layout sessions take eight threads
 # each, so only the one-thread check sessions run side by side.
 RELEASE_OUT := build/signoff/$(LEVEL)-release
-RELEASE_BAD := floorplan_check_bad slvt_check_bad acs_slack_bad port_skew_bad views_check_bad
+RELEASE_BAD := floorplan_check_bad slvt_check_bad acs_slack_bad port_skew_bad views_check_bad mutant_ports_bad
 
 release:
 	$(MAKE) signoff
@@ -61,8 +61,21 @@ release:
 	$(MAKE) -j 4 views_check SIGNOFF_REPORT=$(RELEASE_OUT)/report.json
 	$(MAKE) $(RELEASE_BAD) SIGNOFF_REPORT=$(RELEASE_OUT)/report.json
 
+# surviving mutants against the design's own port traces on every bench run
+MUTANT_DIR ?= build/signoff/$(LEVEL)/mutants
+CAUGHT_MUTANT = $(shell awk -F, '$$3 == "caught" { print $$1; exit }' $(MUTANT_DIR)/mutants.csv)
+SIGNOFF_CHECKS += mutant_ports
+
+mutant_ports:
+	$(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --report $(MUTANT_DIR)/../report.json --out build/mutant_ports
+
+mutant_ports_bad:
+	test -n "$(CAUGHT_MUTANT)"
+	! $(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --numbers $(CAUGHT_MUTANT) --out build/mutant_ports_bad
+
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
+	$(MAKE) mutant_ports mutant_ports_bad MUTANT_DIR=build/signoff/$(LEVEL)-bench/mutants
 	$(MAKE) synth
 	$(MAKE) floorplan place
 	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
