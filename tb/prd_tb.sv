@@ -691,6 +691,7 @@ module prd_tb;
   endtask
 
   task automatic test_short_spans();
+    int p;
     read_lanes();
     new_sector(255);
     fill_runs(0, positions, 1, 64, 4, 64, 1);
@@ -699,6 +700,31 @@ module prd_tb;
     ready_percent = 100;
     run_pattern(2, 6);
     report_sector("short_span_rerun_cycles", 2, 1);
+
+    // spans of five or six rows, each followed by short spans
+    // A short span's last step can then reach a lane while the row builder still writes the
+    // four rows of the long span's flush, and must wait for it.
+    set_sector(63);
+    new_sector(63);
+    p = 4;
+    while (positions - p > 120) begin
+      int length;
+      length = $urandom_range(73, 100);
+      mark(p, length);
+      p += length + 4;
+      repeat ($urandom_range(1, 3)) begin
+        length = $urandom_range(1, 4);
+        mark(p, length);
+        p += length + 4;
+      end
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(shape_head == 4 && shape_gap_min == 4, "pinned runs of four between spans");
+    expect_shape(shape_shortest == 1 && shape_longest >= 73, "spans of 1 to 4 and of 73 to 100");
+    run_pattern(2, 6);
+    if (results_seen != 4)
+      fail($sformatf("%0d results, expected 4", results_seen));
   endtask
 
   task automatic test_four_spans();
