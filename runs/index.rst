@@ -104,3 +104,6 @@ standard-cell area reported at placement.
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.
+
+The bench changes that answer the surviving mutants of release 1.0 are recorded under Mutant
+survivors.

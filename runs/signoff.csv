@@ -2,10 +2,10 @@ name,figure,value
 prd,bench_four_span_rerun_cycles,12164
 prd,bench_lanes,2
 prd,bench_long_span_rerun_cycles,18502
-prd,bench_one_to_seven_rerun_cycles,13147
-prd,bench_rerun_cycles,9208
-prd,bench_short_span_rerun_cycles,9318
-prd,bench_tail_span_rerun_cycles,9324
+prd,bench_one_to_seven_rerun_cycles,13164
+prd,bench_rerun_cycles,9883
+prd,bench_short_span_rerun_cycles,9522
+prd,bench_tail_span_rerun_cycles,9365
 prd,cell_area_um2,9260.97
 prd,core_area_um2,51002.6
 prd,die_area_um2,52482.8

@@ -1,0 +1,93 @@
+Mutant survivors
+================
+
+The whole sign-off run of commit e201f1c caught 26 of 30 mutants over all modules and 16 of
+20 in control logic, which meets both bars, but left eight survivors (5, 6, 17, 25, 93, 94,
+96 and 103). Each needed a better test, or a reason with a run that shows it changes
+nothing at the ports. The draw is taken from each expression's own text, so the numbers below
+stay the same while the RTL does not change.
+
+Port comparison
+---------------
+
+``make mutant_ports`` runs the sign-off's mutant build of the bench on every judged run, once
+with no mutant and once for each survivor that the report names, with ``+port_trace``. The
+bench then prints every output, and the handshake inputs, at each falling clock edge. A
+survivor passes when its trace equals the design's, or when the same beats and APB responses
+appear in other cycles. ``make mutant_ports_bad`` runs it on the first caught mutant (0), which
+changes the ports of one run, and must fail.
+
+The first comparison showed that a mutant that moved a result by a few cycles also received
+different sectors. The bench drew its idle stream data and the sink's ready from the test's own
+generator, once a cycle, so every later draw depended on the design's timing. These draws now
+have a generator of their own (commit eb51db2). The judged runs' sectors changed with it, and
+so did four figures (workload 9,208 to 9,883 cycles, short spans 9,318 to 9,522, one to seven
+13,147 to 13,164, tail spans 9,324 to 9,365). The four-position and long-span sectors have no
+random shape and kept their figures.
+
+New tests
+---------
+
+Mutant 5 holds the valid flag of the upper half of the tail's first level at 1. Its first
+decision can then come from an invalid state whose stale metric compares lower. No run had a
+span whose states 4 to 7 were all invalid after the first tail level. The tail_spans run now
+ends with a sector of spans of 101 to 161 positions, each with a pinned 1 at every third
+position and a pinned 0 at L-2 (commit e33dbad), and mutant 5 fails five beats of it.
+
+Mutant 29 makes the stepper's row count wrap after four rows, so that a span of five rows
+reserves one row of the row builder's time instead of four, and the next flush of the lane
+overlaps the last one's rows. The old short_spans sector reached it by chance, and the new
+generator lost that case. The run now ends with a sector of spans of 73 to 100 positions, each
+followed by one to three spans of 1 to 4 (commit c5a6c45), and mutant 29 fails 20 beats of it.
+The unchanged design built no flush with more rows than its reserved count over 10,736 flushes
+of nine runs.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - ports on the 12 runs
+     - reason
+   * - 6
+     - lane 0's clock gate enable held at 1
+     - same in every cycle
+     - The gate only saves power. With the clock always on, the lane's data registers also
+       load while every valid flag is low, and the fetch reads the decision and flush outputs
+       only with their valid flags.
+   * - 17
+     - ``rerun_start`` loses its reset
+     - same in every cycle
+     - The pulse can differ only in the second cycle of a core reset, when every unit of the
+       rerun is itself in reset. ``rst_n`` must stay low for at least 20 cycles.
+   * - 25
+     - bit 13 of lane 1's ``tree_pos`` inverted
+     - same in every cycle
+     - The fetch reads only bits 6 to 0 of a flush position, to align the flush to its row.
+       The upper bits of the decision position serve the bench's assertions, which the mutant
+       build leaves out, and synthesis removes them.
+   * - 93
+     - lane 0's ``step_all_valid`` loads in every cycle
+     - same in every cycle
+     - The lane reads the flag only with a span's first step. A step waits on the lane only
+       in the two cycles after a sector-end step, and no step of that sector follows it.
+   * - 94
+     - bit 13 of lane 0's ``step_pos`` held at 0
+     - same in every cycle
+     - As for mutant 25. A carry never moves down, so bits 6 to 0 of later positions do not
+       change.
+   * - 96
+     - the APB request registers load in every ``pclk`` cycle
+     - same in every cycle
+     - The core reads them only while the request is high, between the access phase and
+       ``pready``, and the APB protocol holds ``paddr``, ``pwrite`` and ``pwdata`` stable
+       over that time.
+   * - 103
+     - the row arbiter's turn starts at lane 1 after a start
+     - same beats and responses, other cycles on 5 runs
+     - Only the order of the count and sample reads when both lanes ask in one cycle changes.
+       Results stay bit-exact, and reruns move by -13 to +70 cycles. The specification does not
+       fix that order or the cycle of a result, so no check at the ports can tell the two apart.

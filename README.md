@@ -42,17 +42,17 @@ power, IR drop) is an estimate.
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 |
 | static IR drop, 4 mW per SRAM | 2% per rail | 0.84% (estimate) |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers, router 0, LVS clean |
-| rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,208 cycles (18,416 lane cycles) |
-| rerun, spans 1 to 64 | same bound | 9,318 cycles |
+| rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,883 cycles (19,766 lane cycles) |
+| rerun, spans 1 to 64 | same bound | 9,522 cycles |
 | rerun, four-position spans | same bound | 12,164 cycles (24,328 lane cycles) |
-| rerun, spans 1 to 7 between pinned runs of four | same bound | 13,147 cycles |
-| rerun, spans 45 to 60 | same bound | 9,324 cycles |
+| rerun, spans 1 to 7 between pinned runs of four | same bound | 13,164 cycles |
+| rerun, spans 45 to 60 | same bound | 9,365 cycles |
 | rerun, long spans with single pinned positions | stepped-position model, 19,268 | 18,502 cycles, **above 15,000: known limit** |
 | rerun, mixed one-position and 512-position spans | same bound | **18,072 cycles: known limit** (`make tput-mixed`, commit 2bceb9c) |
 | size | about 50,000 cells, sign-off bar 100,000 | 50,412 synthesized, 60,548 placed |
 | power | | 56.7 mW on the workload (estimate, 41.1 mW in the SRAMs) |
 | coverage | 90% of lines and branches | 99.5% lines, 99.4% branches |
-| mutants | 85% overall, 70% in control | 26 of 30, 16 of 20 |
+| mutants | 85% overall, 70% in control | 27 of 30, 16 of 20; every survivor compared at the ports (`make mutant_ports`) |
 
 ## Known limits and open items
 
@@ -67,8 +67,9 @@ power, IR drop) is an estimate.
   than static timing of the layout, against the views check's 3 ps limit. The two timers
   calculate the resistive hold-buffer nets on the input paths differently (run record "Release
   1.0").
-- Eight mutants survive. Each still needs a better test or a run that shows it changes nothing
-  at the ports (`signoff/pending`).
+- Seven mutants survive. Six change no port in any cycle of the judged runs. Mutant 103 starts
+  the row arbiter at the other lane, which moves some results by -13 to +70 cycles without
+  changing them, and no check at the ports can catch it (run record "Mutant survivors").
 - The row fetch of each lane is about 4,900 cells against the planned 1,000, and a lane with
   its tail 13,100 against 12,000 (run record "Rerun throughput change").
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
@@ -84,7 +85,7 @@ power, IR drop) is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through the sign-off command, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, the floorplan check (called by `.ci/run`) |
+| `make ci` | the test command: bench, coverage and mutants through the sign-off command, the port comparison of surviving mutants and its bad-input run, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, the floorplan check (called by `.ci/run`) |
 | `make synth` | synthesis at the slow corner into `build/prd/synth.v` |
 | `make layout` | floorplan, placement, clock tree, routing, finish and the ECO round, to `build/prd/7_eco.gds` |
 | `make views` | hand-off views in `build/prd/views/`: GDS, abstract LEF, netlist, Liberty and SPEF of both corners, each corner in a session of its own, SDC of both modes |
@@ -92,6 +93,7 @@ power, IR drop) is an estimate.
 | `make release` | from a clean checkout: `make signoff`, the sign-off command's release run, the views and their check, and every bad-input check |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make bench`, `make bench-lanes`, `make tput-mixed` | the testbench, the same at 2, 3 and 4 lanes, the mixed-span sector outside the judged runs |
+| `make mutant_ports` | each surviving mutant of the last sign-off run against the design's port trace on every judged run (part of `make signoff` and `make ci`) |
 
 Every stage saves its database in `build/prd/` and reruns only when the content of its inputs
 changes. `build/` is a local link to a cache folder and is never committed.
