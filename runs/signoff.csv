@@ -14,8 +14,8 @@ prd,exceptions,24
 prd,hold_slack_ns,0.012216
 prd,max_delays_ns,1
 prd,period_ns,1
-prd,power_mw,56.6633
-prd,rerun_lane_cycles,18416
+prd,power_mw,57.0849
+prd,rerun_lane_cycles,19766
 prd,rerun_worst_lane_cycles,24328
 prd,setup_slack_ns,0.016448
 prd,synth_cells,50412
