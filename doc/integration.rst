@@ -9,10 +9,10 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-The block is not signed off, because two sectors miss the rerun bound (see Known limits). The
-whole sign-off run of commit 545452a passed every check except the comparison with the recorded
-figures, which still held those of the earlier layout. Every table names the run that its
-figures come from, and the runs are listed under Sources.
+The whole sign-off run of a clean checkout of commit 6e034db passed every check except the
+comparison with the recorded figures, which commit 12ba070 renews. Two sectors still miss the
+requirement's literal rerun bound (see Known limits). Every table names
+the run that its figures come from, and the runs are listed under Sources.
 
 Outline and orientation
 -----------------------
@@ -590,11 +590,11 @@ bound on it, and it is held to the stepped-position model instead.
      - run
    * - workload
      - 15,000
-     - 9,208
+     - 9,883
      - sign-off run
    * - short spans
      - 15,000
-     - 9,318
+     - 9,522
      - sign-off run
    * - four-position
      - 15,000
@@ -602,11 +602,11 @@ bound on it, and it is held to the stepped-position model instead.
      - sign-off run
    * - one to seven
      - 15,000
-     - 13,147
+     - 13,164
      - sign-off run
    * - tail decisions
      - 15,000
-     - 9,324
+     - 9,365
      - sign-off run
    * - long spans
      - model, 19,268
@@ -645,9 +645,9 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The whole sign-off run of commit 545452a from a clean checkout. It passed 28 checks and
-       failed only the comparison with the recorded figures, which were those of the earlier
-       layout.
+     - ``make signoff`` in a clean checkout of commit 6e034db, which passed every check except
+       the comparison with the recorded figures. Its layout is that of commit 545452a and release 1.0
+       (e201f1c), rebuilt from the same RTL and scripts, with the same slacks and clock figures.
    * - routed layout
      - The database after the ECO round of that run, which the sign-off run judged, and its DEF.
    * - views

@@ -101,6 +101,16 @@ standard-cell area reported at placement.
      - 0
      - 8,805 (57.1%)
      - Release 1.0
+   * - clean checkout, make signoff
+     - 6e034db
+     - ECO round, sign-off (record failed), project checks
+     - sign-off +16.4
+     - 0
+     - sign-off +12.2
+     - 0
+     - 0
+     - 8,805 (57.1%)
+     - Mutant survivors
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

@@ -91,3 +91,21 @@ Survivors
      - Only the order of the count and sample reads when both lanes ask in one cycle changes.
        Results stay bit-exact, and reruns move by -13 to +70 cycles. The specification does not
        fix that order or the cycle of a result, so no check at the ports can tell the two apart.
+
+Sign-off runs
+-------------
+
+``make signoff`` in a clean checkout of commit 6e034db rebuilt the layout of release 1.0 with
+the same slacks and passed every check of the sign-off command except the comparison with the
+recorded figures (28 passed). The bench figures had been renewed by a bench-only run, which
+left the workload's lane-cycle figure at 18,416 against the run's 19,766. Commit 12ba070
+records it. The mutant check caught 27 of 30 and 16 of 20, and the project checks passed,
+``make mutant_ports`` among them::
+
+   PASS  mutants      2 of 2 items passed, 3399 s
+   FAIL  record       23 of 24 items passed, 0 s
+           fail rerun_lane_cycles: 19766, recorded as 18416 (within 368)
+   MUTANT PORTS PASS: 7 mutants change no transfer at the ports on 12 runs
+
+Not run on the new bench: ``make bench-lanes`` (2, 3 and 4 lanes) and ``make tput-mixed``,
+which were last run at commit e201f1c.

@@ -12,16 +12,19 @@ at 1.0 GHz.
 
 ## Status
 
-`make signoff` from a clean checkout of commit e201f1c rebuilt the block from synthesis to GDS
-and ended in SIGNOFF PASS (29 checks passed, the recorded figures compared), and every project
-check passed in the same run. The four-position sector, the one open requirement of the first
-release, now takes 12,164 cycles with two lanes against 15,000. The known limits below remain,
-and `signoff/pending` lists each with its figure.The release run of the sign-off command on the
-same build also ended in SIGNOFF PASS (run record "Release 1.0").
+`make signoff` from a clean checkout of commit 6e034db rebuilt the block from synthesis to GDS.
+Every check of the sign-off command passed except the comparison with the recorded figures
+(SIGNOFF FAIL, 28 passed), because the bench figures had been renewed without the workload's
+lane-cycle figure that derives from them. Commit 12ba070 renews that figure, and the whole run
+is repeated on it. Every project check passed in the run of 6e034db. The layout is the one of
+release 1.0 (commit e201f1c), rebuilt from the same RTL and scripts. Since that release the
+testbench has two more sectors and generators that do not depend on the design's timing, and
+every surviving mutant is compared at the ports. The known limits below remain, and
+`signoff/pending` lists each with its figure.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of a clean checkout of commit e201f1c
+Figures are from the whole sign-off run of a clean checkout of commit 6e034db
 (`runs/signoff.csv`) and from the project's own checks in the same run, unless the row says
 otherwise. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths,
 power, IR drop) is an estimate.
@@ -50,7 +53,7 @@ power, IR drop) is an estimate.
 | rerun, long spans with single pinned positions | stepped-position model, 19,268 | 18,502 cycles, **above 15,000: known limit** |
 | rerun, mixed one-position and 512-position spans | same bound | **18,072 cycles: known limit** (`make tput-mixed`, commit 2bceb9c) |
 | size | about 50,000 cells, sign-off bar 100,000 | 50,412 synthesized, 60,548 placed |
-| power | | 56.7 mW on the workload (estimate, 41.1 mW in the SRAMs) |
+| power | | 57.1 mW on the workload (estimate) |
 | coverage | 90% of lines and branches | 99.5% lines, 99.4% branches |
 | mutants | 85% overall, 70% in control | 27 of 30, 16 of 20; every survivor compared at the ports (`make mutant_ports`) |
 
