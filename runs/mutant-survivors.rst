@@ -107,5 +107,8 @@ records it. The mutant check caught 27 of 30 and 16 of 20, and the project check
            fail rerun_lane_cycles: 19766, recorded as 18416 (within 368)
    MUTANT PORTS PASS: 7 mutants change no transfer at the ports on 12 runs
 
-Not run on the new bench: ``make bench-lanes`` (2, 3 and 4 lanes) and ``make tput-mixed``,
-which were last run at commit e201f1c.
+On the bench of commit 89d7eb4, ``make bench-lanes`` passed all 36 runs at two, three and
+four lanes on the simulator, whose random sequence differs from the sign-off's (workload 9,593,
+6,663 and 5,576 cycles, four-position sector 12,164, 8,061 and 6,811). ``make tput-mixed``
+still fails as listed in ``signoff/pending`` (18,072 cycles against the model limit of 14,736
+and 15,000 with two lanes).
