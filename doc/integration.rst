@@ -9,9 +9,8 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-The whole sign-off run of a clean checkout of commit 6e034db passed every check except the
-comparison with the recorded figures, which commit 12ba070 renews. Two sectors still miss the
-requirement's literal rerun bound (see Known limits). Every table names
+The whole sign-off run of a clean checkout of commit 12ba070 ended in SIGNOFF PASS. Two
+sectors still miss the requirement's literal rerun bound (see Known limits). Every table names
 the run that its figures come from, and the runs are listed under Sources.
 
 Outline and orientation
@@ -645,8 +644,9 @@ Sources
    * - name
      - run
    * - sign-off run
-     - ``make signoff`` in a clean checkout of commit 6e034db, which passed every check except
-       the comparison with the recorded figures. Its layout is that of commit 545452a and release 1.0
+     - ``make signoff`` in a clean checkout of commit 12ba070, which ended in SIGNOFF PASS with
+       the recorded figures compared. Its layout was rebuilt in the same clone at commit
+       6e034db, and is that of commit 545452a and release 1.0
        (e201f1c), rebuilt from the same RTL and scripts, with the same slacks and clock figures.
    * - routed layout
      - The database after the ECO round of that run, which the sign-off run judged, and its DEF.

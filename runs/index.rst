@@ -111,6 +111,16 @@ standard-cell area reported at placement.
      - 0
      - 8,805 (57.1%)
      - Mutant survivors
+   * - clean checkout, make signoff
+     - 12ba070
+     - sign-off PASS on the layout of 6e034db, project checks
+     - sign-off +16.4
+     - 0
+     - sign-off +12.2
+     - 0
+     - 0
+     - 8,805 (57.1%)
+     - Mutant survivors
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

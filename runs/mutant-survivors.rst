@@ -112,3 +112,14 @@ four lanes on the simulator, whose random sequence differs from the sign-off's (
 6,663 and 5,576 cycles, four-position sector 12,164, 8,061 and 6,811). ``make tput-mixed``
 still fails as listed in ``signoff/pending`` (18,072 cycles against the model limit of 14,736
 and 15,000 with two lanes).
+
+The same clean clone, updated to commit 12ba070, ran ``make signoff`` again. Nothing in the
+layout's inputs had changed, so it reused the layout, and the run ended in SIGNOFF PASS with
+the recorded figures compared and every project check passing::
+
+   PASS  mutants      2 of 2 items passed, 3717 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS prd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   acs worst slack 34.0 ps, loop and tail
+   MUTANT PORTS PASS: 7 mutants change no transfer at the ports on 12 runs

@@ -12,19 +12,18 @@ at 1.0 GHz.
 
 ## Status
 
-`make signoff` from a clean checkout of commit 6e034db rebuilt the block from synthesis to GDS.
-Every check of the sign-off command passed except the comparison with the recorded figures
-(SIGNOFF FAIL, 28 passed), because the bench figures had been renewed without the workload's
-lane-cycle figure that derives from them. Commit 12ba070 renews that figure, and the whole run
-is repeated on it. Every project check passed in the run of 6e034db. The layout is the one of
-release 1.0 (commit e201f1c), rebuilt from the same RTL and scripts. Since that release the
-testbench has two more sectors and generators that do not depend on the design's timing, and
-every surviving mutant is compared at the ports. The known limits below remain, and
+`make signoff` from a clean checkout of commit 12ba070 ended in SIGNOFF PASS (29 checks passed,
+the recorded figures compared), and every project check passed in the same run. It reused the
+layout that the same clean clone had rebuilt from synthesis to GDS at commit 6e034db, whose
+inputs 12ba070 leaves unchanged. That layout is the one of release 1.0 (commit e201f1c),
+rebuilt from the same RTL and scripts. Since that release the testbench has two more sectors
+and generators that do not depend on the design's timing, and every surviving mutant is
+compared at the ports (run record "Mutant survivors"). The known limits below remain, and
 `signoff/pending` lists each with its figure.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of a clean checkout of commit 6e034db
+Figures are from the whole sign-off run of a clean checkout of commit 12ba070
 (`runs/signoff.csv`) and from the project's own checks in the same run, unless the row says
 otherwise. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths,
 power, IR drop) is an estimate.
