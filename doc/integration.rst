@@ -245,15 +245,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.80% (5.58 mV)
+     - 0.80% (5.61 mV)
      - 2%
      - 23.841, 286.47
    * - VSS
-     - 0.84% (5.89 mV)
+     - 0.85% (5.95 mV)
      - 2%
      - 23.895, 286.74
    * - power, workload, TT
-     - 56.7 mW, of which 41.1 mW in the SRAMs
+     - 57.1 mW, of which 41.1 mW in the SRAMs
      -
      -
 

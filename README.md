@@ -42,7 +42,7 @@ power, IR drop) is an estimate.
 | SLVT share | at most 35% of cells | 4.5% |
 | outline and utilization | frozen at 87.48 x 599.94 um, about 53% | die 52,483 um2; 54.6% at the start, 58.3% after layout |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 |
-| static IR drop, 4 mW per SRAM | 2% per rail | 0.84% (estimate) |
+| static IR drop, 4 mW per SRAM | 2% per rail | 0.85% (estimate) |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers, router 0, LVS clean |
 | rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,883 cycles (19,766 lane cycles) |
 | rerun, spans 1 to 64 | same bound | 9,522 cycles |
