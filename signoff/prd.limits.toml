@@ -72,10 +72,17 @@ figure = "rerun_lane_cycles"
 value = "bench_rerun_cycles * bench_lanes"
 max = 30000
 
-# worst case of the same requirement: 4,608 four-position spans between four-position pinned runs
+# limiting cases of the same requirement, each span after exactly four pinned positions
+# 4,608 spans of four positions
 [[goal]]
 figure = "rerun_worst_lane_cycles"
 value = "bench_four_span_rerun_cycles * bench_lanes"
+max = 30000
+
+# 4,580 spans of one position, 27 of 512 and one of 28
+[[goal]]
+figure = "rerun_mixed_lane_cycles"
+value = "bench_mixed_span_rerun_cycles * bench_lanes"
 max = 30000
 
 # outline fixed at RTL freeze: die 87.48 x 599.94 um, 7:1, 53% starting utilization of the frozen netlist

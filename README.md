@@ -63,8 +63,9 @@ power, IR drop) is an estimate.
   long-span sector) needs 36,576 trellis steps, and at one step a cycle it takes 18,502 cycles
   with two lanes against 15,000. No lane count meets the literal bound on it.
 - Five span places a lane start at most one short span about every five cycles, so a sector of
-  mostly one-position spans mixed with long ones takes 18,072 cycles. It is measured outside the
-  judged bench, which holds its maximum of 12 runs.
+  mostly one-position spans mixed with long ones takes 18,072 cycles, 36,144 lane cycles against
+  the specification's 30,000 (goal `rerun_mixed_lane_cycles`). The block is not signed off on
+  that goal, which `signoff/pending` lists.
 - The hand-off Liberty's stream-input setup and hold arcs are up to 17.2 ps more pessimistic
   than static timing of the layout, against the views check's 3 ps limit. The two timers
   calculate the resistive hold-buffer nets on the input paths differently (run record "Release
