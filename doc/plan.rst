@@ -89,9 +89,11 @@ positions. The first span of a sector starts at position 0 unless positions 0 to
 pinned. A span ends at its last disputed position L before the next run of at least four
 pinned positions, or at the sector end. Pinned runs shorter than four stay inside the span. The
 lane's add-compare-select loop steps from the span's first position S to L. The four trailing
-pinned positions L+1 to L+4 are resolved by the lane's tail, outside the loop, and a span that
-reaches the sector end is stepped to P-1 and has no tail. The scheduler hands each span with its
-start state, the four pinned values before S, so no row before S is read for it.
+pinned positions L+1 to L+4 are resolved by the lane's tail, outside the loop. A span that is
+followed by fewer than four pinned positions before the sector end is a sector-end span. The
+loop steps it to P-1, through its short pinned run as through any pinned run inside a span, and
+it has no tail. The scheduler hands each span with its start state, the four pinned values
+before S, so no row before S is read for it.
 
 A span's own positions are its disputed positions from S to L. Its trailing positions belong
 to the pinned run after it, so a row that holds only trailing positions of a span receives no
@@ -102,9 +104,9 @@ Scheduler
 
 ``prd_scheduler`` reads one mask word in each cycle that the mask port gives it, decodes 18 flags
 at a time and skips pinned runs. It hands spans in sector order, one a cycle at most, to the lane
-that holds the fewest spans, provided that it holds fewer than ``PLACES``. A place freed in the
-same cycle counts as free. A lane takes its next spans while the current one is still running
-and fetches ahead.
+that holds the fewest spans in its places, provided that it has a free place and a free entry
+in its span list (below). A place freed in the same cycle counts as free. A lane takes its next
+spans while the current one is still running and fetches ahead.
 
 The scheduler publishes a settled row. Every row below it has been read from the mask,
 decoded, and had each of its spans handed to a lane. Because a lane steps only through
@@ -126,40 +128,57 @@ the row of L and, when the trailing positions run into it, the next row. That ro
 therefore have arrived before L is presented. Rows that hold only trailing positions are read
 but not stepped.
 
-A lane has ``PLACES`` places, each holding one handed span from hand-off until the last row
-write that the span owes has been issued to the mask port. One place is running and the rest
-are waiting, so the fetch of the next spans and the write-back of finished ones overlap the
-loop. ``PLACES`` is 5. With the tail in place, a place on the four-position sector is held 26.3
-cycles on average (9.7 from hand-off to the first step, 3.2 of steps, 7.0 from the last step to
-the flush and 5.3 to the last write), and all five places are held in 99% of the rerun, so
-the places set the rate. Four places miss the bound on the one-to-seven sector (15,604 cycles
-with two lanes), and five meet it with 12% to spare (run record "Rerun throughput change").
+A lane has ``PLACES`` places. A place holds one handed span from hand-off until its last loop
+step, the step of L or of P-1, and is free in the next cycle. One place is running and the rest
+are waiting, so the hand-off latency of the next spans overlaps the steps of earlier ones.
+Everything that the later stages need leaves the place with the span. Each row task carries its
+row's column range and whether it ends the span, the step of L carries the samples and pins of
+the four trailing positions to the tail, and each decision and flush carries its position to
+the row builder. A place therefore no longer marks a span as unfinished.
 
-The fetch storage follows from the read latency and ``PLACES``. A row requested in cycle t is
-granted at t+2, its words and pins arrive at t+5, and its first step can leave at t+6, so the
-read latency R is 6 cycles. A last step reaches the lane a cycle after it leaves the stepper
-and its flush returns seven cycles later, so the flush latency F is 8 cycles.
+Each lane keeps its handed spans in hand-off order in a span list of ``LIST`` entries, each the
+first row of a span. A span enters the list at hand-off and leaves it once its last decision is
+in a combiner entry or its last direct row write has been issued, which for a sector-end span
+is after its closing. The head of the list is the lane's oldest unfinished span, and it bounds
+the merger. The list bounds the spans of a lane that are past their place and not yet written,
+which sizes the combiner.
+
+Release 1.0 held a place until the span's last row write, 26.3 cycles on average on the
+four-position sector (9.7 from hand-off to the first step, 3.2 of steps, 7.0 from the last step
+to the flush and 5.3 from the flush to the last row write). Five places then started a span
+about every 5.3 cycles, and the mixed sector took 18,072 cycles with two lanes. With the place
+freed after the steps, the 12.3 cycles of flush and write-back move to the list.
+
+The fetch reads ahead by rows. The scheduler hands a span as soon as it is found and a lane has
+room, and the fetch requests the rows of its places in hand-off order while the loop steps
+earlier spans. One read of a row serves every span of the lane that needs it. When a span's
+first row is the row that the fetch requested last, no new read is made, and the span's steps,
+its tail and its row task take their samples and pins from the row already held. Short spans
+share rows (a row of 18 holds about 3.6 spans of the mixed sector), so the count and sample
+ports carry at most one read of a row for each lane, about 1,300 a lane on the short part of the
+mixed sector.
+
+The fetch storage follows from the read latency, the step rate and the row builder. A row
+requested in cycle t is granted at t+2, its words and pins arrive at t+5, and its first step can
+leave at t+6, so the read latency R is 6 cycles. A last step reaches the lane a cycle after it
+leaves the stepper and its flush returns seven cycles later, so the flush latency F is 8 cycles.
+``PLACES``, ``LIST``, the row tasks and the sample rows are set from the occupancy measured on
+the limiting sectors, and are no larger than those sectors need (run record "Place release").
 
 Sample rows
-   Three rows of samples. The stepper needs the row it is on, the next row requested R cycles
-   ahead, and at L the row that the trailing positions run into. At one short span about every
-   five cycles and 1.4 rows a span, R covers about 1.7 rows in flight.
+   The stepper needs the row it is on, the next row requested R cycles ahead, and at L the row
+   that the trailing positions run into.
 
 Row tasks
-   ``PLACES`` + 1 = 6. A task holds one row of one span (row, column range, pinned flags and
-   values, place) from its request until the combiner takes the built row. For a short span
-   that is about 21 of the 26 cycles of its place, or about 1.1 x ``PLACES`` tasks at 1.4 rows
-   a span. In a long span the builder trails the stepper by about three rows (the 47-step
-   decision delay and the pipeline), and with the row being stepped, the next row and one built
-   row waiting for the combiner that makes six.
+   A task holds one row of one span from its request until the combiner takes the built row. In
+   a long span the builder trails the stepper by about three rows (the 47-step decision delay
+   and the pipeline), and the row being stepped, the next row and one built row waiting for the
+   combiner come on top.
 
 Piece and flush queues
    None. A built row stays in its task until the combiner takes it. A last step leaves the
    stepper only if the row builder will be idle F cycles later, counting each flush as one
    cycle and a cycle for each row of its span, so a flush never waits.
-
-With two lanes, one more task a lane costs about 150 cells and saves about 550 cycles on the
-four-position sector, and one sample row less misses the bound on the one-to-seven sector.
 
 Write combiner
 ~~~~~~~~~~~~~~
@@ -172,17 +191,22 @@ disputed columns take the lane decision.
 A row whose disputed positions all belong to one span is assembled by that lane's row builder
 and written as soon as it is complete. It never takes a combiner entry. A row that holds
 positions of two or more spans takes an entry and is written when the last of those spans is
-done. An entry is taken when the first piece of a shared row reaches the combiner, which
-is always after the span that sends it was handed to a lane. Such a row is either a first or
-last row of a span that holds a place and is not finished, or the one row that the last handed span shares with the next, unhanded span. Each
-of the ``PLACES`` x LANES places holds at most one span with two boundary rows, so at most
-2 x ``PLACES`` x LANES + 1 shared rows can be open at once. The combiner has exactly that many
-entries (21 with two lanes) and therefore can never be full when a shared row needs one. An
-entry holds the row, its 18 values and the count of its disputed columns still to come. The
-pieces of one row carry the same pinned flags and values, since they come from the same count
-words, and own disjoint columns, so the piece that closes the row supplies the flags and no
-flag or cover word is stored. No lane ever waits for
-an entry, and the rerun cannot hang on the combiner.
+done. An entry holds the row, its 18 values and the count of its disputed columns still to
+come. The pieces of one row carry the same pinned flags and values, since they come from the
+same count words, and own disjoint columns, so the piece that closes the row supplies the flags
+and no flag or cover word is stored.
+
+The combiner has 2 x ``LIST`` x LANES + 1 entries and is never full when a shared row needs one.
+An entry is open from the first piece of its row until the last. While it is open, some span
+that touches the row has not yet sent its piece for it. A span sends its pieces in row order,
+and its last piece reaches the combiner before it leaves its lane's list, so that span is either
+in a list or is not yet handed. Spans are handed in sector order, so of the spans not yet handed
+only the first can share a row with a handed span, and only one row. A span can hold an entry
+open only for its first or its last row, since every row between them holds its positions alone.
+Every open entry is therefore the first or last row of a listed span, or the one row that the
+last handed span shares with the next, which is at most 2 x ``LIST`` x LANES + 1 rows. No lane
+ever waits for an entry, and the rerun cannot hang on the combiner. A simulation assertion
+checks that a free entry is found for every new shared row.
 
 With the combiner, the mask port carries at most three accesses for every row in a rerun (the
 scheduler read, one write and the merger read), which is 6,144 for a full sector whatever the
@@ -192,14 +216,22 @@ Output merger
 ~~~~~~~~~~~~~
 
 ``prd_merger`` reads mask words in row order and turns rows of 18 positions into beats of 16
-positions, so eight rows give nine beats. It reads a row only when the row lies below both the
-settled row and the first row of the oldest span that has been found but is not finished. Each
-fetch reports the first row of its oldest unfinished span, and the scheduler takes the lowest
-of these and the settled row over two cycles from one snapshot, which only delays the merger. A
-span counts as finished once every row write it owes has been issued to the mask port. Because
-the port serves requests in order, the merger never reads a row before its decisions are in
-it, and never reads a row whose spans have not yet been found. The next read is accepted once
-the last beat of the result has been sent.
+positions, so eight rows give nine beats. It reads a row only when the row lies below the merger
+bound, the lowest of the heads of the lanes' span lists, the lowest row with an open combiner
+entry and the settled row. Each term is registered in the cycle in which it changes, and the
+bound is formed from one snapshot of the three registered terms and registered again, which
+only delays the merger. The settled row is delayed through a register of its own like the
+list heads, so that a span handed in the cycle in which the scheduler settles its row is in the
+snapshot, and a span's last piece enters its combiner entry in the cycle in which the span
+leaves its list, so that the snapshot sees the one or the other.
+
+A span counts as finished once its last decision is in a combiner entry or its last direct row
+write has been issued to the mask port. Because the port serves requests in order, the merger
+never reads a row before its decisions are in it, and never reads a row whose spans have not
+yet been found. The place no longer bounds the merger, so a span whose place is free but whose
+rows are not written, such as the last span of a sector alone in row 2,047 between its last
+step and its direct write, holds the bound through its list entry. The next read is accepted
+once the last beat of the result has been sent.
 
 Trellis
 -------
@@ -324,7 +356,8 @@ Throughput
 The rerun time is counted from the cycle after the last input beat of a read is accepted to
 the cycle in which the last output beat is accepted. The testbench prints it as
 ``FIGURE rerun_cycles`` for the workload sector, as ``FIGURE four_span_rerun_cycles`` for the
-four-position sector, and the lane count, read from the CONFIG register, as ``FIGURE lanes``.
+four-position sector, as ``FIGURE mixed_span_rerun_cycles`` for the mixed sector, and the lane
+count, read from the CONFIG register, as ``FIGURE lanes``.
 
 The requirement bounds the rerun of a sector with half its positions disputed, in spans of up
 to 512 positions, at 30,000 / LANES cycles. It is read here as a sector whose spans hold half
@@ -356,20 +389,21 @@ rerun without disputed positions uses no lane and must take at most 2R + 32 cycl
 
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
 half its positions has at most 4,609 spans, and 4,608 unless a span starts at position 0
-and another ends at P-1. The sector of 4,608 four-position spans between
-four-position pinned runs therefore gives the model's lane term its largest value. With two
-lanes the model gives (18,432 + 9,216) / 2 + 4 + 400 = 14,228 cycles, so a lane must start a
-span about every six cycles, four of them loop steps. This is what the tail and the number of
-places are sized for.
+and another ends at P-1. With 4,608 spans the model's lane term takes its largest value,
+(18,432 + 9,216) / 2 = 13,824 cycles with two lanes, whatever the span lengths. The lengths
+decide how a lane spends those cycles. A span of four positions takes four steps and leaves two
+cycles of overhead, so the four-position sector needs a start about every six cycles.
 
-The places set a second floor that the model leaves out. A lane starts at most ``PLACES`` spans
-in the time that a place is held, about 25 cycles for a span of one position, so a span shorter
-than about three positions costs its lane about five cycles rather than its steps and two. A
-sector whose spans hold half its positions but are mostly one to three positions long, mixed
-with long spans, therefore exceeds both the model and 30,000 / N. The mixed sector of 4,580
-one-position spans, one of 28 and 27 of 512, each after four pinned positions, is the case
-measured. It is not one of the judged runs, because the judged bench holds at most 12 runs, and
-it is listed as a miss with its figure.
+The overhead of a span binds hardest when the disputed positions are split between a few spans
+of 512 and as many one-position spans as the pinned positions allow. The mixed sector holds
+4,580 spans of one position, 27 of 512 and one of 28, each after exactly four pinned positions.
+Its long spans take 13,852 loop steps, so at 15,000 cycles with two lanes the short spans have
+30,000 - 13,852 = 16,148 lane cycles, about 3.5 cycles each. A lane must therefore start a
+one-position span about every third cycle, sustained, and its loop must step whenever a span is
+ready. The model bounds the mixed sector at 13,824 + 512 + 400 = 14,736 cycles with two lanes,
+the same lane term as the four-position sector with the longest span of 512. The mixed sector
+is the limiting case for the places, the span list and the fetch, and the four-position and
+one-to-seven sectors for the loop.
 
 Test sectors
 ~~~~~~~~~~~~
@@ -399,6 +433,10 @@ model and held to the stepped-position model.
    * - tail decisions
      - spans of 45 to 60 positions, pinned runs of 45 to 60
      - 30,000 / N
+   * - mixed
+     - 4,580 spans of one position, 27 of 512 and one of 28 in random order, pinned runs of
+       exactly four
+     - 30,000 / N
    * - long spans
      - 72 spans of 508 positions, each with 252 single pinned positions inside, pinned runs of
        exactly four between them
@@ -411,6 +449,15 @@ sector is built from three reads with T(n) = n, and positions on which the reads
 disputed. In the tail-decision sector, spans of 47 positions or more receive all three of the tail's
 decisions inside the span, and spans of 45 and 46 one and two. Its taps and samples are chosen
 so that the valid states often disagree 47 steps back, which exercises the best-state choice.
+
+The mixed sector shares the four-position run and prints its own figure after that sector's.
+Its spans are in random order, and its last span ends at P-1.
+
+Two more cases sit in the pinned-head run, with the output always ready. In the first, the
+last span of a full sector is positions 36,855 to 36,863, alone in row 2,047, so that between
+its last step and its direct write only its list entry keeps the merger out of that row. In
+the others, a sector ends with one, two and three pinned positions after its last disputed
+position, so that the loop must step the sector-end span through them.
 
 The long-span sector starts with a pinned run of four and its last span reaches the sector
 end (4 + 72 x 508 + 71 x 4 = 36,864). It is half disputed in spans of up to 512, yet its spans
@@ -617,7 +664,9 @@ holds the layout to them and reports the starting utilization of the netlist it 
 
 The rerun change (tail and span places) added cells after the freeze. Its netlist has 7,516 um2
 of standard cells, so the starting utilization in the frozen outline is 54.6%, and 57.1% after
-placement. The fetch storage was sized to need so that the outline stays as frozen.
+placement. The fetch storage was sized to need so that the outline stays as frozen. The place
+release must fit the same outline with a starting utilization no higher than 54.6%, and the
+fetch storage is sized from need toward the planned 53% rather than the outline grown.
 
 Three SRAMs stand in a column against the west core edge and three against the east edge,
 unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
@@ -672,7 +721,9 @@ strip, with the scan ports. No chain ends on the first flop of a synchronizer. `
 Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane and one for
 each lane's metric and survivor bank, one for the accumulate path, one for the scheduler and
 merger, and one for each register bank with an enable. Their test enable is ``scan_en``, so every
-gated clock runs in shift. Synchronizers sit behind ``prd_sync`` and SRAMs behind ``prd_sram``.
+gated clock runs in shift. A lane's gate and its fetch's stay open while the lane's span list is
+not empty, so a span whose place is free is never frozen in the tail or the row builder.
+Synchronizers sit behind ``prd_sync`` and SRAMs behind ``prd_sram``.
 
 Size and lane count
 -------------------
