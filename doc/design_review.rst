@@ -6,8 +6,10 @@ cases through it. Findings R1 to R11 came from the first review and were fixed i
 second review raised five further cases, S1 to S5, against the fixed plan. The change that takes
 the trailing pinned steps out of the loop was reviewed as T1 to T3 before it was designed, and
 its specification was reviewed once more, by working concrete cases against the requirements
-alone, as U1 to U11. Runs are
-named as in the testbench.
+alone, as U1 to U11. Release 1.0 missed the rerun bound on the mixed sector (T4). The change
+that frees a span's place when the span leaves the loop was planned against T4 to T6, and its
+specification was then reviewed by working concrete cases against the requirements alone, as
+V1 to V8. Runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +220,86 @@ named as in the testbench.
      - low
      - Synthesis and the starting utilization were measured again on the changed netlist.
      - the run record of the change, the floorplan check
+
+   * - T4
+     - The four-position sector is not the worst case for the overhead of a span. 4,580
+       one-position spans, 27 of 512 and one of 28, each after four pinned positions, leave
+       about 3.5 lane cycles for each short span with two lanes. Release 1.0 starts a span about
+       every 5.3 cycles and takes 18,072 cycles against 15,000 and the model's 14,736.
+     - high
+     - The mixed sector is the limiting case of the specification. A place is freed when its
+       span leaves the loop, and the fetch reads ahead by rows.
+     - ``four_spans`` (the mixed sector shares the run), at two, three and four lanes
+   * - T5
+     - With places freed at the last step, the last span of a sector (36,855 to 36,863, alone
+       in row 2,047) has no place, no tail and no combiner entry until its direct write, so the
+       merger could read row 2,047 early. The same window opens behind a long pinned head.
+     - high
+     - Each lane keeps an in-order span list until a span's writes are done, and the merger is
+       bounded by the list heads and the settled row. A lane's gate stays open while its list
+       is not empty.
+     - ``pinned_head`` (last span alone in the last row, output always ready)
+   * - T6
+     - A sector can end with a disputed position at 36,862 and a pinned one at 36,863. With
+       taps (4, 8, 4, 0, 0) and a sample of 16, stepping 36,863 changes the decision at 36,862
+       from 0 to 1, so the span cannot be closed at its last disputed position.
+     - medium
+     - A sector-end span is stepped to P-1 through its short pinned run before the best-state
+       tree closes it.
+     - ``pinned_head`` (sectors ending with one, two and three pinned positions)
+   * - V1
+     - A one-position span whose piece closes a shared row leaves its list in that cycle, so
+       neither its list nor an open entry covers the row until the write is granted. If the
+       scheduler wins the mask port in the next cycle, the merger reads the accumulate pass's
+       word for that row.
+     - high
+     - A span stays in its list until its last write, direct or closing a shared row, is
+       granted by the mask arbiter. The combiner's open rows add nothing to the bound and are
+       not a term of it.
+     - ``four_spans``, ``shared_rows``, ``pinned_head``, and the combiner's assertions
+   * - V2
+     - Fetching ahead by rows, a lane that requested row 100 last in one rerun would take the
+       same row's old samples and pins for a span in row 100 of the next read.
+     - high
+     - The fetch forgets the row requested last and its sample rows at the start of every
+       rerun, and the bound registers are cleared there too.
+     - ``random``, ``workload`` (three reads of one sector)
+   * - V3
+     - The specification no longer gave the places, the list, the row tasks, the sample rows
+       or the combiner entries, so the assertion and the size could not be checked.
+     - medium
+     - Each is given with its derivation and the measured occupancy.
+     - the run record of the change, the floorplan check
+   * - V4
+     - A lane gate enabled only by a list that is not empty suppresses the edge of the hand-off
+       to an empty lane, and the span is lost.
+     - low
+     - The gate is open in the cycle of a hand-off and while the list is not empty.
+     - every sector run
+   * - V5
+     - A sector-end span with two trailing pinned positions would ask for row 2,048, which
+       wraps to row 0 with 256 units.
+     - low
+     - A sector-end span has no trailing positions and reads no row above the sector's last.
+     - ``pinned_head``
+   * - V6
+     - The combiner proof said that only the first span not yet handed can share a row with a
+       handed one. Several one-position spans can.
+     - low
+     - The proof counts the one row that all of them share.
+     - ``four_spans``
+   * - V7
+     - The place-time figures of release 1.0 add up to 25.2 cycles, not 26.3, and the short
+       spans have 3.2 cycles each within the model's 14,736 rather than 3.5.
+     - low
+     - The specification gives both, and the list is sized for one start about every 3.1
+       cycles.
+     - the run record of the change
+   * - V8
+     - With one lane's list full and the other's free, the lane choice could be read as waiting.
+     - low
+     - The scheduler chooses among the lanes that have both a free place and a free list entry.
+     - ``four_spans``, ``random``
 
 The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
 flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that

@@ -432,6 +432,6 @@ Where requests meet
    * - scheduler read, decision writes and merger read on the mask SRAM port
      - Not visible at the ports. The port may grant them in any order with the same result,
        because the scheduler reads every row before any decision is written to it, and the
-       merger reads a row only after every write to it has been issued.
+       merger reads a row only after every write to it has been granted.
    * - a read arriving while the previous result is still being sent
      - held by ``s_axis_tready`` = 0 until the cycle after the last output beat is accepted

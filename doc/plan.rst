@@ -104,8 +104,9 @@ Scheduler
 
 ``prd_scheduler`` reads one mask word in each cycle that the mask port gives it, decodes 18 flags
 at a time and skips pinned runs. It hands spans in sector order, one a cycle at most, to the lane
-that holds the fewest spans in its places, provided that it has a free place and a free entry
-in its span list (below). A place freed in the same cycle counts as free. A lane takes its next
+with the fewest spans in its places among the lanes that have both a free place and a free entry
+in their span lists (below), and waits only while no lane has both. A place freed in the same
+cycle counts as free. A lane takes its next
 spans while the current one is still running and fetches ahead.
 
 The scheduler publishes a settled row. Every row below it has been read from the mask,
@@ -126,7 +127,8 @@ touches it.
 The step of position L carries the samples and pinned values of L+1 to L+4 as well, taken from
 the row of L and, when the trailing positions run into it, the next row. That row must
 therefore have arrived before L is presented. Rows that hold only trailing positions are read
-but not stepped.
+but not stepped. A sector-end span has no trailing positions, so its last row is the sector's
+last row and no row above it is read.
 
 A lane has ``PLACES`` places. A place holds one handed span from hand-off until its last loop
 step, the step of L or of P-1, and is free in the next cycle. One place is running and the rest
@@ -139,13 +141,15 @@ the row builder. A place therefore no longer marks a span as unfinished.
 Each lane keeps its handed spans in hand-off order in a span list of ``LIST`` entries, each the
 first row of a span. A span enters the list at hand-off and leaves it once its last decision is
 in a combiner entry or its last direct row write has been issued, which for a sector-end span
-is after its closing. The head of the list is the lane's oldest unfinished span, and it bounds
+is after its closing. A write counts as issued when the mask arbiter grants it. When a span's
+last piece closes a shared row, the span stays in its list until that row's write is granted. The head of the list is the lane's oldest unfinished span, and it bounds
 the merger. The list bounds the spans of a lane that are past their place and not yet written,
 which sizes the combiner.
 
 Release 1.0 held a place until the span's last row write, 26.3 cycles on average on the
-four-position sector (9.7 from hand-off to the first step, 3.2 of steps, 7.0 from the last step
-to the flush and 5.3 from the flush to the last row write). Five places then started a span
+four-position sector (9.7 from hand-off to the first step, 3.2 from the first step to the last,
+7.0 from the last step to the flush and 5.3 from the flush to the last row write, with 1.1
+cycles that the probe of that release did not assign). Five places then started a span
 about every 5.3 cycles, and the mixed sector took 18,072 cycles with two lanes. With the place
 freed after the steps, the 12.3 cycles of flush and write-back move to the list.
 
@@ -153,7 +157,9 @@ The fetch reads ahead by rows. The scheduler hands a span as soon as it is found
 room, and the fetch requests the rows of its places in hand-off order while the loop steps
 earlier spans. One read of a row serves every span of the lane that needs it. When a span's
 first row is the row that the fetch requested last, no new read is made, and the span's steps,
-its tail and its row task take their samples and pins from the row already held. Short spans
+its tail and its row task take their samples and pins from the row already held. The
+accumulate pass rewrites every count and sample word between reruns, so the fetch forgets the
+row requested last, and every sample row it holds, at the start of each rerun. Short spans
 share rows (a row of 18 holds about 3.6 spans of the mixed sector), so the count and sample
 ports carry at most one read of a row for each lane, about 1,300 a lane on the short part of the
 mixed sector.
@@ -197,14 +203,16 @@ same count words, and own disjoint columns, so the piece that closes the row sup
 and no flag or cover word is stored.
 
 The combiner has 2 x ``LIST`` x LANES + 1 entries and is never full when a shared row needs one.
-An entry is open from the first piece of its row until the last. While it is open, some span
-that touches the row has not yet sent its piece for it. A span sends its pieces in row order,
-and its last piece reaches the combiner before it leaves its lane's list, so that span is either
-in a list or is not yet handed. Spans are handed in sector order, so of the spans not yet handed
-only the first can share a row with a handed span, and only one row. A span can hold an entry
-open only for its first or its last row, since every row between them holds its positions alone.
-Every open entry is therefore the first or last row of a listed span, or the one row that the
-last handed span shares with the next, which is at most 2 x ``LIST`` x LANES + 1 rows. No lane
+An entry is held from the first piece of its row until the row's write is granted. Until the
+last piece arrives, some span that touches the row has not yet sent its piece for it. A span
+sends its pieces in row order and stays in its lane's list until its last piece is in the
+combiner, so that span is either listed or not yet handed. After the last piece arrives, the
+span that sent it stays listed until the write is granted. Spans are handed in sector order, so
+the spans not yet handed that share a row with a handed span all lie in one row. A span can
+hold an entry only for its first or its last row, since every row between them holds its
+positions alone. Every held entry is therefore the first or last row of a listed span, or the
+one row that the handed spans share with the spans not yet handed, which is at most
+2 x ``LIST`` x LANES + 1 rows. No lane
 ever waits for an entry, and the rerun cannot hang on the combiner. A simulation assertion
 checks that a free entry is found for every new shared row.
 
@@ -217,20 +225,23 @@ Output merger
 
 ``prd_merger`` reads mask words in row order and turns rows of 18 positions into beats of 16
 positions, so eight rows give nine beats. It reads a row only when the row lies below the merger
-bound, the lowest of the heads of the lanes' span lists, the lowest row with an open combiner
-entry and the settled row. Each term is registered in the cycle in which it changes, and the
-bound is formed from one snapshot of the three registered terms and registered again, which
-only delays the merger. The settled row is delayed through a register of its own like the
-list heads, so that a span handed in the cycle in which the scheduler settles its row is in the
-snapshot, and a span's last piece enters its combiner entry in the cycle in which the span
-leaves its list, so that the snapshot sees the one or the other.
+bound, the lowest of the heads of the lanes' span lists and the settled row. The heads and the
+settled row are registered in the cycle in which they change, and the bound is formed from one
+snapshot of them and registered again, which only delays the merger. The settled row passes
+through a register of its own, so that a span handed in the cycle in which the scheduler
+settles its row is already in its list when the snapshot is taken. The bound registers are
+cleared at the start of each rerun.
 
-A span counts as finished once its last decision is in a combiner entry or its last direct row
-write has been issued to the mask port. Because the port serves requests in order, the merger
-never reads a row before its decisions are in it, and never reads a row whose spans have not
-yet been found. The place no longer bounds the merger, so a span whose place is free but whose
-rows are not written, such as the last span of a sector alone in row 2,047 between its last
-step and its direct write, holds the bound through its list entry. The next read is accepted
+A span counts as finished once it leaves its list, when its last decision is in a combiner
+entry that stays open or its last write, direct or closing a shared row, has been granted by
+the mask arbiter. Every row that holds a decision still on its way to the mask therefore lies
+at or above the first row of a listed span, and a row whose spans are not yet all handed lies
+at or above the settled row. Because the port serves requests in order, the merger never reads
+a row before its decisions are in it, and never reads a row whose spans have not yet been
+found. A row with an open combiner entry is always at or above the head of a list, so the
+combiner needs no term of its own in the bound. The place no longer bounds the merger, so the
+last span of a sector alone in row 2,047, whose place is free from its last step until its
+direct write is granted, holds the bound through its list entry. The next read is accepted
 once the last beat of the result has been sent.
 
 Trellis
@@ -398,10 +409,12 @@ The overhead of a span binds hardest when the disputed positions are split betwe
 of 512 and as many one-position spans as the pinned positions allow. The mixed sector holds
 4,580 spans of one position, 27 of 512 and one of 28, each after exactly four pinned positions.
 Its long spans take 13,852 loop steps, so at 15,000 cycles with two lanes the short spans have
-30,000 - 13,852 = 16,148 lane cycles, about 3.5 cycles each. A lane must therefore start a
-one-position span about every third cycle, sustained, and its loop must step whenever a span is
-ready. The model bounds the mixed sector at 13,824 + 512 + 400 = 14,736 cycles with two lanes,
-the same lane term as the four-position sector with the longest span of 512. The mixed sector
+30,000 - 13,852 = 16,148 lane cycles, about 3.5 cycles each. The model bounds the mixed sector
+at 13,824 + 512 + 400 = 14,736 cycles with two lanes, the same lane term as the four-position
+sector with the longest span of 512. Less the 400 cycles of start and end, that leaves
+2 x 14,336 - 13,852 - 56 = 14,764 lane cycles for the short spans, or 3.2 cycles each, and 3.1
+with a whole long span of imbalance at the end. A lane must therefore start a one-position span
+about every third cycle, sustained, and its loop must step whenever a span is ready. The mixed sector
 is the limiting case for the places, the span list and the fetch, and the four-position and
 one-to-seven sectors for the loop.
 
@@ -721,8 +734,9 @@ strip, with the scan ports. No chain ends on the first flop of a synchronizer. `
 Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane and one for
 each lane's metric and survivor bank, one for the accumulate path, one for the scheduler and
 merger, and one for each register bank with an enable. Their test enable is ``scan_en``, so every
-gated clock runs in shift. A lane's gate and its fetch's stay open while the lane's span list is
-not empty, so a span whose place is free is never frozen in the tail or the row builder.
+gated clock runs in shift. A lane's gate and its fetch's are open in the cycle of a hand-off to
+the lane and while the lane's span list is not empty, so the hand-off is always written and a
+span whose place is free is never frozen in the tail or the row builder.
 Synchronizers sit behind ``prd_sync`` and SRAMs behind ``prd_sram``.
 
 Size and lane count
