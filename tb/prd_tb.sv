@@ -125,7 +125,7 @@ module prd_tb;
   int       pinned_rerun_allowance = PINNED_RERUN_ALLOWANCE;
   int       lane_cycle_budget = LANE_CYCLE_BUDGET;
   int       rerun_limit = 0;
-  bit       sector_reported = 0;
+  bit       figures_reported[string];
 
   task automatic fail(input string message);
     errors++;
@@ -443,11 +443,13 @@ module prd_tb;
   int       positions = 0;
   bit       truth[];
   bit       disputed[];
+  int       forced_sample[int];
 
   function automatic void new_sector(input int units_m1);
     positions = (units_m1 + 1) * POSITIONS_PER_UNIT;
     truth = new[positions];
     disputed = new[positions];
+    forced_sample.delete();
     foreach (truth[p]) begin
       truth[p] = $urandom & 1;
       disputed[p] = 0;
@@ -490,6 +492,8 @@ module prd_tb;
         for (int k = 0; k < 5; k++)
           j |= ((p - k >= 0) ? int'(truth[p - k]) : int'($urandom & 1)) << k;
         x = expected_sample(taps, j) + $urandom_range(0, 2 * noise) - noise;
+        if (forced_sample.exists(p))
+          x = forced_sample[p];
         if (x > 31)
           x = 31;
         if (x < -32)
@@ -673,7 +677,7 @@ module prd_tb;
     else
       $display("%s: model limit %0d, %0d lane cycles, not held to %0d", figure, rerun_limit, rerun_cycles * lanes,
                lane_cycle_budget);
-    sector_reported = 1;
+    figures_reported[figure] = 1;
     if (lane_budget && rerun_cycles * lanes > lane_cycle_budget)
       fail($sformatf("%s %0d times %0d lanes is above %0d", figure, rerun_cycles, lanes, lane_cycle_budget));
   endtask
@@ -738,6 +742,8 @@ module prd_tb;
     expect_lengths(4, 4);
     run_pattern(2, 6);
     report_sector("four_span_rerun_cycles", 2, 1);
+
+    mixed_sector(4);
   endtask
 
   // one to seven
@@ -901,12 +907,10 @@ module prd_tb;
   // mixed spans
   // 4,580 spans of one position, one of 28 and 27 of 512 in random order, every span behind a
   // pinned run of four. The spans hold exactly half of the sector and the last one ends at the
-  // sector end. Most spans are too short to cover the time that a place is held, which the
-  // stepped-position model does not count.
-  task automatic test_mixed_spans();
+  // sector end.
+  task automatic mixed_sector(input int expected_results);
     int lengths[$];
     int p;
-    read_lanes();
     new_sector(255);
     repeat (4580) lengths.push_back(1);
     lengths.push_back(28);
@@ -935,7 +939,12 @@ module prd_tb;
                  shape_lengths.exists(512) && shape_lengths[1] == 4580 && shape_lengths[28] == 1 &&
                  shape_lengths[512] == 27, "4,580 spans of one, one of 28 and 27 of 512");
     run_pattern(2, 12);
-    report_sector("mixed_span_rerun_cycles", 2, 1);
+    report_sector("mixed_span_rerun_cycles", expected_results, 1);
+  endtask
+
+  task automatic test_mixed_spans();
+    read_lanes();
+    mixed_sector(2);
   endtask
 
   task automatic random_config();
@@ -1010,9 +1019,95 @@ module prd_tb;
     new_sector(6);
     run_pattern(2, 8);
 
-    if (results_seen != 11)
-      fail($sformatf("%0d results, expected 11", results_seen));
+    for (int trailing = 1; trailing <= 3; trailing++)
+      end_pinned_sector(trailing);
+    last_row_sector();
+
+    if (results_seen != 19)
+      fail($sformatf("%0d results, expected 19", results_seen));
     apb_check(ADDR_STATUS);
+  endtask
+
+  // model spans of the last rerun against the built sector
+  task automatic expect_model_spans();
+    expect_shape(model.spans == shape_spans && model.span_steps == shape_stepped &&
+                 model.disputed_positions == disputed_count(),
+                 $sformatf("model counts %0d spans, %0d stepped, %0d disputed; bench built %0d, %0d, %0d",
+                           model.spans, model.span_steps, model.disputed_positions, shape_spans, shape_stepped,
+                           disputed_count()));
+  endtask
+
+  // one to three pinned positions at the sector end
+  // With one, the last span is forced to samples 8, 16 and 4 behind the start state 1101, and P-1
+  // to a sample of 16. Under taps 4, 8, 4, 0, 0 that sample turns the decision at P-2 from 0 to 1,
+  // which the model's trellis cut before P-1 confirms.
+  task automatic end_pinned_sector(input int trailing);
+    bit pinned[], value[], whole[], cut[];
+    int last;
+    new_sector(6);
+    last = positions - 1 - trailing;
+    fill_runs(0, last - 12, 1, 40, 4, 30, 1);
+    mark(last - 2, 3);
+    if (trailing == 1) begin
+      {truth[last - 6], truth[last - 5], truth[last - 4], truth[last - 3]} = 4'b1101;
+      for (int p = last - 2; p < positions; p++)
+        truth[p] = 1;
+      forced_sample[last - 2] = 8;
+      forced_sample[last - 1] = 16;
+      forced_sample[last] = 4;
+      forced_sample[last + 1] = 16;
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(!shape_last_tail, "last span not at the sector end");
+    for (int p = last; p < positions; p++)
+      expect_shape(disputed[p] == (p == last),
+                   $sformatf("last disputed position not at P-%0d with the rest pinned", trailing + 1));
+    run_pattern(2, 6);
+    expect_model_spans();
+
+    if (trailing == 1) begin
+      expect_shape(model.read_taps[0] == 4 && model.read_taps[1] == 8 && model.read_taps[2] == 4 &&
+                   model.read_taps[3] == 0 && model.read_taps[4] == 0, "taps other than 4, 8, 4, 0, 0");
+      expect_shape(model.sample[last + 1] == 16 && truth[last + 1], "P-1 not pinned to 1 with a sample of 16");
+      pinned = new[positions];
+      value = new[positions];
+      foreach (pinned[p]) begin
+        pinned[p] = !disputed[p];
+        value[p] = truth[p];
+      end
+      trellis(positions, model.read_taps, model.sample, pinned, value, whole);
+      trellis(positions - 1, model.read_taps, model.sample, pinned, value, cut);
+      expect_shape(whole[last] == 1 && cut[last] == 0,
+                   $sformatf("decision at P-2 is %0d, and %0d without the step at P-1", whole[last], cut[last]));
+    end
+  endtask
+
+  // last span alone in the last row
+  // Row 2,047 holds pinned positions 36,846 to 36,854 and the span 36,855 to 36,863. The span
+  // before it ends at 36,841, so its trailing positions close row 2,046 and no other span
+  // touches the last row.
+  task automatic last_row_sector();
+    int alone, previous;
+    set_sector(255);
+    new_sector(255);
+    alone = positions - 9;
+    fill_runs(0, alone - 25, 1, 40, 4, 30, 1);
+    mark(alone - 19, 6);
+    mark(alone, 9);
+    measure_shape();
+    show_shape();
+    previous = alone - 1;
+    while (previous > 0 && !disputed[previous])
+      previous--;
+    expect_shape(alone == 36855 && alone / 18 == 2047 && alone % 18 == 9 && !shape_last_tail,
+                 "last span not at 36,855 to the sector end");
+    for (int p = alone; p < positions; p++)
+      expect_shape(disputed[p], $sformatf("position %0d of the last span pinned", p));
+    expect_shape(previous == 36841 && (previous + 4) / 18 == 2046 && (previous + 4) % 18 == 17,
+                 $sformatf("span before the last one ends at %0d, expected 36,841", previous));
+    run_pattern(2, 6);
+    expect_model_spans();
   endtask
 
   // spans separated by four pinned positions in mid-row, two long ones among them
@@ -1437,6 +1532,7 @@ module prd_tb;
   // main
   initial begin
     longint max_cycles;
+    string figures[$];
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
@@ -1493,10 +1589,24 @@ module prd_tb;
     endcase
 
     wait_quiet();
-    if (test_name inside {"workload", "short_spans", "four_spans", "one_to_seven", "tail_spans", "long_spans",
-                          "mixed_spans"} &&
-        !sector_reported)
-      fail("sector run ended without its rerun figure");
+
+    // figures that each sector run owes
+    case (test_name)
+      "workload":     figures.push_back("rerun_cycles");
+      "short_spans":  figures.push_back("short_span_rerun_cycles");
+      "four_spans": begin
+        figures.push_back("four_span_rerun_cycles");
+        figures.push_back("mixed_span_rerun_cycles");
+      end
+      "one_to_seven": figures.push_back("one_to_seven_rerun_cycles");
+      "tail_spans":   figures.push_back("tail_span_rerun_cycles");
+      "long_spans":   figures.push_back("long_span_rerun_cycles");
+      "mixed_spans":  figures.push_back("mixed_span_rerun_cycles");
+      default: ;
+    endcase
+    foreach (figures[i])
+      if (!figures_reported.exists(figures[i]))
+        fail({"sector run ended without its figure ", figures[i]});
     $display("%s: %0d results, %0d beats accepted, %0d cycles", test_name, results_seen, beats_accepted, cycle);
     if (errors > 0) begin
       $display("BENCH FAIL with %0d errors, first: %s", errors, first_error);
