@@ -2,7 +2,7 @@ module prd_combiner
   import prd_rerun_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int PLACES = 5
+  parameter int ENTRIES = 21
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
@@ -16,11 +16,11 @@ module prd_combiner
   output logic [10:0]            mask_row,
   output logic [35:0]            mask_wdata,
   input  logic                   mask_grant,
-  output logic [LANES-1:0]       span_done
+  output logic [LANES-1:0]       span_done,
+  input  logic [11:0]            merge_row,
+  output logic                   row_open
 );
 
-  // every place holds at most two boundary rows, and one more waits for the next span
-  localparam int ENTRIES = 2 * PLACES * LANES + 1;
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
 
   logic unit_rst;
@@ -244,6 +244,21 @@ module prd_combiner
         end
       end
     end
+  end
+
+  // open rows up to the row after the merger's next one, registered, so that the check still
+  // covers the row the merger reads in the next cycle
+  logic [11:0] merge_reach;
+
+  assign merge_reach = merge_row + 12'd1;
+
+  always_ff @(posedge gated_clk) begin
+    logic open;
+    open = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      open = open | (entry_valid[e] & ({1'b0, entry_row[e]} <= merge_reach));
+    end
+    row_open <= open;
   end
 
   // writes leave in order, and a span is done once its last piece has left

@@ -1,7 +1,11 @@
 module prd_fetch
   import prd_rerun_pkg::*;
 #(
-  parameter int PLACES = 5
+  parameter int PLACES = 5,
+  parameter int SPANS = 10,
+  parameter int TASKS = 6,
+  parameter int PIECES = 6,
+  parameter int SAMPLE_ROWS = 3
 ) (
   input  logic               clk,
   input  logic               rst_sync_n,
@@ -13,7 +17,10 @@ module prd_fetch
   input  logic               span_valid,
   input  span_t              span,
   input  logic               span_done,
+  output logic               place_done,
   output logic [10:0]        oldest_row,
+  output logic               oldest_two,
+  output logic               spans_held,
   output logic               row_req,
   output logic [10:0]        row_req_row,
   input  logic               row_grant,
@@ -45,17 +52,17 @@ module prd_fetch
   input  logic               piece_grant
 );
 
-  // storage, sized from the places and the read latency
-  localparam int TASKS = PLACES + 1;
-  localparam int SAMPLE_ROWS = 3;
-
   // cycles from a last step leaving the stepper to its flush
   localparam int FLUSH_DELAY = 8;
 
   localparam int SLOT_BITS = (PLACES > 1) ? $clog2(PLACES) : 1;
   localparam int HELD_BITS = $clog2(PLACES + 1);
+  localparam int LIST_BITS = (SPANS > 1) ? $clog2(SPANS) : 1;
+  localparam int LISTED_BITS = $clog2(SPANS + 1);
   localparam int TASK_BITS = (TASKS > 1) ? $clog2(TASKS) : 1;
   localparam int TASK_COUNT_BITS = $clog2(TASKS + 1);
+  localparam int PIECE_BITS = (PIECES > 1) ? $clog2(PIECES) : 1;
+  localparam int PIECE_COUNT_BITS = $clog2(PIECES + 1);
   localparam int SAMPLE_BITS = (SAMPLE_ROWS > 1) ? $clog2(SAMPLE_ROWS) : 1;
   localparam int SAMPLE_COUNT_BITS = $clog2(SAMPLE_ROWS + 1);
 
@@ -84,17 +91,23 @@ module prd_fetch
     return TASK_BITS'((next >= TASKS) ? next - TASKS : next);
   endfunction
 
-  function automatic logic [SAMPLE_BITS-1:0] sample_after(input logic [SAMPLE_BITS-1:0] index, input logic two);
-    int next;
-    next = int'(index) + (two ? 2 : 1);
-    return SAMPLE_BITS'((next >= SAMPLE_ROWS) ? next - SAMPLE_ROWS : next);
+  function automatic logic [PIECE_BITS-1:0] piece_after(input logic [PIECE_BITS-1:0] index);
+    return (int'(index) == PIECES - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [SAMPLE_BITS-1:0] sample_after(input logic [SAMPLE_BITS-1:0] index);
+    return (int'(index) == SAMPLE_ROWS - 1) ? '0 : index + 1'b1;
   endfunction
 
   function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
     return (int'(slot) == PLACES - 1) ? '0 : slot + 1'b1;
   endfunction
 
-  // held spans, one for each place
+  function automatic logic [LIST_BITS-1:0] list_after(input logic [LIST_BITS-1:0] index);
+    return (int'(index) == SPANS - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  // spans in their places, from hand-off to the last loop step
   typedef struct packed {
     logic [10:0] first_row;
     logic [4:0]  first_col;
@@ -120,9 +133,6 @@ module prd_fetch
     end
   end
 
-  // first row of the oldest unfinished span, from the scheduler's register while it is on its way
-  assign oldest_row = (places_held == '0) ? span.first_row : held[held_rd].first_row;
-
   // a tail that runs into the next row leaves that row with trailing positions only, and the
   // row is read for the tail but neither stepped nor built
   function automatic logic crosses(input held_t h);
@@ -140,6 +150,49 @@ module prd_fetch
     end
   endfunction
 
+  // spans from hand-off until the last decision is in a combiner entry or written
+  logic [10:0]            list_row [SPANS];
+  logic [SPANS-1:0]       list_two;
+  logic [LIST_BITS-1:0]   list_wr;
+  logic [LIST_BITS-1:0]   list_rd;
+  logic [LISTED_BITS-1:0] listed;
+  logic [10:0]            incoming_built;
+
+  // a span shares at most its first and last built rows, one row if they are the same
+  assign incoming_built = crosses(incoming) ? incoming.last_row - 11'd1 : incoming.last_row;
+
+  always_ff @(posedge gated_clk) begin
+    if (span_valid) begin
+      list_row[list_wr] <= span.first_row;
+      list_two[list_wr] <= incoming_built != span.first_row;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      list_wr <= '0;
+      list_rd <= '0;
+      listed <= '0;
+    end else if (start) begin
+      list_wr <= '0;
+      list_rd <= '0;
+      listed <= '0;
+    end else begin
+      if (span_valid) begin
+        list_wr <= list_after(list_wr);
+      end
+      if (span_done) begin
+        list_rd <= list_after(list_rd);
+      end
+      listed <= listed + LISTED_BITS'(span_valid) - LISTED_BITS'(span_done);
+    end
+  end
+
+  // first row of the oldest listed span, from the scheduler's register while it is on its way
+  assign oldest_row = (listed == '0) ? span.first_row : list_row[list_rd];
+  assign oldest_two = list_two[list_rd];
+  assign spans_held = listed != '0;
+
   // columns a task covers in its row
   function automatic logic [4:0] low_col(input held_t h, input logic first);
     return first ? h.first_col : 5'd0;
@@ -149,26 +202,43 @@ module prd_fetch
     return (stop & ~crosses(h)) ? h.last_col : 5'd17;
   endfunction
 
-  // row tasks, one for each row a span covers, held from the request until the piece is taken
-  logic [10:0]          task_row   [TASKS];
-  logic                 task_first [TASKS];
-  logic                 task_stop  [TASKS];
-  logic [SLOT_BITS-1:0] task_slot  [TASKS];
-  logic [17:0]          task_flag  [TASKS];
-  logic [17:0]          task_value [TASKS];
-  logic [107:0]         sample_mem [SAMPLE_ROWS];
+  // row tasks, one for each row a span covers, from the request until the stepper leaves it
+  // Tasks of one row share the sample row of its one read. The stepper takes the rest from the
+  // place of its span.
+  logic [10:0]            task_row    [TASKS];
+  logic                   task_first  [TASKS];
+  logic                   task_stop   [TASKS];
+  logic [SAMPLE_BITS-1:0] task_sample [TASKS];
+
+  // sample rows with the pins of their row
+  logic [107:0]           sample_mem   [SAMPLE_ROWS];
+  logic [17:0]            sample_flag  [SAMPLE_ROWS];
+  logic [17:0]            sample_value [SAMPLE_ROWS];
+  logic [SAMPLE_ROWS-1:0] sample_ready;
+
+  // Rows the stepper has left wait in pieces for the builder and then for the combiner. A piece
+  // keeps all that the builder and the combiner need, because the place is freed at the span's
+  // last step and the sample row as soon as the stepper leaves it.
+  logic [10:0]            piece_row   [PIECES];
+  logic                   piece_stop  [PIECES];
+  logic [4:0]             piece_low   [PIECES];
+  logic [4:0]             piece_high  [PIECES];
+  logic [17:0]            piece_flag  [PIECES];
+  logic [17:0]            piece_value [PIECES];
 
   logic [TASK_BITS-1:0]         req_index;
-  logic [TASK_BITS-1:0]         arrive_index;
   logic [TASK_BITS-1:0]         step_index;
-  logic [TASK_BITS-1:0]         build_index;
-  logic [TASK_BITS-1:0]         piece_index;
+  logic [PIECE_BITS-1:0]        enter_index;
+  logic [PIECE_BITS-1:0]        build_index;
+  logic [PIECE_BITS-1:0]        piece_index;
+  logic [SAMPLE_BITS-1:0]       sample_new;
+  logic [SAMPLE_BITS-1:0]       sample_last;
   logic [SAMPLE_BITS-1:0]       sample_wr;
   logic [SAMPLE_BITS-1:0]       sample_rd;
   logic [TASK_COUNT_BITS-1:0]   tasks_held;
   logic [SAMPLE_COUNT_BITS-1:0] rows_held;
-  logic [SAMPLE_COUNT_BITS-1:0] rows_ready;
-  logic [TASK_COUNT_BITS-1:0]   pieces_held;
+  logic [PIECE_COUNT_BITS-1:0]  pieces_open;
+  logic [PIECE_COUNT_BITS-1:0]  pieces_held;
 
   // request generator
   logic [HELD_BITS-1:0] gen_spans;
@@ -181,18 +251,26 @@ module prd_fetch
   logic                 gen_last;
   logic                 gen_cross;
   logic                 gen_stop;
+  logic                 gen_share;
   logic                 alloc;
+  logic                 alloc_read;
+  logic [10:0]          last_row;
+  logic                 last_valid;
 
   // a span handed to an idle generator is requested straight from the scheduler
   assign gen_idle = gen_spans == '0;
   assign gen_span = gen_idle ? incoming : held[gen_slot];
-  assign gen_cur = gen_fresh ? gen_span.first_row : row_req_row + 11'd1;
+  assign gen_cur = gen_fresh ? gen_span.first_row : last_row + 11'd1;
   assign gen_next = gen_cur + 11'd1;
   assign gen_last = gen_cur == gen_span.last_row;
   assign gen_cross = crosses(gen_span);
   assign gen_stop = gen_cross ? (gen_next == gen_span.last_row) : gen_last;
-  assign alloc = running & (~gen_idle | span_valid) & (~row_req | row_grant) & (tasks_held < TASK_COUNT_BITS'(TASKS))
-               & (rows_held < SAMPLE_COUNT_BITS'(SAMPLE_ROWS));
+
+  // the newest sample row is kept until a later one is read, so the next task can share it
+  assign gen_share = last_valid & (gen_cur == last_row);
+  assign alloc = running & (~gen_idle | span_valid) & (tasks_held < TASK_COUNT_BITS'(TASKS))
+               & (gen_share | ((~row_req | row_grant) & (rows_held < SAMPLE_COUNT_BITS'(SAMPLE_ROWS))));
+  assign alloc_read = alloc & ~gen_share;
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -205,6 +283,8 @@ module prd_fetch
       gen_fresh <= 1'b1;
       row_req <= 1'b0;
       req_index <= '0;
+      last_valid <= 1'b0;
+      sample_new <= '0;
     end else if (start) begin
       running <= 1'b1;
       held_wr <= '0;
@@ -215,6 +295,8 @@ module prd_fetch
       gen_fresh <= 1'b1;
       row_req <= 1'b0;
       req_index <= '0;
+      last_valid <= 1'b0;
+      sample_new <= '0;
     end else begin
       if (finish) begin
         running <= 1'b0;
@@ -222,18 +304,22 @@ module prd_fetch
       if (span_valid) begin
         held_wr <= slot_after(held_wr);
       end
-      if (span_done) begin
+      if (step_go & s_last) begin
         held_rd <= slot_after(held_rd);
       end
-      places_held <= places_held + HELD_BITS'(span_valid) - HELD_BITS'(span_done);
+      places_held <= places_held + HELD_BITS'(span_valid) - HELD_BITS'(step_go & s_last);
       gen_spans <= gen_spans + HELD_BITS'(span_valid) - HELD_BITS'(alloc & gen_last);
       if (alloc) begin
-        row_req <= 1'b1;
         req_index <= task_after(req_index, 1'b0);
+        last_valid <= 1'b1;
         gen_fresh <= gen_last;
         if (gen_last) begin
           gen_slot <= slot_after(gen_slot);
         end
+      end
+      if (alloc_read) begin
+        row_req <= 1'b1;
+        sample_new <= sample_after(sample_new);
       end else if (row_grant) begin
         row_req <= 1'b0;
       end
@@ -241,12 +327,16 @@ module prd_fetch
   end
 
   always_ff @(posedge gated_clk) begin
-    if (alloc) begin
+    if (alloc_read) begin
       row_req_row <= gen_cur;
+      sample_last <= sample_new;
+    end
+    if (alloc) begin
+      last_row <= gen_cur;
       task_row[req_index] <= gen_cur;
       task_first[req_index] <= gen_fresh;
       task_stop[req_index] <= gen_stop;
-      task_slot[req_index] <= gen_slot;
+      task_sample[req_index] <= gen_share ? sample_last : sample_new;
     end
   end
 
@@ -259,15 +349,12 @@ module prd_fetch
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
-      arrive_index <= '0;
       sample_wr <= '0;
     end else if (start) begin
-      arrive_index <= '0;
       sample_wr <= '0;
     end else begin
       if (row_rvalid) begin
-        arrive_index <= task_after(arrive_index, 1'b0);
-        sample_wr <= sample_after(sample_wr, 1'b0);
+        sample_wr <= sample_after(sample_wr);
       end
     end
   end
@@ -275,6 +362,8 @@ module prd_fetch
   always_ff @(posedge gated_clk) begin
     if (row_rvalid) begin
       sample_mem[sample_wr] <= sample_rdata;
+      sample_flag[sample_wr] <= row_pinned;
+      sample_value[sample_wr] <= row_pin_value;
     end
   end
 
@@ -293,6 +382,8 @@ module prd_fetch
   logic [4:0]             step_col;
   held_t                  s_span;
   logic [TASK_BITS-1:0]   s_next_index;
+  logic [SAMPLE_BITS-1:0] s_sample;
+  logic [SAMPLE_BITS-1:0] s_next_sample;
   logic [4:0]             s_col;
   logic [4:0]             s_end;
   logic                   s_first;
@@ -308,11 +399,16 @@ module prd_fetch
   logic [4:0]             build_wait;
   logic                   s_tail_ready;
   logic                   s_flush_room;
+  logic                   s_piece_room;
   logic                   step_go;
   logic                   step_advance;
+  logic [SAMPLE_BITS-1:0] s_keep;
+  logic                   sample_free;
 
-  assign s_span = held[task_slot[step_index]];
+  assign s_span = held[held_rd];
   assign s_next_index = task_after(step_index, 1'b0);
+  assign s_sample = task_sample[step_index];
+  assign s_next_sample = task_sample[s_next_index];
   assign s_col = step_fresh ? low_col(s_span, task_first[step_index]) : step_col;
   assign s_end = task_stop[step_index] ? stop_col(s_span) : 5'd17;
   assign s_first = task_first[step_index] & step_fresh;
@@ -320,11 +416,11 @@ module prd_fetch
   assign s_last = task_stop[step_index] & s_row_end;
   assign s_skip = s_last & crosses(s_span);
   assign s_pos = s_first ? position(task_row[step_index], s_span.first_col) : step_pos + 16'd1;
-  assign s_samples = sample_mem[sample_rd];
+  assign s_samples = sample_mem[s_sample];
 
   // trailing positions of L, from its row and the first four of the next
-  assign s_window = {sample_mem[sample_after(sample_rd, 1'b0)][23:0], s_samples};
-  assign s_window_value = {task_value[s_next_index][3:0], task_value[step_index]};
+  assign s_window = {sample_mem[s_next_sample][23:0], s_samples};
+  assign s_window_value = {sample_value[s_next_sample][3:0], sample_value[s_sample]};
 
   // rows of the span so far, at most the four that a flush can reach
   always_comb begin
@@ -334,39 +430,55 @@ module prd_fetch
     end
   end
 
-  // The last step waits for the row its tail runs into, and until the builder will be idle
-  // when its flush returns, because the lane cannot hold a flush back. build_wait counts the
-  // cycles until the builder is idle, with every flush taken at its largest row count.
-  assign s_tail_ready = ~s_skip | (rows_ready >= SAMPLE_COUNT_BITS'(2));
-  assign s_flush_room = ~s_last | (build_wait <= 5'(FLUSH_DELAY));
-  assign step_go = (rows_ready != '0) & s_tail_ready & s_flush_room & (~step_valid | step_ready);
+  // The last step waits for the row its tail runs into, and until the builder will be on the
+  // last row of the flush before at the latest when its flush returns, because the lane cannot
+  // hold a flush back. build_wait counts the cycles until the builder is idle, with every flush
+  // taken at its largest row count. A row is left only into a free piece.
+  assign s_tail_ready = ~s_skip | ((tasks_held >= TASK_COUNT_BITS'(2)) & sample_ready[s_next_sample]);
+  assign s_flush_room = ~s_last | (build_wait <= 5'(FLUSH_DELAY + 1));
+  assign s_piece_room = ~s_row_end | (pieces_open < PIECE_COUNT_BITS'(PIECES));
+  assign step_go = (tasks_held != '0) & sample_ready[s_sample] & s_tail_ready & s_flush_room & s_piece_room
+                 & (~step_valid | step_ready);
   assign step_advance = step_go & s_row_end;
+
+  // A sample row is freed once the stepper has left every task of it. The newest is kept while
+  // no task is ahead of the stepper, so that the next task can still share it.
+  assign s_keep = (tasks_held != '0) ? s_sample : sample_last;
+  assign sample_free = (rows_held != '0) & (sample_rd != s_keep);
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
+      place_done <= 1'b0;
       step_valid <= 1'b0;
       step_index <= '0;
+      enter_index <= '0;
       sample_rd <= '0;
       step_fresh <= 1'b1;
       build_wait <= '0;
     end else if (start) begin
+      place_done <= 1'b0;
       step_valid <= 1'b0;
       step_index <= '0;
+      enter_index <= '0;
       sample_rd <= '0;
       step_fresh <= 1'b1;
       build_wait <= '0;
     end else begin
+      place_done <= step_go & s_last;
       if (step_go & s_last) begin
         build_wait <= 5'(FLUSH_DELAY) + 5'(s_rows);
       end else if (build_wait != '0) begin
         build_wait <= build_wait - 5'd1;
+      end
+      if (sample_free) begin
+        sample_rd <= sample_after(sample_rd);
       end
       if (step_go) begin
         step_valid <= 1'b1;
         step_fresh <= s_row_end;
         if (s_row_end) begin
           step_index <= task_after(step_index, s_skip);
-          sample_rd <= sample_after(sample_rd, s_skip);
+          enter_index <= piece_after(enter_index);
         end
       end else if (step_ready) begin
         step_valid <= 1'b0;
@@ -385,8 +497,8 @@ module prd_fetch
       step_last <= s_last;
       step_sector_end <= s_span.sector_end & s_last;
       step_sample <= s_samples[6*s_col +: 6];
-      step_pinned <= task_flag[step_index][s_col];
-      step_pin_value <= task_value[step_index][s_col];
+      step_pinned <= sample_flag[s_sample][s_col];
+      step_pin_value <= sample_value[s_sample][s_col];
       for (int k = 0; k < 4; k++) begin
         step_tail_sample[k] <= s_window[s_col + 5'(k + 1)];
         step_tail_value[k] <= s_window_value[s_col + 5'(k + 1)];
@@ -395,7 +507,6 @@ module prd_fetch
   end
 
   // row builder
-  held_t                 b_span;
   logic                  build_fresh;
   logic [4:0]            build_col;
   logic [17:0]           dec_bits;
@@ -404,30 +515,30 @@ module prd_fetch
   logic [4:0]            b_col;
   logic [4:0]            b_hi;
   logic [15:0]           b_row_pos;
+  logic [15:0]           b_next_pos;
   logic [6:0]            b_base;
   logic                  b_done;
-  logic                  b_skip;
   logic [17:0]           b_bits;
   logic [17:0]           b_fill_mask;
   logic [50:0]           flush_reversed;
   logic [6:0]            flush_shift;
 
-  assign b_span = held[task_slot[build_index]];
-  assign b_hi = high_col(b_span, task_stop[build_index]);
-  assign b_col = build_fresh ? low_col(b_span, task_first[build_index]) : build_col;
-  assign b_row_pos = position(task_row[build_index], 5'd0);
+  assign b_hi = piece_high[build_index];
+  assign b_col = build_fresh ? piece_low[build_index] : build_col;
+  assign b_row_pos = position(piece_row[build_index], 5'd0);
+  assign b_next_pos = position(piece_row[piece_after(build_index)], 5'd0);
   assign b_base = b_row_pos[6:0];
-  assign b_skip = task_stop[build_index] & crosses(b_span);
 
   // Flush bit i is position flush_pos - i. The stream is aligned so that its bit j is column j
-  // of the row being built, and each further row shifts it by 18.
+  // of the row being built, and each further row shifts it by 18. A flush that arrives while
+  // the last row of the one before is built is aligned to the next piece.
   always_comb begin
     for (int i = 0; i < 51; i++) begin
       flush_reversed[i] = flush_bits[50-i];
     end
   end
 
-  assign flush_shift = 7'd67 - flush_pos[6:0] + b_base;
+  assign flush_shift = 7'd67 - flush_pos[6:0] + (flush_active ? b_next_pos[6:0] : b_base);
 
   always_comb begin
     b_fill_mask = '0;
@@ -454,14 +565,14 @@ module prd_fetch
       flush_active <= 1'b0;
     end else begin
       if (b_done) begin
-        build_index <= task_after(build_index, b_skip);
+        build_index <= piece_after(build_index);
         build_fresh <= 1'b1;
       end else if (dec_valid) begin
         build_fresh <= 1'b0;
       end
       if (flush_valid) begin
         flush_active <= 1'b1;
-      end else if (flush_active & task_stop[build_index]) begin
+      end else if (flush_active & piece_stop[build_index]) begin
         flush_active <= 1'b0;
       end
     end
@@ -479,34 +590,34 @@ module prd_fetch
     end
   end
 
-  // pins at arrival, then a built row keeps its pinned values and takes the decisions elsewhere
+  // a row enters a piece with the pins of its sample row, then a built row keeps its pinned
+  // values and takes the decisions elsewhere
   always_ff @(posedge gated_clk) begin
-    if (row_rvalid) begin
-      task_flag[arrive_index] <= row_pinned;
-      task_value[arrive_index] <= row_pin_value;
+    if (step_advance) begin
+      piece_row[enter_index] <= task_row[step_index];
+      piece_stop[enter_index] <= task_stop[step_index];
+      piece_low[enter_index] <= low_col(s_span, task_first[step_index]);
+      piece_high[enter_index] <= high_col(s_span, task_stop[step_index]);
+      piece_flag[enter_index] <= sample_flag[s_sample];
+      piece_value[enter_index] <= sample_value[s_sample];
     end
     if (b_done) begin
-      task_value[build_index] <= (task_value[build_index] & task_flag[build_index]) | (b_bits & ~task_flag[build_index]);
+      piece_value[build_index] <= (piece_value[build_index] & piece_flag[build_index]) | (b_bits & ~piece_flag[build_index]);
     end
   end
 
-  // built rows wait in their tasks for the combiner
-  held_t       p_span;
+  // built rows wait for the combiner
   logic [17:0] p_range;
-  logic        p_skip;
 
-  assign p_span = held[task_slot[piece_index]];
-  assign p_range = (18'h3ffff << low_col(p_span, task_first[piece_index]))
-                 & (18'h3ffff >> (5'd17 - high_col(p_span, task_stop[piece_index])));
-  assign p_skip = task_stop[piece_index] & crosses(p_span);
+  assign p_range = (18'h3ffff << piece_low[piece_index]) & (18'h3ffff >> (5'd17 - piece_high[piece_index]));
   assign piece_valid = pieces_held != '0;
 
   always_comb begin
-    piece.row = task_row[piece_index];
-    piece.flag = task_flag[piece_index];
-    piece.value = task_value[piece_index];
-    piece.own = p_range & ~task_flag[piece_index];
-    piece.last = task_stop[piece_index];
+    piece.row = piece_row[piece_index];
+    piece.flag = piece_flag[piece_index];
+    piece.value = piece_value[piece_index];
+    piece.own = p_range & ~piece_flag[piece_index];
+    piece.last = piece_stop[piece_index];
   end
 
   // occupancy counts
@@ -515,33 +626,46 @@ module prd_fetch
       piece_index <= '0;
       tasks_held <= '0;
       rows_held <= '0;
-      rows_ready <= '0;
+      sample_ready <= '0;
+      pieces_open <= '0;
       pieces_held <= '0;
     end else if (start) begin
       piece_index <= '0;
       tasks_held <= '0;
       rows_held <= '0;
-      rows_ready <= '0;
+      sample_ready <= '0;
+      pieces_open <= '0;
       pieces_held <= '0;
     end else begin
       if (piece_grant) begin
-        piece_index <= task_after(piece_index, p_skip);
+        piece_index <= piece_after(piece_index);
       end
-      tasks_held <= tasks_held + TASK_COUNT_BITS'(alloc)
-                  - (piece_grant ? TASK_COUNT_BITS'(p_skip ? 2 : 1) : '0);
-      rows_held <= rows_held + SAMPLE_COUNT_BITS'(alloc)
-                 - (step_advance ? SAMPLE_COUNT_BITS'(s_skip ? 2 : 1) : '0);
-      rows_ready <= rows_ready + SAMPLE_COUNT_BITS'(row_rvalid)
-                  - (step_advance ? SAMPLE_COUNT_BITS'(s_skip ? 2 : 1) : '0);
-      pieces_held <= pieces_held + TASK_COUNT_BITS'(b_done) - TASK_COUNT_BITS'(piece_grant);
+      tasks_held <= tasks_held + TASK_COUNT_BITS'(alloc) - (step_advance ? TASK_COUNT_BITS'(s_skip ? 2 : 1) : '0);
+      rows_held <= rows_held + SAMPLE_COUNT_BITS'(alloc_read) - SAMPLE_COUNT_BITS'(sample_free);
+      for (int r = 0; r < SAMPLE_ROWS; r++) begin
+        if (row_rvalid && sample_wr == SAMPLE_BITS'(r)) begin
+          sample_ready[r] <= 1'b1;
+        end else if (sample_free && sample_rd == SAMPLE_BITS'(r)) begin
+          sample_ready[r] <= 1'b0;
+        end
+      end
+      pieces_open <= pieces_open + PIECE_COUNT_BITS'(step_advance) - PIECE_COUNT_BITS'(piece_grant);
+      pieces_held <= pieces_held + PIECE_COUNT_BITS'(b_done) - PIECE_COUNT_BITS'(piece_grant);
     end
   end
 
 `ifndef SYNTHESIS
+  logic        piece_first [PIECES];
   logic [15:0] build_pos;
   logic [15:0] b_pos;
 
-  assign b_pos = (task_first[build_index] & build_fresh) ? position(task_row[build_index], b_span.first_col) : build_pos;
+  always_ff @(posedge gated_clk) begin
+    if (step_advance) begin
+      piece_first[enter_index] <= task_first[step_index];
+    end
+  end
+
+  assign b_pos = (piece_first[build_index] & build_fresh) ? position(piece_row[build_index], piece_low[build_index]) : build_pos;
 
   always_ff @(posedge gated_clk) begin
     if (dec_valid) begin
@@ -551,7 +675,7 @@ module prd_fetch
 
   always_ff @(posedge gated_clk) begin
     if (running & ~unit_rst) begin
-      assert (!(flush_valid && flush_active))
+      assert (!(flush_valid && flush_active && !piece_stop[build_index]))
         else $error("flush while the builder is busy");
       assert (!(step_valid && step_last && !step_ready))
         else $error("last step held by the lane");
@@ -561,8 +685,10 @@ module prd_fetch
         else $error("decision during a flush");
       assert (!(dec_valid && dec_pos != b_pos))
         else $error("decision out of order");
-      assert (!(flush_valid && (flush_pos[6:0] - b_pos[6:0]) > 7'd50))
+      assert (!(flush_valid && !flush_active && (flush_pos[6:0] - b_pos[6:0]) > 7'd50))
         else $error("flush does not reach the next undecided position");
+      assert (!((dec_valid || flush_active) && pieces_open == pieces_held))
+        else $error("decision for a row the stepper has not left");
     end
   end
 `endif

@@ -3,6 +3,7 @@ module prd_lane (
   input  logic              rst_sync_n,
   input  logic              scan_en,
   input  logic [31:0][8:0]  expected,
+  input  logic              spans_held,
   input  logic              step_valid,
   output logic              step_ready,
   input  logic [15:0]       step_pos,
@@ -164,10 +165,11 @@ module prd_lane (
   assign busy = input_valid | branch_valid | search_valid | tree_valid | best_valid | close_valid | dec_valid | flush_valid;
   assign idle = ~busy;
 
-  // step_valid opens the gate so that the table copy is current when a step is taken
+  // step_valid opens the gate so that the table copy is current when a step is taken, and
+  // the gate stays open while the lane has listed spans, so a span in the tail is never frozen
   prd_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (busy | step_valid | unit_rst),
+    .enable      (busy | step_valid | spans_held | unit_rst),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

@@ -5,6 +5,8 @@ module prd_merger (
   input  logic        start,
   input  logic [11:0] rows,
   input  logic [11:0] bound_row,
+  input  logic        row_open,
+  output logic [11:0] read_next,
   output logic        mask_req,
   output logic [10:0] mask_row,
   input  logic        mask_grant,
@@ -46,11 +48,12 @@ module prd_merger (
   logic [2:0]  fifo_count;
   logic        read_go;
   logic        push;
-  logic [11:0] read_next;
   logic        below;
   logic [11:0] read_ahead;
 
-  // rows below an earlier bound stay finished, so the window may lag it by a cycle
+  // Rows below an earlier bound stay finished, so the window may lag it by a cycle. A read is
+  // also held back while the combiner has an open row up to the row after read_next, which it
+  // registers, so the check covers the row read next without waiting for the grant.
   assign mask_req = running & below & (reads_held < 3'd4);
   assign mask_row = read_row[10:0];
   assign read_go = mask_req & mask_grant;
@@ -99,7 +102,7 @@ module prd_merger (
       below <= 1'b0;
     end else begin
       read_next <= read_ahead + 12'd1;
-      below <= (read_ahead < bound_row) & (read_ahead < rows_q);
+      below <= (read_ahead < bound_row) & (read_ahead < rows_q) & ~row_open;
     end
     if (mask_rvalid) begin
       row_fifo[fifo_wr] <= mask_rdata;

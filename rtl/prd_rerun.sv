@@ -2,7 +2,12 @@ module prd_rerun
   import prd_rerun_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int PLACES = 5
+  parameter int PLACES = 5,
+  parameter int SPANS = 10,
+  parameter int TASKS = 6,
+  parameter int PIECES = 6,
+  parameter int SAMPLE_ROWS = 3,
+  parameter int ENTRIES = 10 * LANES + 1
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -33,13 +38,17 @@ module prd_rerun
   logic             scan_rvalid;
   logic [LANES-1:0] span_valid;
   span_t            span;
+  logic [LANES-1:0] place_done;
   logic [LANES-1:0] span_done;
   logic [10:0]      lane_oldest [LANES];
+  logic [LANES-1:0] oldest_two;
   logic [11:0]      bound_row;
 
   prd_scheduler #(
-    .LANES  (LANES),
-    .PLACES (PLACES)
+    .LANES   (LANES),
+    .PLACES  (PLACES),
+    .SPANS   (SPANS),
+    .ENTRIES (ENTRIES)
   ) u_scheduler (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
@@ -54,8 +63,10 @@ module prd_rerun
     .mask_rdata  (mem_rdata[2][35:0]),
     .span_valid  (span_valid),
     .span        (span),
+    .place_done  (place_done),
     .span_done   (span_done),
     .lane_oldest (lane_oldest),
+    .oldest_two  (oldest_two),
     .bound_row   (bound_row),
     .busy        (busy)
   );
@@ -89,9 +100,14 @@ module prd_rerun
     logic              flush_valid;
     logic [15:0]       flush_pos;
     logic [50:0]       flush_bits;
+    logic              spans_held;
 
     prd_fetch #(
-      .PLACES (PLACES)
+      .PLACES      (PLACES),
+      .SPANS       (SPANS),
+      .TASKS       (TASKS),
+      .PIECES      (PIECES),
+      .SAMPLE_ROWS (SAMPLE_ROWS)
     ) u_fetch (
       .clk              (clk),
       .rst_sync_n       (rst_sync_n),
@@ -103,7 +119,10 @@ module prd_rerun
       .span_valid       (span_valid[i]),
       .span             (span),
       .span_done        (span_done[i]),
+      .place_done       (place_done[i]),
       .oldest_row       (lane_oldest[i]),
+      .oldest_two       (oldest_two[i]),
+      .spans_held       (spans_held),
       .row_req          (row_req[i]),
       .row_req_row      (row_req_row[i]),
       .row_grant        (row_grant[i]),
@@ -140,6 +159,7 @@ module prd_rerun
       .rst_sync_n       (rst_sync_n),
       .scan_en          (scan_en),
       .expected         (expected),
+      .spans_held       (spans_held),
       .step_valid       (step_valid),
       .step_ready       (step_ready),
       .step_pos         (step_pos),
@@ -184,14 +204,16 @@ module prd_rerun
   );
 
   // write combiner
+  logic [11:0] merge_next;
+  logic        row_open;
   logic        write_req;
   logic [10:0] write_row;
   logic [35:0] write_data;
   logic        write_grant;
 
   prd_combiner #(
-    .LANES  (LANES),
-    .PLACES (PLACES)
+    .LANES   (LANES),
+    .ENTRIES (ENTRIES)
   ) u_combiner (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
@@ -205,7 +227,9 @@ module prd_rerun
     .mask_row    (write_row),
     .mask_wdata  (write_data),
     .mask_grant  (write_grant),
-    .span_done   (span_done)
+    .span_done   (span_done),
+    .merge_row   (merge_next),
+    .row_open    (row_open)
   );
 
   // output merger
@@ -221,6 +245,8 @@ module prd_rerun
     .start       (start),
     .rows        (rows),
     .bound_row   (bound_row),
+    .row_open    (row_open),
+    .read_next   (merge_next),
     .mask_req    (merge_req),
     .mask_row    (merge_row),
     .mask_grant  (merge_grant),
@@ -277,5 +303,28 @@ module prd_rerun
     mem_addr[2] = mask_addr;
     mem_wdata[2] = mask_wdata;
   end
+
+`ifndef SYNTHESIS
+  // a merger read never passes a write that the combiner still owes its row
+  logic merge_early;
+
+  always_comb begin
+    merge_early = u_combiner.cap_valid & (u_combiner.cap.row == merge_row);
+    for (int e = 0; e < ENTRIES; e++) begin
+      merge_early |= u_combiner.entry_valid[e] & (u_combiner.entry_row[e] == merge_row);
+    end
+    for (int j = 0; j < LANES; j++) begin
+      merge_early |= (j < int'(u_combiner.job_count)) & u_combiner.job_mem[(int'(u_combiner.job_rd) + j) % LANES].write
+                   & (u_combiner.job_mem[(int'(u_combiner.job_rd) + j) % LANES].row == merge_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n & u_combiner.running) begin
+      assert (!(merge_grant && merge_early))
+        else $error("merger read of row %0d while the combiner owes it a write", merge_row);
+    end
+  end
+`endif
 
 endmodule

@@ -37,8 +37,9 @@ module prd_rerun_mask_arbiter (
     .gated_clk   (gated_clk)
   );
 
-  // rotating priority: scan, write, merge
-  logic [1:0] turn;
+  // Writes go first, because every write frees pieces and list entries in the lanes. The
+  // scheduler and the merger take turns in the other cycles.
+  logic       turn;
   logic [2:0] request;
   logic [2:0] grant;
 
@@ -46,23 +47,13 @@ module prd_rerun_mask_arbiter (
 
   always_comb begin
     grant = '0;
-    case (turn)
-      2'd0: begin
-        if (request[0]) grant = 3'b001;
-        else if (request[1]) grant = 3'b010;
-        else if (request[2]) grant = 3'b100;
-      end
-      2'd1: begin
-        if (request[1]) grant = 3'b010;
-        else if (request[2]) grant = 3'b100;
-        else if (request[0]) grant = 3'b001;
-      end
-      default: begin
-        if (request[2]) grant = 3'b100;
-        else if (request[0]) grant = 3'b001;
-        else if (request[1]) grant = 3'b010;
-      end
-    endcase
+    if (request[1]) begin
+      grant = 3'b010;
+    end else if (request[0] & (~turn | ~request[2])) begin
+      grant = 3'b001;
+    end else if (request[2]) begin
+      grant = 3'b100;
+    end
   end
 
   assign scan_grant = grant[0];
@@ -100,11 +91,9 @@ module prd_rerun_mask_arbiter (
       scan_pipe <= {scan_pipe[2:0], grant[0]};
       merge_pipe <= {merge_pipe[2:0], grant[2]};
       if (grant[0]) begin
-        turn <= 2'd1;
-      end else if (grant[1]) begin
-        turn <= 2'd2;
+        turn <= 1'b1;
       end else if (grant[2]) begin
-        turn <= 2'd0;
+        turn <= 1'b0;
       end
     end
   end

@@ -2,7 +2,9 @@ module prd_scheduler
   import prd_rerun_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int PLACES = 5
+  parameter int PLACES = 5,
+  parameter int SPANS = 10,
+  parameter int ENTRIES = 21
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -17,8 +19,10 @@ module prd_scheduler
   input  logic [35:0]      mask_rdata,
   output logic [LANES-1:0] span_valid,
   output span_t            span,
+  input  logic [LANES-1:0] place_done,
   input  logic [LANES-1:0] span_done,
   input  logic [10:0]      lane_oldest [LANES],
+  input  logic [LANES-1:0] oldest_two,
   output logic [11:0]      bound_row,
   output logic             busy
 );
@@ -118,6 +122,12 @@ module prd_scheduler
   logic        end_hit;
   logic        start_before;
   logic [3:0]  window;
+  logic        end_more;
+  logic [17:0] after_mask;
+  logic [17:0] restart_live;
+  logic        restart_hit;
+  logic [4:0]  restart_col;
+  logic [3:0]  restart_window;
 
   assign head = row_fifo[fifo_rd];
   assign head_valid = fifo_count != 3'd0;
@@ -155,6 +165,14 @@ module prd_scheduler
   assign start_before = start_hit & (start_col < end_col);
   assign window = ext_value[start_col +: 4];
 
+  // a start after the last end of the row opens the next span in the same cycle
+  assign end_more = |(end_live & (end_live - 18'd1));
+  assign after_mask = 18'h3fffe << end_col;
+  assign restart_live = start_event & after_mask;
+  assign restart_hit = |restart_live;
+  assign restart_col = lowest(restart_live);
+  assign restart_window = ext_value[restart_col +: 4];
+
   // scan state
   logic [11:0] scan_row;
   logic [15:0] base_pos;
@@ -164,6 +182,7 @@ module prd_scheduler
   logic        pend_valid;
   span_t       pend_span;
   span_t       new_span;
+  span_t       restart_span;
   span_t       close_span;
   logic        scan_rows_left;
   logic        scan_step;
@@ -183,6 +202,16 @@ module prd_scheduler
   end
 
   always_comb begin
+    restart_span = open_span;
+    restart_span.first_row = scan_row[10:0];
+    restart_span.first_col = restart_col;
+    restart_span.first_pos = base_pos + 16'(restart_col);
+    restart_span.start_state = {restart_window[0], restart_window[1], restart_window[2], restart_window[3]};
+    restart_span.all_valid = 1'b0;
+    restart_span.sector_end = 1'b0;
+  end
+
+  always_comb begin
     close_span = start_before ? new_span : open_span;
     close_span.last_row = scan_row[10:0];
     close_span.last_col = end_col;
@@ -193,10 +222,11 @@ module prd_scheduler
   assign drop = (scan_row == 12'd0) & (end_col == 5'd3);
   assign scan_rows_left = scan_row != rows_q;
 
-  // a span can close in the cycle that the pending one is handed
+  // a span can close in the cycle that the pending one is handed, and the row is left with its
+  // last span end
   assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & pend_valid & ~hand);
   assign emit = scan_step & end_hit & ~drop;
-  assign pop = scan_step & ~end_hit;
+  assign pop = scan_step & ~end_more;
   assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & pend_valid);
 
   always_ff @(posedge gated_clk) begin
@@ -227,7 +257,7 @@ module prd_scheduler
         scan_row <= scan_row + 12'd1;
         scan_col <= '0;
       end
-      if (pop & start_hit) begin
+      if (pop & (end_hit ? restart_hit : start_hit)) begin
         open_valid <= 1'b1;
       end
       if (final_step) begin
@@ -253,8 +283,11 @@ module prd_scheduler
         tail_flag <= head_flag[17:14];
         tail_value <= head_value[17:14];
       end
-      if (pop & start_hit) begin
+      if (pop & ~end_hit & start_hit) begin
         open_span <= new_span;
+      end
+      if (pop & end_hit & restart_hit) begin
+        open_span <= restart_span;
       end
       if (emit) begin
         pend_span <= close_span;
@@ -268,12 +301,15 @@ module prd_scheduler
     end
   end
 
-  // hand-off, least loaded lane first, counting a place that frees in this cycle as free
+  // hand-off, least loaded lane first, counting a place or list entry that frees in this cycle as free
   localparam int COUNT_BITS = $clog2(PLACES + 1);
+  localparam int LIST_COUNT_BITS = $clog2(SPANS + 1);
+  localparam int RESERVE_BITS = $clog2(ENTRIES + 2);
 
-  logic [COUNT_BITS-1:0] lane_count [LANES];
-  logic [LANES-1:0]      choice;
-  logic                  lane_free;
+  logic [COUNT_BITS-1:0]      lane_count [LANES];
+  logic [LIST_COUNT_BITS-1:0] list_count [LANES];
+  logic [LANES-1:0]           choice;
+  logic                       lane_free;
 
   always_comb begin
     logic [COUNT_BITS-1:0] least;
@@ -281,8 +317,9 @@ module prd_scheduler
     lane_free = 1'b0;
     least = COUNT_BITS'(PLACES);
     for (int i = 0; i < LANES; i++) begin
-      if (lane_count[i] - COUNT_BITS'(span_done[i]) < least) begin
-        least = lane_count[i] - COUNT_BITS'(span_done[i]);
+      if ((lane_count[i] - COUNT_BITS'(place_done[i]) < least)
+          & (list_count[i] - LIST_COUNT_BITS'(span_done[i]) < LIST_COUNT_BITS'(SPANS))) begin
+        least = lane_count[i] - COUNT_BITS'(place_done[i]);
         choice = '0;
         choice[i] = 1'b1;
         lane_free = 1'b1;
@@ -290,23 +327,55 @@ module prd_scheduler
     end
   end
 
-  assign hand = pend_valid & lane_free;
+  // combiner reserve
+  // A listed span can leave at most its first and last built rows open in the combiner, and the
+  // next unhanded span one more. A span is handed only while the reserve of all listed spans
+  // stays below ENTRIES, so a piece never finds the combiner full.
+  logic [RESERVE_BITS-1:0] reserved;
+  logic [RESERVE_BITS-1:0] released;
+  logic [RESERVE_BITS-1:0] reserve_left;
+  logic [10:0]             pend_built;
+  logic                    pend_two;
+  logic                    room;
+
+  assign pend_built = (~pend_span.sector_end & (pend_span.last_col < 5'd4)) ? pend_span.last_row - 11'd1
+                                                                            : pend_span.last_row;
+  assign pend_two = pend_built != pend_span.first_row;
+
+  always_comb begin
+    released = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (span_done[i]) begin
+        released = released + (oldest_two[i] ? RESERVE_BITS'(2) : RESERVE_BITS'(1));
+      end
+    end
+  end
+
+  assign reserve_left = reserved - released;
+  assign room = reserve_left + (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) <= RESERVE_BITS'(ENTRIES - 1);
+  assign hand = pend_valid & lane_free & room;
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       span_valid <= '0;
+      reserved <= '0;
       for (int i = 0; i < LANES; i++) begin
         lane_count[i] <= '0;
+        list_count[i] <= '0;
       end
     end else if (start) begin
       span_valid <= '0;
+      reserved <= '0;
       for (int i = 0; i < LANES; i++) begin
         lane_count[i] <= '0;
+        list_count[i] <= '0;
       end
     end else begin
       span_valid <= hand ? choice : '0;
+      reserved <= reserve_left + (hand ? (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) : '0);
       for (int i = 0; i < LANES; i++) begin
-        lane_count[i] <= lane_count[i] + COUNT_BITS'(hand & choice[i]) - COUNT_BITS'(span_done[i]);
+        lane_count[i] <= lane_count[i] + COUNT_BITS'(hand & choice[i]) - COUNT_BITS'(place_done[i]);
+        list_count[i] <= list_count[i] + LIST_COUNT_BITS'(hand & choice[i]) - LIST_COUNT_BITS'(span_done[i]);
       end
     end
   end
@@ -318,8 +387,9 @@ module prd_scheduler
   end
 
   // merger bound
-  // The bound is taken over two cycles from one snapshot. Rows below an earlier bound stay
-  // finished, so the lag only delays the merger.
+  // The bound is taken over two cycles from one snapshot, in which the settled row passes the
+  // same register stage as the lists, so a span handed in this cycle is never missed. Rows
+  // below an earlier bound stay finished, so the lag only delays the merger.
   localparam int PAIRS = (LANES + 2) / 2;
 
   logic [11:0] settled;
@@ -343,7 +413,7 @@ module prd_scheduler
     end
     floor_row[0] = settled;
     for (int i = 0; i < LANES; i++) begin
-      if (lane_count[i] != '0) begin
+      if (list_count[i] != '0) begin
         floor_row[i+1] = {1'b0, lane_oldest[i]};
       end
     end
