@@ -43,6 +43,7 @@ module prd_rerun
   logic [10:0]      lane_oldest [LANES];
   logic [LANES-1:0] oldest_two;
   logic [11:0]      bound_row;
+  logic             spans_listed;
 
   prd_scheduler #(
     .LANES   (LANES),
@@ -50,25 +51,26 @@ module prd_rerun
     .SPANS   (SPANS),
     .ENTRIES (ENTRIES)
   ) u_scheduler (
-    .clk         (clk),
-    .rst_sync_n  (rst_sync_n),
-    .scan_en     (scan_en),
-    .start       (start),
-    .finish      (done),
-    .rows        (rows),
-    .mask_req    (scan_req),
-    .mask_row    (scan_row),
-    .mask_grant  (scan_grant),
-    .mask_rvalid (scan_rvalid),
-    .mask_rdata  (mem_rdata[2][35:0]),
-    .span_valid  (span_valid),
-    .span        (span),
-    .place_done  (place_done),
-    .span_done   (span_done),
-    .lane_oldest (lane_oldest),
-    .oldest_two  (oldest_two),
-    .bound_row   (bound_row),
-    .busy        (busy)
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
+    .start        (start),
+    .finish       (done),
+    .rows         (rows),
+    .mask_req     (scan_req),
+    .mask_row     (scan_row),
+    .mask_grant   (scan_grant),
+    .mask_rvalid  (scan_rvalid),
+    .mask_rdata   (mem_rdata[2][35:0]),
+    .span_valid   (span_valid),
+    .span         (span),
+    .place_done   (place_done),
+    .span_done    (span_done),
+    .lane_oldest  (lane_oldest),
+    .oldest_two   (oldest_two),
+    .bound_row    (bound_row),
+    .spans_listed (spans_listed),
+    .busy         (busy)
   );
 
   // lanes and their fetch units
@@ -272,6 +274,7 @@ module prd_rerun
     .scan_en      (scan_en),
     .start        (start),
     .finish       (done),
+    .spans_listed (spans_listed),
     .scan_req     (scan_req),
     .scan_row     (scan_row),
     .scan_grant   (scan_grant),

@@ -4,6 +4,7 @@ module prd_rerun_mask_arbiter (
   input  logic        scan_en,
   input  logic        start,
   input  logic        finish,
+  input  logic        spans_listed,
   input  logic        scan_req,
   input  logic [10:0] scan_row,
   output logic        scan_grant,
@@ -45,11 +46,25 @@ module prd_rerun_mask_arbiter (
 
   assign request = {merge_req, write_req, scan_req};
 
+  // The scheduler can borrow up to LENT_MAX of the merger's turns while a lane holds a span,
+  // so that its scan is not held up by reads that the output does not need yet. The merger
+  // takes them back in cycles that the scheduler leaves free, as it does while the lanes are
+  // full. The limit keeps the merger's lag at the sector end short, and an empty sector keeps
+  // strict turns.
+  localparam int LENT_MAX = 31;
+
+  logic [4:0] lent;
+  logic       borrow;
+  logic       repay;
+
+  assign borrow = spans_listed & (lent != 5'(LENT_MAX)) & turn & request[0] & request[2];
+  assign repay = grant[2] & ~request[0] & (lent != '0);
+
   always_comb begin
     grant = '0;
     if (request[1]) begin
       grant = 3'b010;
-    end else if (request[0] & (~turn | ~request[2])) begin
+    end else if (request[0] & (~turn | ~request[2] | borrow)) begin
       grant = 3'b001;
     end else if (request[2]) begin
       grant = 3'b100;
@@ -71,6 +86,7 @@ module prd_rerun_mask_arbiter (
     if (unit_rst) begin
       running <= 1'b0;
       turn <= '0;
+      lent <= '0;
       mask_ce <= 1'b0;
       mask_we <= 1'b0;
       scan_pipe <= '0;
@@ -78,6 +94,7 @@ module prd_rerun_mask_arbiter (
     end else if (start) begin
       running <= 1'b1;
       turn <= '0;
+      lent <= '0;
       mask_ce <= 1'b0;
       mask_we <= 1'b0;
       scan_pipe <= '0;
@@ -94,6 +111,11 @@ module prd_rerun_mask_arbiter (
         turn <= 1'b1;
       end else if (grant[2]) begin
         turn <= 1'b0;
+      end
+      if (borrow & grant[0]) begin
+        lent <= lent + 5'd1;
+      end else if (repay) begin
+        lent <= lent - 5'd1;
       end
     end
   end

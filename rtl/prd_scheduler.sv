@@ -24,6 +24,7 @@ module prd_scheduler
   input  logic [10:0]      lane_oldest [LANES],
   input  logic [LANES-1:0] oldest_two,
   output logic [11:0]      bound_row,
+  output logic             spans_listed,
   output logic             busy
 );
 
@@ -46,16 +47,24 @@ module prd_scheduler
   assign busy = running;
 
   // mask row reads
+  // Five rows are buffered. A row's slot is held for at least six cycles from the grant to
+  // the pop, so four would let the scan leave at most two rows in three inside a long span.
+  localparam int BUFFERED = 5;
+
   logic [11:0] read_row;
   logic [2:0]  reads_held;
-  logic [35:0] row_fifo [4];
-  logic [1:0]  fifo_wr;
-  logic [1:0]  fifo_rd;
+  logic [35:0] row_fifo [BUFFERED];
+  logic [2:0]  fifo_wr;
+  logic [2:0]  fifo_rd;
   logic [2:0]  fifo_count;
   logic        pop;
   logic        read_go;
 
-  assign mask_req = running & (read_row < rows_q) & (reads_held < 3'd4);
+  function automatic logic [2:0] slot_after(input logic [2:0] slot);
+    return (int'(slot) == BUFFERED - 1) ? '0 : slot + 3'd1;
+  endfunction
+
+  assign mask_req = running & (read_row < rows_q) & (reads_held < 3'(BUFFERED));
   assign mask_row = read_row[10:0];
   assign read_go = mask_req & mask_grant;
 
@@ -83,10 +92,10 @@ module prd_scheduler
       end
       reads_held <= reads_held + 3'(read_go) - 3'(pop);
       if (mask_rvalid) begin
-        fifo_wr <= fifo_wr + 2'd1;
+        fifo_wr <= slot_after(fifo_wr);
       end
       if (pop) begin
-        fifo_rd <= fifo_rd + 2'd1;
+        fifo_rd <= slot_after(fifo_rd);
       end
       fifo_count <= fifo_count + 3'(mask_rvalid) - 3'(pop);
     end
@@ -129,7 +138,7 @@ module prd_scheduler
   logic [4:0]  restart_col;
   logic [3:0]  restart_window;
 
-  assign head = row_fifo[fifo_rd];
+  assign head = (fifo_rd == 3'd4) ? row_fifo[4] : row_fifo[{1'b0, fifo_rd[1:0]}];
   assign head_valid = fifo_count != 3'd0;
 
   for (genvar c = 0; c < 18; c++) begin : g_col
@@ -311,18 +320,58 @@ module prd_scheduler
   logic [LANES-1:0]           choice;
   logic                       lane_free;
 
+  // long spans
+  // A lane steps its spans in order, so a span handed behind a long span waits for all of its
+  // steps. Lanes with a long span still in a place are taken last, and a long span waits for
+  // a lane without one unless every lane holds one, to avoid stepping two long spans in turn.
+  localparam int LONG_ROWS = 8;
+
+  logic [COUNT_BITS-1:0] long_releases [LANES];
+  logic [LANES-1:0]      lane_long;
+  logic                  pend_long;
+
+  assign pend_long = (pend_span.last_row - pend_span.first_row) >= 11'(LONG_ROWS);
+
+  for (genvar i = 0; i < LANES; i++) begin : g_long
+    assign lane_long[i] = long_releases[i] > COUNT_BITS'(place_done[i]);
+  end
+
   always_comb begin
-    logic [COUNT_BITS-1:0] least;
+    logic [COUNT_BITS:0] least;
+    logic [COUNT_BITS:0] load;
     choice = '0;
     lane_free = 1'b0;
-    least = COUNT_BITS'(PLACES);
+    least = {1'b1, COUNT_BITS'(PLACES)};
     for (int i = 0; i < LANES; i++) begin
-      if ((lane_count[i] - COUNT_BITS'(place_done[i]) < least)
+      load = {lane_long[i], lane_count[i] - COUNT_BITS'(place_done[i])};
+      if ((load < least) & ~(pend_long & lane_long[i] & ~(&lane_long))
+          & (lane_count[i] - COUNT_BITS'(place_done[i]) < COUNT_BITS'(PLACES))
           & (list_count[i] - LIST_COUNT_BITS'(span_done[i]) < LIST_COUNT_BITS'(SPANS))) begin
-        least = lane_count[i] - COUNT_BITS'(place_done[i]);
+        least = load;
         choice = '0;
         choice[i] = 1'b1;
         lane_free = 1'b1;
+      end
+    end
+  end
+
+  // places to be released until the lane's last long span has left its place
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      for (int i = 0; i < LANES; i++) begin
+        long_releases[i] <= '0;
+      end
+    end else if (start) begin
+      for (int i = 0; i < LANES; i++) begin
+        long_releases[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (hand & choice[i] & pend_long) begin
+          long_releases[i] <= lane_count[i] + COUNT_BITS'(1) - COUNT_BITS'(place_done[i]);
+        end else if (place_done[i] & (long_releases[i] != '0)) begin
+          long_releases[i] <= long_releases[i] - COUNT_BITS'(1);
+        end
       end
     end
   end
@@ -383,6 +432,13 @@ module prd_scheduler
   always_ff @(posedge gated_clk) begin
     if (hand) begin
       span <= pend_span;
+    end
+  end
+
+  always_comb begin
+    spans_listed = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      spans_listed |= list_count[i] != '0;
     end
   end
 
