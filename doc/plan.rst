@@ -106,8 +106,21 @@ Scheduler
 at a time and skips pinned runs. It hands spans in sector order, one a cycle at most, to the lane
 with the fewest spans in its places among the lanes that have both a free place and a free entry
 in their span lists (below), and waits only while no lane has both. A place freed in the same
-cycle counts as free. A lane takes its next
-spans while the current one is still running and fetches ahead.
+cycle counts as free. A lane takes its next spans while the current one is still running and
+fetches ahead. A lane steps its spans in order, so a span handed behind a span of eight rows or
+more waits for all of its steps. Lanes that hold such a long span in a place are therefore
+chosen last, and a long span waits for a lane without one unless every lane holds one. The
+scheduler keeps up to five mask rows that it has requested and not yet decoded, since a row's
+slot is held at least six cycles from its grant, and four would let the scan take only two
+rows in three inside a long span.
+
+The mask port serves the combiner's writes first, because every write frees pieces and list
+entries in the lanes. The scheduler and the merger take turns in the other cycles. While a lane
+holds a span, the scheduler may borrow up to 31 of the merger's turns, so that its scan is not
+held up by reads that the output does not need yet, and the merger takes them back in cycles
+that the scheduler leaves free. A rerun without spans keeps strict turns. With four lanes the
+scan sets the rate on the mixed sector, because a span is handed only once its end has been
+read, and the sector ends about 600 cycles after the scan reaches its last long span.
 
 The scheduler publishes a settled row. Every row below it has been read from the mask,
 decoded, and had each of its spans handed to a lane. Because a lane steps only through
@@ -121,8 +134,8 @@ Each lane has its own ``prd_fetch``, which reads the count and sample words of t
 spans ahead of the lane, derives flags and values from the counts with ``prd_pin_rule``, and
 presents one step per cycle. The mask port is never used for this, because it is kept for
 the scheduler, the decision writes and the merger. A span whose positions S to L+4 cover k
-positions needs at most k / 18 + 2 rows, and every row is read once for each span that
-touches it.
+positions needs at most k / 18 + 2 rows, and consecutive spans of a lane that touch the same
+row share one read of it (below).
 
 The step of position L carries the samples and pinned values of L+1 to L+4 as well, taken from
 the row of L and, when the trailing positions run into it, the next row. That row must
@@ -138,13 +151,12 @@ row's column range and whether it ends the span, the step of L carries the sampl
 the four trailing positions to the tail, and each decision and flush carries its position to
 the row builder. A place therefore no longer marks a span as unfinished.
 
-Each lane keeps its handed spans in hand-off order in a span list of ``LIST`` entries, each the
-first row of a span. A span enters the list at hand-off and leaves it once its last decision is
+Each lane keeps its handed spans in hand-off order in a span list of ``SPANS`` entries, each the
+first row of a span and whether its built rows are one row or more. A span enters the list at hand-off and leaves it once its last decision is
 in a combiner entry or its last direct row write has been issued, which for a sector-end span
 is after its closing. A write counts as issued when the mask arbiter grants it. When a span's
 last piece closes a shared row, the span stays in its list until that row's write is granted. The head of the list is the lane's oldest unfinished span, and it bounds
-the merger. The list bounds the spans of a lane that are past their place and not yet written,
-which sizes the combiner.
+the merger. The combiner's reserve is kept over the listed spans.
 
 Release 1.0 held a place until the span's last row write, 26.3 cycles on average on the
 four-position sector (9.7 from hand-off to the first step, 3.2 from the first step to the last,
@@ -168,23 +180,58 @@ The fetch storage follows from the read latency, the step rate and the row build
 requested in cycle t is granted at t+2, its words and pins arrive at t+5, and its first step can
 leave at t+6, so the read latency R is 6 cycles. A last step reaches the lane a cycle after it
 leaves the stepper and its flush returns seven cycles later, so the flush latency F is 8 cycles.
-``PLACES``, ``LIST``, the row tasks and the sample rows are set from the occupancy measured on
-the limiting sectors, and are no larger than those sectors need (run record "Place release").
+The sizes below were set from the occupancy measured on the mixed and four-position sectors
+with two lanes, each the smallest within about 1% of the best figure found (run record "Place
+release").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - storage
+     - size
+     - held
+   * - places
+     - 5
+     - one span from hand-off to its last loop step
+   * - span list
+     - 10
+     - one span's first row and its one or two built rows, from hand-off until its last write
+       is granted or its last piece is in an open entry
+   * - row tasks
+     - 6
+     - one row of one span, from its request until the stepper leaves it
+   * - sample rows
+     - 3
+     - the samples and pins of one read, until the stepper has left every task of that row
+   * - pieces
+     - 6
+     - a row that the stepper has left, until the row builder has filled it and the combiner
+       has taken it
 
 Sample rows
    The stepper needs the row it is on, the next row requested R cycles ahead, and at L the row
-   that the trailing positions run into.
+   that the trailing positions run into. Tasks of one row share its sample row, and the newest
+   sample row is kept until a later one is read, so that the next span's first task can still
+   share it. Two sample rows put the short-span and pinned-head runs over their model limits.
 
-Row tasks
-   A task holds one row of one span from its request until the combiner takes the built row. In
-   a long span the builder trails the stepper by about three rows (the 47-step decision delay
-   and the pipeline), and the row being stepped, the next row and one built row waiting for the
-   combiner come on top.
+Row tasks and pieces
+   A task is freed as soon as the stepper leaves its row, and the row then waits in a piece for
+   its decisions and for the combiner, with everything that the builder and the combiner need.
+   In a long span the builder trails the stepper by about three rows (the 47-step decision
+   delay and the pipeline). Five pieces cost the mixed sector about 400 cycles, and seven or
+   eight gain nothing.
 
-Piece and flush queues
-   None. A built row stays in its task until the combiner takes it. A last step leaves the
-   stepper only if the row builder will be idle F cycles later, counting each flush as one
-   cycle and a cycle for each row of its span, so a flush never waits.
+Places and lists
+   With places freed after the steps, a place on the mixed sector is held 17 to 36 cycles on
+   average (15 to 29 from hand-off to the first step), and a listed span a further 14 to 16
+   cycles (7.0 from the last step to the flush, 7 to 9 from the flush to the last write). Four
+   places and lists of eight cost about 650 cycles, and lists of 12 to 16 gain under 80.
+
+Flush queue
+   None. A last step leaves the stepper only if the row builder will have reached the last row
+   of the flush before it when the new flush returns, counting each flush as one cycle and a
+   cycle for each row of its span, so a flush never waits. A last step also needs a free piece.
 
 Write combiner
 ~~~~~~~~~~~~~~
@@ -202,19 +249,35 @@ come. The pieces of one row carry the same pinned flags and values, since they c
 same count words, and own disjoint columns, so the piece that closes the row supplies the flags
 and no flag or cover word is stored.
 
-The combiner has 2 x ``LIST`` x LANES + 1 entries and is never full when a shared row needs one.
-An entry is held from the first piece of its row until the row's write is granted. Until the
-last piece arrives, some span that touches the row has not yet sent its piece for it. A span
-sends its pieces in row order and stays in its lane's list until its last piece is in the
-combiner, so that span is either listed or not yet handed. After the last piece arrives, the
-span that sent it stays listed until the write is granted. Spans are handed in sector order, so
-the spans not yet handed that share a row with a handed span all lie in one row. A span can
-hold an entry only for its first or its last row, since every row between them holds its
-positions alone. Every held entry is therefore the first or last row of a listed span, or the
-one row that the handed spans share with the spans not yet handed, which is at most
-2 x ``LIST`` x LANES + 1 rows. No lane
-ever waits for an entry, and the rerun cannot hang on the combiner. A simulation assertion
-checks that a free entry is found for every new shared row.
+The combiner has ``ENTRIES`` = 10 x LANES + 1 entries, 21 with two lanes. An entry is open from
+the first piece of its row until the piece that closes it. The closed row's write then waits in
+the combiner's write queue of LANES jobs, in order with the direct writes, and a span leaves its
+list when its last job leaves that queue.
+
+Once places are freed at the last step they no longer bound the spans whose rows can be open,
+so the scheduler holds a hand-off instead while the combiner could not take the rows that the
+new span might open. It keeps a reserve of one entry for each listed span whose built rows
+(the rows of S to L) are one row, and two for every other listed span, and hands a span only
+while the reserve with the new span stays at most ``ENTRIES`` - 1. A span's share returns when
+it leaves its list.
+
+The combiner is then never full when a shared row needs an entry. A span can share only its
+first and its last built row, since every row between them holds its positions alone, and a
+tail that runs into the next row adds no built row. An open entry has taken a piece and waits
+for a piece of a span that is not done. That span sends its pieces in row order and stays
+listed until its last piece has left the write queue, so it is either listed or not yet
+handed. Spans are handed in sector order, so the spans not yet handed that share a row with a
+handed span all lie in one row. The open entries are therefore at most the reserve plus one,
+which is at most ``ENTRIES``. The hold cannot deadlock, because a listed span finishes without
+any later hand-off (its reads, steps, flush, pieces and writes depend only on itself and on
+spans handed before it), so the reserve drains while a hand-off waits, and a span needs at most
+two entries. A simulation assertion fires when a piece must open a row and every entry is
+taken. With the reserve removed and two entries it fires 4,605 times on the ``four_spans``
+run, and with the reserve it never fires in any run at two, three or four lanes.
+
+Sizing the entries by the lists instead, as 2 x ``SPANS`` x LANES + 1, would take 41 entries.
+On the mixed sector with two lanes the hand-off waited for the reserve in 52 of 13,415 cycles,
+with a mean reserve of 11.3 entries, and 15 entries would cost about 850 cycles.
 
 With the combiner, the mask port carries at most three accesses for every row in a rerun (the
 scheduler read, one write and the merger read), which is 6,144 for a full sector whatever the
@@ -239,7 +302,8 @@ at or above the first row of a listed span, and a row whose spans are not yet al
 at or above the settled row. Because the port serves requests in order, the merger never reads
 a row before its decisions are in it, and never reads a row whose spans have not yet been
 found. A row with an open combiner entry is always at or above the head of a list, so the
-combiner needs no term of its own in the bound. The place no longer bounds the merger, so the
+bound needs no combiner term. As a second guard, the merger also holds a read while any open
+combiner row lies at or below the row after the one it reads next. The place no longer bounds the merger, so the
 last span of a sector alone in row 2,047, whose place is free from its last step until its
 direct write is granted, holds the bound through its list entry. The next read is accepted
 once the last beat of the result has been sent.
@@ -679,7 +743,11 @@ The rerun change (tail and span places) added cells after the freeze. Its netlis
 of standard cells, so the starting utilization in the frozen outline is 54.6%, and 57.1% after
 placement. The fetch storage was sized to need so that the outline stays as frozen. The place
 release must fit the same outline with a starting utilization no higher than 54.6%, and the
-fetch storage is sized from need toward the planned 53% rather than the outline grown.
+fetch storage is sized from need toward the planned 53% rather than the outline grown. Its
+netlist (commit b316a43) has 8,043 um2 of standard cells, so the starting utilization is
+55.6%, one point above that ceiling, and 60.0% after the ECO round. The storage is already the
+smallest that the limiting sectors allow, so the excess is the fetch's pieces and lists, and
+it is listed as open.
 
 Three SRAMs stand in a column against the west core edge and three against the east edge,
 unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
@@ -807,68 +875,83 @@ whole block (six SRAMs counted as six cells). The lane count is set to 2, whose 
      - 76,095
      - 19,407
 
-With two lanes, synthesis gives the units these counts at the frozen RTL and after the rerun
-change (commit ab27b39).
+With two lanes, synthesis gives the units these counts at the frozen RTL, after the rerun
+change (commit ab27b39) and after the place release (commit b316a43).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 44 14 14 14 14
 
    * - unit
      - planned
      - frozen RTL
      - rerun change
+     - place release
    * - trellis lanes (two), loops and tails
      - 24,000
      - 14,965
      - 26,241
+     - 27,570
    * - vote accumulator and pin rule
      - 2,500
      - 1,678
      - 1,711
+     - 1,710
    * - input assembler
      - 1,000
      - 1,174
      - 1,181
+     - 1,182
    * - SRAM wrappers and port arbiters
      - 3,000
      - 1,371
      - 1,289
+     - 1,304
    * - span scheduler
      - 1,500
      - 1,615
      - 1,491
+     - 2,253
    * - row fetch (two) and write combiner
      - 2,000
      - 18,205
      - 14,611
+     - 16,469
    * - output merger
      - 1,200
      - 1,290
      - 1,308
+     - 1,416
    * - APB bridge, registers, expected-sample table
      - 2,500
      - 1,429
      - 1,429
+     - 1,427
    * - sequencer, resets, clock gates
      - 500
+     - 60
      - 60
      - 60
    * - wrapper and top-level glue
      -
      - 836
      - 1,498
+     - 1,516
    * - total
      - 38,200
      - 42,623
      - 50,819
+     - 54,907
 
-After the change a lane with its tail is about 13,100 cells against the planned 12,000, and each
-lane's row fetch is about 4,900 against about 1,000. The fetch holds six row tasks and three
-sample rows, sized in "Fetch and lanes", down from eight tasks, four sample rows and eight
-finished rows. The counts come from the synthesis of one module at a time, which moves some
-cells across module borders. The flat netlist has 50,418 cells after the change, against
-42,493 at the freeze.
+After the rerun change a lane with its tail was about 13,100 cells against the planned 12,000,
+and each lane's row fetch about 4,900 against about 1,000. The place release adds pieces and
+span lists to the fetch, which is about 5,800 cells a lane (1,428 registers against 1,044),
+and 760 cells to the scheduler for its lists, reserve and fifth mask row. The lane's RTL is
+unchanged apart from its gate enable, so its 1,300 more cells are the spread of synthesis
+between runs, which reached about 450 cells a lane with the same RTL. The counts come from the
+synthesis of one module at a time, which moves some cells across module borders. The flat
+netlist has 53,972 cells after the place release, 50,418 after the rerun change and 42,493 at
+the freeze.
 
 The signed-off bench runs the chosen lane count with spans that finish out of order and share
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set
