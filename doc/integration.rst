@@ -3,15 +3,17 @@ Lilacwood-PRD integration
 
 Lilacwood-PRD is the pinned-bit retry detector of the read channel. It is a flat ASAP7 block with
 the top module ``prd_top``, built with two trellis lanes (CONFIG.LANES reads 2), each with a
-pipelined tail and five span places, and six ``fakeram7_2048x39`` SRAMs. It takes the AXI4-Stream
+pipelined tail, five span places and a list of ten spans, and six ``fakeram7_2048x39`` SRAMs. It takes the AXI4-Stream
 of the primary detector on ``clk``, sends one to the LDPC decoder on the same clock, and is
 configured over APB on ``pclk``. What the block computes is defined in the Lilacwood-PRD
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-The whole sign-off run of a clean checkout of commit 12ba070 ended in SIGNOFF PASS. Two
-sectors still miss the requirement's literal rerun bound (see Known limits). Every table names
-the run that its figures come from, and the runs are listed under Sources.
+Release 1.1 is commit 665258a. The sign-off run of ``make release`` in a clean checkout of that
+commit ended in SIGNOFF PASS. One sector still misses the requirement's literal rerun bound, the
+starting utilization is above the specification's ceiling, and the port comparison of
+surviving mutants fails on one mutant (see Known limits). Every table names the run that its
+figures come from, and the runs are listed under Sources.
 
 Outline and orientation
 -----------------------
@@ -41,11 +43,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 60,548
+     - 66,010
    * - standard-cell area
-     - 9,261 um2
+     - 10,008 um2
    * - utilization, cells and SRAMs over the core
-     - 58.3%
+     - 59.8% (55.6% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -245,15 +247,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.80% (5.61 mV)
+     - 0.76% (5.29 mV)
      - 2%
-     - 23.841, 286.47
+     - 23.868, 368.55
    * - VSS
-     - 0.85% (5.95 mV)
+     - 0.75% (5.26 mV)
      - 2%
-     - 23.895, 286.74
+     - 24.489, 302.40
    * - power, workload, TT
-     - 57.1 mW, of which 41.1 mW in the SRAMs
+     - 57.8 mW, of which 41.1 mW in the SRAMs
      -
      -
 
@@ -286,8 +288,11 @@ figures count from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that 
 place on each clock port. The column "mean from the pin" leaves that driver out. Port registers
 are those that face a port, and their column gives the one farthest from the mean.
 
-Figures from the sign-off run, and the last column from the static timing session listed under
-Sources.
+Figures from the sign-off run of release 1.0 and, for the last column, from the static timing
+session listed under Sources. The sign-off run of release 1.1 measured a mean latency of
+``clk`` of 338 ps at SS and 191 ps at FF, a skew of 47 ps and a worst clock slew of 41.2 ps
+against 60, and the port-register skew script 14.6 ps at SS and 9.3 ps at FF. The rest of the
+table was not measured again for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +433,7 @@ operation ``scan_en`` must be held at 0.
 
 A chain that inverts gives at ``scan_out`` the complement of the bit shifted in.
 
-Figures from the chain trace of the routed netlist.
+Figures from the chain trace of the routed netlist of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -438,21 +443,17 @@ Figures from the chain trace of the routed netlist.
      - clock
      - flops
      - polarity
-   * - 0 to 6, 8 to 14
+   * - 0 to 15
      - ``clk``
-     - 724
+     - 776
      - non-inverting
-   * - 7, 15
-     - ``clk``
-     - 725
-     - inverting
    * - 16
      - ``pclk``
      - 86
      - non-inverting
    * - all
      -
-     - 11,672
+     - 12,502
      -
 
 In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
@@ -533,15 +534,14 @@ no register and have no arc either. The model leaves out path exceptions given w
 
 The views check passes on the abstract, both SPEF files and the constraints, and fails on the
 Liberty comparison, which allows 3 ps on each arc of the stream ports. The setup and hold arcs of
-the stream inputs and of ``m_axis_tready`` are up to 17.2 ps more pessimistic than static timing of
-the routed layout with the SPEF at the slow corner, and up to 9.2 ps at the fast corner. No arc is
-more than 0.3 ps optimistic. The models agree within 0.8 ps with the timer of the layout flow,
+the stream inputs and of ``m_axis_tready`` are up to 20.6 ps more pessimistic than static timing of
+the routed layout with the SPEF at the slow corner, and up to 7.5 ps at the fast corner, in the
+views check of release 1.1. No arc is more than 0.8 ps optimistic. The models agree within 0.8 ps with the timer of the layout flow,
 which wrote them, and the difference lies in how the two timers calculate the delay of the
 resistive nets of the hold buffers on the input paths. The Liberty views are therefore safe for the
 SoC, at the cost of this margin at the stream inputs, and flat timing from the netlist, the SPEF
-and the SDC does not carry it. The LVS section of the check only takes over the result of the LVS
-check of the sign-off, and it failed because it found no sign-off report to read. LVS passed in the
-sign-off run on the same layout.
+and the SDC does not carry it. The LVS section of the check takes over the result of the LVS check of
+the release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
 numbering. The fast corner therefore has the same RC as the slow one. The sign-off timing uses
@@ -589,43 +589,44 @@ bound on it, and it is held to the stepped-position model instead.
      - run
    * - workload
      - 15,000
-     - 9,883
+     - 9,860
      - sign-off run
    * - short spans
      - 15,000
-     - 9,522
+     - 9,507
      - sign-off run
    * - four-position
      - 15,000
-     - 12,164
+     - 9,266
+     - sign-off run
+   * - mixed
+     - 15,000, model 14,736
+     - 13,120
      - sign-off run
    * - one to seven
      - 15,000
-     - 13,164
+     - 10,096
      - sign-off run
    * - tail decisions
      - 15,000
-     - 9,365
+     - 9,357
      - sign-off run
    * - long spans
      - model, 19,268
-     - 18,502, a miss against 15,000
+     - 18,470, a miss against 15,000
      - sign-off run
-   * - mixed
-     - 15,000
-     - 18,072, a miss
-     - mixed-sector run
 
 The long-span sector meets its model bound and is listed as a miss against the requirement's
 literal bound of 15,000 cycles. The mixed sector holds 4,580 spans of one position, one of 28
-and 27 of 512, each after four pinned positions. A lane starts at most five spans in the time
-that a place is held, about 25 cycles for a span of one position, so a sector of mostly very
-short spans mixed with long ones exceeds both the stepped-position model (14,736 cycles here)
-and the bound. The judged bench holds at most 12 runs, and the mixed sector is not one of them.
+and 27 of 512, each after four pinned positions, and is the limiting case for the cost of a
+span. Release 1.1 frees a span's place after its last loop step and reads each row once for
+the spans of a lane, which takes that sector from 18,072 to 13,120 cycles with two lanes. At
+three and four lanes every judged run also passes in the simulator (``make bench-lanes``), the
+mixed sector in 9,096 and 7,365 cycles.
 
 The Liberty views fail the views check. Their setup and hold arcs at the stream inputs and at
-``m_axis_tready`` are up to 17.2 ps more pessimistic than static timing with the SPEF at SS and
-up to 9.2 ps at FF, against a limit of 3 ps (see Hand-off views).
+``m_axis_tready`` are up to 20.6 ps more pessimistic than static timing with the SPEF at SS and
+up to 7.5 ps at FF, against a limit of 3 ps (see Hand-off views).
 
 The sign-off checks also have these limits:
 
@@ -644,18 +645,21 @@ Sources
    * - name
      - run
    * - sign-off run
-     - ``make signoff`` in a clean checkout of commit 12ba070, which ended in SIGNOFF PASS with
-       the recorded figures compared. Its layout was rebuilt in the same clone at commit
-       6e034db, and is that of commit 545452a and release 1.0
-       (e201f1c), rebuilt from the same RTL and scripts, with the same slacks and clock figures.
+     - The sign-off run of ``make release`` in a clean checkout of commit 665258a (release 1.1)
+       with an empty build folder, which rebuilt synthesis, the layout and the ECO round and
+       ended in SIGNOFF PASS with the recorded figures compared.
+   * - sign-off run of release 1.0
+     - ``make signoff`` in a clean checkout of commit 12ba070, on the layout of release 1.0
+       (e201f1c), which ended in SIGNOFF PASS.
    * - routed layout
-     - The database after the ECO round of that run, which the sign-off run judged, and its DEF.
+     - The database after the ECO round of the sign-off run, which that run judged, and its DEF.
    * - views
      - ``make views`` and ``make views_check`` on the routed layout.
    * - chain trace
      - The chain trace of the scan shift check, on the netlist of the routed layout.
    * - static timing session
-     - Static timing of the routed database with the slow or fast libraries alone, the SPEF of
-       the views and the functional SDC without the driving cell.
-   * - mixed-sector run
-     - ``make tput-mixed`` at commit 2bceb9c, outside the judged bench runs.
+     - Static timing of the routed database of release 1.0 with the slow or fast libraries
+       alone, the SPEF of the views and the functional SDC without the driving cell.
+   * - lane runs
+     - ``make bench-lanes`` at commit b316a43, on the simulator, whose random sequence differs
+       from the sign-off's.

@@ -121,6 +121,36 @@ standard-cell area reported at placement.
      - 0
      - 8,805 (57.1%)
      - Mutant survivors
+   * - place release, first layout
+     - a8b851e
+     - ECO round, timing sign-off only
+     - placed -42.8, ECO -5.6, sign-off +46.9
+     - 0
+     - ECO +1.3, sign-off +12.6
+     - 0
+     - 0
+     - 9,444 (58.4%)
+     - Place release
+   * - place release, signoff run --record
+     - b316a43
+     - ECO round, sign-off PASS, project checks
+     - placed -109.7, ECO -7.0, sign-off +20.6
+     - 0
+     - ECO +2.0, sign-off +12.3
+     - 0
+     - 0
+     - 9,449 (58.4%)
+     - Place release
+   * - clean checkout, make release
+     - 665258a
+     - ECO round, sign-off PASS, release run PASS, views (mutant port comparison fails)
+     - sign-off +20.6
+     - 0
+     - sign-off +12.3
+     - 0
+     - 0
+     - 9,449 (58.4%)
+     - Place release
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

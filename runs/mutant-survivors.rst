@@ -123,3 +123,63 @@ the recorded figures compared and every project check passing::
    SIGNOFF PASS prd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    acs worst slack 34.0 ps, loop and tail
    MUTANT PORTS PASS: 7 mutants change no transfer at the ports on 12 runs
+
+Release 1.1
+-----------
+
+The place release changed the RTL, so the mutant sites moved and the mutant run of ``make
+release`` at commit 665258a drew a new set. It caught 26 of 30 over all modules and 14 of 20 in
+control, against the bars of 85% and 70%, and ``make mutant_ports`` compared the ten survivors
+at the ports::
+
+   PASS  mutants      2 of 2 items passed
+   mutant 18: ports same on 5 of 12 runs, same transfers in other cycles on 7
+   mutant 99: ports same on 2 of 12 runs, same transfers in other cycles on 9
+   mutant 103: ports same on 3 of 12 runs, same transfers in other cycles on 9
+   MUTANT PORTS FAIL: mutants [99] change what the ports transfer
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - ports on the 12 runs
+   * - 5
+     - lane 0's clock gate enable held at 1 (was 6)
+     - same in every cycle
+   * - 16
+     - ``rerun_start`` loses its reset (was 17)
+     - same in every cycle
+   * - 18
+     - bit 2 of the increment of the mask arbiter's borrowed-turn count held at 1
+     - same transfers, other cycles on 7 runs
+   * - 25
+     - bit 13 of lane 1's ``tree_pos`` inverted
+     - same in every cycle
+   * - 93
+     - lane 0's ``step_all_valid`` loads in every step cycle
+     - same in every cycle
+   * - 94
+     - bit 13 of lane 0's ``step_pos`` held at 0
+     - same in every cycle
+   * - 96
+     - the APB request registers load in every ``pclk`` cycle
+     - same in every cycle
+   * - 99
+     - the scheduler's count of long spans leaving their places skips lane 0
+     - other cycles on 9 runs, other beats on the resets run
+   * - 103
+     - the row arbiter's turn starts at lane 1 after a start
+     - same transfers, other cycles on 9 runs
+   * - 107
+     - the merger's guard on open combiner rows always set
+     - same in every cycle
+
+The reasons given above for 5, 16, 25, 93, 94, 96 and 103 still hold. Mutant 107 holds every
+merger read until no combiner row at or below the next row is open, which the list heads
+already ensure, and it changed no port. Mutants 18 and 99 change only the mask port's order
+and the lane choice, so results move between cycles. Under mutant 99, the resets run sends
+other beats from its first difference at cycle 1,071, and the bench, which compares every beat
+with the model, still passes. Whether that difference is only a core reset cutting a result at
+another beat was not analysed, and no better test was written for 18, 99 or 103 in this
+release. The comparison's failure is listed in ``signoff/pending``.
