@@ -1022,9 +1022,10 @@ module prd_tb;
     for (int trailing = 1; trailing <= 3; trailing++)
       end_pinned_sector(trailing);
     last_row_sector();
+    reread_row_sector();
 
-    if (results_seen != 19)
-      fail($sformatf("%0d results, expected 19", results_seen));
+    if (results_seen != 22)
+      fail($sformatf("%0d results, expected 22", results_seen));
     apb_check(ADDR_STATUS);
   endtask
 
@@ -1110,6 +1111,56 @@ module prd_tb;
     expect_model_spans();
   endtask
 
+  // one span in the same row of two reruns
+  // Reads 2 and 3 of the sector leave the same single span, positions 363 to 368 in row 20, with
+  // samples of 16 and then -16. The fetch requested row 20 last in the rerun of read 2, so
+  // holding that row into the next rerun would step read 2's samples. The model's trellis with
+  // those samples in row 20 must decide the span otherwise.
+  task automatic reread_row_sector();
+    int taps[5], first, last, row;
+    read_image_t earlier;
+    bit pinned[], value[], fresh[], stale[];
+    byte stale_sample[];
+    bit differ;
+    set_sector(6);
+    new_sector(6);
+    first = 363;
+    last = first + 5;
+    row = first / 18;
+    mark(first, last - first + 1);
+    measure_shape();
+    show_shape();
+    expect_shape(shape_spans == 1 && (last + 4) / 18 == row, "one span with its tail inside row 20");
+    current_taps(taps);
+    for (int p = first; p <= last; p++)
+      forced_sample[p] = 16;
+    send_read(make_read(1, 0, 6, taps), 1);
+    earlier = make_read(0, 0, 6, taps);
+    send_read(earlier, 0);
+    for (int p = first; p <= last; p++)
+      forced_sample[p] = -16;
+    send_read(make_read(1, 0, 6, taps), 0);
+    wait_quiet();
+    expect_model_spans();
+
+    pinned = new[positions];
+    value = new[positions];
+    stale_sample = new[positions];
+    foreach (pinned[p]) begin
+      pinned[p] = !disputed[p];
+      value[p] = truth[p];
+      stale_sample[p] = model.sample[p];
+    end
+    for (int p = 18 * row; p < 18 * row + 18; p++)
+      stale_sample[p] = byte'(signed'(earlier[p / 4][8 * (p % 4) +: 6]));
+    trellis(positions, model.read_taps, model.sample, pinned, value, fresh);
+    trellis(positions, model.read_taps, stale_sample, pinned, value, stale);
+    differ = 0;
+    for (int p = first; p <= last; p++)
+      differ |= fresh[p] != stale[p];
+    expect_shape(differ, "read 2's samples decide the span as read 3's do");
+  endtask
+
   // spans separated by four pinned positions in mid-row, two long ones among them
   task automatic test_shared_rows();
     int p;
@@ -1143,6 +1194,34 @@ module prd_tb;
     end
     if (results_seen != 14)
       fail($sformatf("%0d results, expected 14", results_seen));
+
+    ready_percent = 100;
+    lane_choice_sector();
+    report_sector("lane_choice_rerun_cycles", 16, 0);
+  endtask
+
+  // lane choice at the rerun start
+  // Five spans of seven rows behind pinned runs of four, then one of nine rows, start a sector of
+  // 224 rows that is pinned after them, so the model's lane term (497 cycles with two lanes) lies
+  // above its mask term (492). The lane rule spreads the six spans over the empty lanes. A lane
+  // passed over as if it held a long span leaves one lane to step all six.
+  task automatic lane_choice_sector();
+    int p;
+    set_sector(27);
+    new_sector(27);
+    p = 18;
+    repeat (5) begin
+      mark(p, 122);
+      p += 126;
+    end
+    mark(p + 17, 124);
+    measure_shape();
+    show_shape();
+    expect_shape(shape_spans == 6 && shape_head == 18 && shape_gap_min == 4 && shape_gap_max == 21 && shape_last_tail,
+                 "six spans behind a pinned row");
+    expect_shape(shape_lengths.size() == 2 && shape_lengths.exists(122) && shape_lengths.exists(124) &&
+                 shape_lengths[122] == 5, "five spans of 122 and one of 124");
+    run_pattern(2, 6);
   endtask
 
   // one short sector of two reads with some spans
@@ -1599,6 +1678,7 @@ module prd_tb;
         figures.push_back("mixed_span_rerun_cycles");
       end
       "one_to_seven": figures.push_back("one_to_seven_rerun_cycles");
+      "shared_rows":  figures.push_back("lane_choice_rerun_cycles");
       "tail_spans":   figures.push_back("tail_span_rerun_cycles");
       "long_spans":   figures.push_back("long_span_rerun_cycles");
       "mixed_spans":  figures.push_back("mixed_span_rerun_cycles");
