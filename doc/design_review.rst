@@ -263,7 +263,8 @@ V1 to V8. Runs are named as in the testbench.
      - high
      - The fetch forgets the row requested last and its sample rows at the start of every
        rerun, and the bound registers are cleared there too.
-     - ``random``, ``workload`` (three reads of one sector)
+     - ``pinned_head`` (one span inside row 20 in reads 2 and 3 of a sector, with other
+       samples), ``random``, ``workload``
    * - V3
      - The specification no longer gave the places, the list, the row tasks, the sample rows
        or the combiner entries, so the assertion and the size could not be checked.
