@@ -25,15 +25,18 @@ module prd_combiner
 
   logic unit_rst;
   logic gated_clk;
+  logic clock_on;
   logic running;
 
   always_ff @(posedge clk) begin
     unit_rst <= ~rst_sync_n;
   end
 
+  assign clock_on = running | start | unit_rst;
+
   prd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | start | unit_rst),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -61,13 +64,23 @@ module prd_combiner
   logic       job_push;
   logic       job_pop;
 
-  // captured piece with its row match
+  function automatic logic [4:0] ones(input logic [17:0] bits);
+    logic [4:0] count;
+    count = '0;
+    for (int c = 0; c < 18; c++) begin
+      count = count + 5'(bits[c]);
+    end
+    return count;
+  endfunction
+
+  // captured piece with its row match and the count of columns it owns
   logic                 cap_valid;
   piece_t               cap;
   logic [LANE_BITS-1:0] cap_lane;
   logic [ENTRIES-1:0]   cap_hit;
   logic                 cap_open;
   logic                 cap_whole;
+  logic [4:0]           cap_own_count;
 
   // piece intake, round robin over the lanes
   logic [LANE_BITS-1:0] turn;
@@ -155,33 +168,32 @@ module prd_combiner
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (take) begin
-      cap <= incoming;
-      cap_lane <= pick;
-      cap_hit <= match;
-      cap_open <= own_any & ~(|match) & ~whole;
-      cap_whole <= own_any & ~(|match) & whole;
-    end
+  logic cap_clk;
+
+  prd_clock_gate u_cap_gate (
+    .clk         (clk),
+    .enable      (clock_on & take),
+    .test_enable (scan_en),
+    .gated_clk   (cap_clk)
+  );
+
+  always_ff @(posedge cap_clk) begin
+    cap <= incoming;
+    cap_lane <= pick;
+    cap_hit <= match;
+    cap_open <= own_any & ~(|match) & ~whole;
+    cap_whole <= own_any & ~(|match) & whole;
+    cap_own_count <= ones(incoming.own);
   end
 
   // merge into the hit entry
-  function automatic logic [4:0] ones(input logic [17:0] bits);
-    logic [4:0] count;
-    count = '0;
-    for (int c = 0; c < 18; c++) begin
-      count = count + 5'(bits[c]);
-    end
-    return count;
-  endfunction
-
   logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] closed;
   logic [ENTRIES-1:0] entry_load;
   logic [17:0]        hit_value;
   logic [4:0]         hit_left;
-  logic [4:0]         own_count;
   logic [4:0]         left_next;
+  logic [17:0]        value_next;
   logic               merge_done;
   logic               open_new;
 
@@ -195,12 +207,12 @@ module prd_combiner
     end
   end
 
-  assign own_count = ones(cap.own);
-  assign merge_done = (|hit) & (hit_left == own_count);
+  assign merge_done = (|hit) & (hit_left == cap_own_count);
   assign closed = merge_done ? hit : '0;
   assign open_new = cap_valid & cap_open;
   assign entry_load = open_new ? free_one : '0;
-  assign left_next = (open_new ? ones(~cap.flag) : hit_left) - own_count;
+  assign left_next = open_new ? ones(~cap.flag) - cap_own_count : hit_left - cap_own_count;
+  assign value_next = open_new ? cap.value : ((hit_value & ~cap.own) | (cap.value & cap.own));
 
   always_comb begin
     job_new.write = 1'b0;
@@ -229,21 +241,30 @@ module prd_combiner
     end
   end
 
-  // an opening piece writes every column, a merging piece only those it owns
-  always_ff @(posedge gated_clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_load[e]) begin
-        entry_row[e] <= cap.row;
-      end
-      if (entry_load[e] | hit[e]) begin
-        entry_left[e] <= left_next;
-      end
-      for (int c = 0; c < 18; c++) begin
-        if (entry_load[e] | (hit[e] & cap.own[c])) begin
-          entry_value[e][c] <= cap.value[c];
-        end
-      end
+  // An opening piece writes every column, a merging piece only those it owns. A merge rewrites
+  // the row with the same row, so one gate covers the whole entry.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        entry_clk;
+    logic [10:0] row;
+    logic [17:0] value;
+    logic [4:0]  left;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & (entry_load[e] | hit[e])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      row <= cap.row;
+      value <= value_next;
+      left <= left_next;
     end
+
+    assign entry_row[e] = row;
+    assign entry_value[e] = value;
+    assign entry_left[e] = left;
   end
 
   // open rows up to the row after the merger's next one, registered, so that the check still
@@ -298,10 +319,22 @@ module prd_combiner
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (job_push) begin
-      job_mem[job_wr] <= job_new;
+  for (genvar j = 0; j < JOBS; j++) begin : g_job
+    logic job_clk;
+    job_t job;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & job_push & (job_wr == JOB_BITS'(j))),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job <= job_new;
     end
+
+    assign job_mem[j] = job;
   end
 
 `ifndef SYNTHESIS

@@ -68,15 +68,18 @@ module prd_fetch
 
   logic unit_rst;
   logic gated_clk;
+  logic clock_on;
   logic running;
 
   always_ff @(posedge clk) begin
     unit_rst <= ~rst_sync_n;
   end
 
+  assign clock_on = running | start | unit_rst;
+
   prd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | start | unit_rst),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -127,10 +130,24 @@ module prd_fetch
   assign incoming = '{span.first_row, span.first_col, span.last_row, span.last_col, span.start_state,
                       span.all_valid, span.sector_end};
 
-  always_ff @(posedge gated_clk) begin
-    if (span_valid) begin
-      held[held_wr] <= incoming;
+  // Storage entries have clock gates of their own instead of hold multiplexers. Each gate takes
+  // clk with the unit enable folded in, so that no gate sits behind another.
+  for (genvar p = 0; p < PLACES; p++) begin : g_place
+    logic  place_clk;
+    held_t place;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & span_valid & (held_wr == SLOT_BITS'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place <= incoming;
     end
+
+    assign held[p] = place;
   end
 
   // a tail that runs into the next row leaves that row with trailing positions only, and the
@@ -161,11 +178,25 @@ module prd_fetch
   // a span shares at most its first and last built rows, one row if they are the same
   assign incoming_built = crosses(incoming) ? incoming.last_row - 11'd1 : incoming.last_row;
 
-  always_ff @(posedge gated_clk) begin
-    if (span_valid) begin
-      list_row[list_wr] <= span.first_row;
-      list_two[list_wr] <= incoming_built != span.first_row;
+  for (genvar l = 0; l < SPANS; l++) begin : g_list
+    logic        list_clk;
+    logic [10:0] row;
+    logic        two;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & span_valid & (list_wr == LIST_BITS'(l))),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
+      row <= span.first_row;
+      two <= incoming_built != span.first_row;
     end
+
+    assign list_row[l] = row;
+    assign list_two[l] = two;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -204,8 +235,7 @@ module prd_fetch
 
   // row tasks, one for each row a span covers, from the request until the stepper leaves it
   // Tasks of one row share the sample row of its one read. The stepper takes the rest from the
-  // place of its span.
-  logic [10:0]            task_row    [TASKS];
+  // place of its span, and a task's row follows from the span's first row.
   logic                   task_first  [TASKS];
   logic                   task_stop   [TASKS];
   logic [SAMPLE_BITS-1:0] task_sample [TASKS];
@@ -333,7 +363,6 @@ module prd_fetch
     end
     if (alloc) begin
       last_row <= gen_cur;
-      task_row[req_index] <= gen_cur;
       task_first[req_index] <= gen_fresh;
       task_stop[req_index] <= gen_stop;
       task_sample[req_index] <= gen_share ? sample_last : sample_new;
@@ -359,12 +388,28 @@ module prd_fetch
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (row_rvalid) begin
-      sample_mem[sample_wr] <= sample_rdata;
-      sample_flag[sample_wr] <= row_pinned;
-      sample_value[sample_wr] <= row_pin_value;
+  for (genvar r = 0; r < SAMPLE_ROWS; r++) begin : g_sample
+    logic         sample_clk;
+    logic [107:0] samples;
+    logic [17:0]  flag;
+    logic [17:0]  value;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & row_rvalid & (sample_wr == SAMPLE_BITS'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      samples <= sample_rdata;
+      flag <= row_pinned;
+      value <= row_pin_value;
     end
+
+    assign sample_mem[r] = samples;
+    assign sample_flag[r] = flag;
+    assign sample_value[r] = value;
   end
 
   for (genvar c = 0; c < 18; c++) begin : g_pin
@@ -390,10 +435,11 @@ module prd_fetch
   logic                   s_row_end;
   logic                   s_last;
   logic                   s_skip;
+  logic [10:0]            s_row;
+  logic [10:0]            row_left;
   logic [15:0]            s_pos;
-  logic [107:0]           s_samples;
-  logic [21:0][5:0]       s_window;
-  logic [21:0]            s_window_value;
+  logic [21:0][7:0]       s_window;
+  logic [21:0][7:0]       s_view;
   logic [2:0]             step_rows;
   logic [2:0]             s_rows;
   logic [4:0]             build_wait;
@@ -415,12 +461,25 @@ module prd_fetch
   assign s_row_end = s_col == s_end;
   assign s_last = task_stop[step_index] & s_row_end;
   assign s_skip = s_last & crosses(s_span);
-  assign s_pos = s_first ? position(task_row[step_index], s_span.first_col) : step_pos + 16'd1;
-  assign s_samples = sample_mem[s_sample];
+  assign s_pos = s_first ? position(s_row, s_span.first_col) : step_pos + 16'd1;
 
-  // trailing positions of L, from its row and the first four of the next
-  assign s_window = {sample_mem[s_next_sample][23:0], s_samples};
-  assign s_window_value = {sample_value[s_next_sample][3:0], sample_value[s_sample]};
+  // A span's tasks are rows in order and only its tail row is skipped, so a task that is not
+  // the span's first is one row after the task the stepper left last.
+  assign s_row = task_first[step_index] ? s_span.first_row : row_left + 11'd1;
+
+  // columns of the row, then the first four of the next for the trailing positions of L
+  always_comb begin
+    for (int c = 0; c < 18; c++) begin
+      s_window[c] = {sample_flag[s_sample][c], sample_value[s_sample][c], sample_mem[s_sample][6*c +: 6]};
+    end
+    for (int c = 0; c < 4; c++) begin
+      s_window[18 + c] = {1'b0, sample_value[s_next_sample][c], sample_mem[s_next_sample][6*c +: 6]};
+    end
+  end
+
+  // The step column and the four after it come from one shift. The shift stays at the window's
+  // full width, because Verilator cuts the operand of a size cast to the cast's width first.
+  assign s_view = s_window >> {s_col, 3'b000};
 
   // rows of the span so far, at most the four that a flush can reach
   always_comb begin
@@ -486,23 +545,36 @@ module prd_fetch
     end
   end
 
+  logic step_clk;
+
+  prd_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (clock_on & step_go),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_rows <= s_rows;
+    step_col <= s_col + 5'd1;
+    step_pos <= s_pos;
+    step_first <= s_first;
+    step_all_valid <= s_span.all_valid;
+    step_start_state <= s_span.start_state;
+    step_last <= s_last;
+    step_sector_end <= s_span.sector_end & s_last;
+    step_sample <= s_view[0][5:0];
+    step_pin_value <= s_view[0][6];
+    step_pinned <= s_view[0][7];
+    for (int k = 0; k < 4; k++) begin
+      step_tail_sample[k] <= s_view[k + 1][5:0];
+      step_tail_value[k] <= s_view[k + 1][6];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (step_go) begin
-      step_rows <= s_rows;
-      step_col <= s_col + 5'd1;
-      step_pos <= s_pos;
-      step_first <= s_first;
-      step_all_valid <= s_span.all_valid;
-      step_start_state <= s_span.start_state;
-      step_last <= s_last;
-      step_sector_end <= s_span.sector_end & s_last;
-      step_sample <= s_samples[6*s_col +: 6];
-      step_pinned <= sample_flag[s_sample][s_col];
-      step_pin_value <= sample_value[s_sample][s_col];
-      for (int k = 0; k < 4; k++) begin
-        step_tail_sample[k] <= s_window[s_col + 5'(k + 1)];
-        step_tail_value[k] <= s_window_value[s_col + 5'(k + 1)];
-      end
+    if (step_advance) begin
+      row_left <= s_row;
     end
   end
 
@@ -578,32 +650,77 @@ module prd_fetch
     end
   end
 
+  logic flush_clk;
+
+  prd_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (clock_on & (flush_valid | flush_active)),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     dec_bits <= b_bits;
     if (dec_valid) begin
       build_col <= b_col + 5'd1;
     end
+  end
+
+  always_ff @(posedge flush_clk) begin
     if (flush_valid) begin
       flush_stream <= {flush_reversed, 17'b0} >> flush_shift;
-    end else if (flush_active) begin
+    end else begin
       flush_stream <= flush_stream >> 18;
     end
   end
 
   // a row enters a piece with the pins of its sample row, then a built row keeps its pinned
   // values and takes the decisions elsewhere
-  always_ff @(posedge gated_clk) begin
-    if (step_advance) begin
-      piece_row[enter_index] <= task_row[step_index];
-      piece_stop[enter_index] <= task_stop[step_index];
-      piece_low[enter_index] <= low_col(s_span, task_first[step_index]);
-      piece_high[enter_index] <= high_col(s_span, task_stop[step_index]);
-      piece_flag[enter_index] <= sample_flag[s_sample];
-      piece_value[enter_index] <= sample_value[s_sample];
+  logic [17:0] built_value;
+
+  assign built_value = (piece_value[build_index] & piece_flag[build_index]) | (b_bits & ~piece_flag[build_index]);
+
+  for (genvar p = 0; p < PIECES; p++) begin : g_piece
+    logic        enter;
+    logic        enter_clk;
+    logic [10:0] row;
+    logic        stop;
+    logic [4:0]  low;
+    logic [4:0]  high;
+    logic [17:0] flag;
+    logic [17:0] value;
+
+    assign enter = step_advance & (enter_index == PIECE_BITS'(p));
+
+    prd_clock_gate u_enter_gate (
+      .clk         (clk),
+      .enable      (clock_on & enter),
+      .test_enable (scan_en),
+      .gated_clk   (enter_clk)
+    );
+
+    always_ff @(posedge enter_clk) begin
+      row <= s_row;
+      stop <= task_stop[step_index];
+      low <= low_col(s_span, task_first[step_index]);
+      high <= high_col(s_span, task_stop[step_index]);
+      flag <= sample_flag[s_sample];
     end
-    if (b_done) begin
-      piece_value[build_index] <= (piece_value[build_index] & piece_flag[build_index]) | (b_bits & ~piece_flag[build_index]);
+
+    always_ff @(posedge gated_clk) begin
+      if (b_done & (build_index == PIECE_BITS'(p))) begin
+        value <= built_value;
+      end else if (enter) begin
+        value <= sample_value[s_sample];
+      end
     end
+
+    assign piece_row[p] = row;
+    assign piece_stop[p] = stop;
+    assign piece_low[p] = low;
+    assign piece_high[p] = high;
+    assign piece_flag[p] = flag;
+    assign piece_value[p] = value;
   end
 
   // built rows wait for the combiner

@@ -22,15 +22,18 @@ module prd_merger (
 
   logic unit_rst;
   logic gated_clk;
+  logic clock_on;
   logic running;
 
   always_ff @(posedge clk) begin
     unit_rst <= ~rst_sync_n;
   end
 
+  assign clock_on = running | start | unit_rst;
+
   prd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | start | unit_rst),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -104,9 +107,24 @@ module prd_merger (
       read_next <= read_ahead + 12'd1;
       below <= (read_ahead < bound_row) & (read_ahead < rows_q) & ~row_open;
     end
-    if (mask_rvalid) begin
-      row_fifo[fifo_wr] <= mask_rdata;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    logic        buffer_clk;
+    logic [35:0] word;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & mask_rvalid & (fifo_wr == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word <= mask_rdata;
     end
+
+    assign row_fifo[b] = word;
   end
 
   // rows of 18 positions into beats of 16
@@ -177,10 +195,20 @@ module prd_merger (
     end
   end
 
+  logic skid_clk;
+
+  prd_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (clock_on & beat_take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= gear[31:0];
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (beat_take) begin
-      skid_data <= gear[31:0];
-    end
     if (out_load) begin
       m_tdata <= beat_take ? gear[31:0] : skid_data;
     end

@@ -30,6 +30,7 @@ module prd_scheduler
 
   logic        unit_rst;
   logic        gated_clk;
+  logic        clock_on;
   logic        running;
   logic [11:0] rows_q;
 
@@ -37,9 +38,11 @@ module prd_scheduler
     unit_rst <= ~rst_sync_n;
   end
 
+  assign clock_on = running | start | unit_rst;
+
   prd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | start | unit_rst),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -105,9 +108,24 @@ module prd_scheduler
     if (start) begin
       rows_q <= rows;
     end
-    if (mask_rvalid) begin
-      row_fifo[fifo_wr] <= mask_rdata;
+  end
+
+  for (genvar b = 0; b < BUFFERED; b++) begin : g_buffer
+    logic        buffer_clk;
+    logic [35:0] word;
+
+    prd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clock_on & mask_rvalid & (fifo_wr == 3'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word <= mask_rdata;
     end
+
+    assign row_fifo[b] = word;
   end
 
   // span events in the head row
@@ -279,34 +297,67 @@ module prd_scheduler
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic row_clk;
+  logic open_clk;
+  logic pend_clk;
+  logic open_load;
+  logic pend_load;
+
+  assign open_load = pop & (end_hit ? restart_hit : start_hit);
+  assign pend_load = emit | (final_step & open_valid);
+
+  prd_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (clock_on & (start | pop)),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  prd_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (clock_on & (start | open_load)),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  prd_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (clock_on & ~start & pend_load),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (start) begin
       base_pos <= '0;
       tail_flag <= '0;
       tail_value <= '0;
+    end else begin
+      base_pos <= base_pos + 16'd18;
+      tail_flag <= head_flag[17:14];
+      tail_value <= head_value[17:14];
+    end
+  end
+
+  always_ff @(posedge open_clk) begin
+    if (start) begin
       open_span <= '0;
       open_span.all_valid <= 1'b1;
+    end else if (end_hit) begin
+      open_span <= restart_span;
     end else begin
-      if (pop) begin
-        base_pos <= base_pos + 16'd18;
-        tail_flag <= head_flag[17:14];
-        tail_value <= head_value[17:14];
-      end
-      if (pop & ~end_hit & start_hit) begin
-        open_span <= new_span;
-      end
-      if (pop & end_hit & restart_hit) begin
-        open_span <= restart_span;
-      end
-      if (emit) begin
-        pend_span <= close_span;
-      end
-      if (final_step & open_valid) begin
-        pend_span <= open_span;
-        pend_span.last_row <= 11'(rows_q - 12'd1);
-        pend_span.last_col <= 5'd17;
-        pend_span.sector_end <= 1'b1;
-      end
+      open_span <= new_span;
+    end
+  end
+
+  always_ff @(posedge pend_clk) begin
+    if (final_step & open_valid) begin
+      pend_span <= open_span;
+      pend_span.last_row <= 11'(rows_q - 12'd1);
+      pend_span.last_col <= 5'd17;
+      pend_span.sector_end <= 1'b1;
+    end else begin
+      pend_span <= close_span;
     end
   end
 
@@ -429,10 +480,17 @@ module prd_scheduler
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (hand) begin
-      span <= pend_span;
-    end
+  logic span_clk;
+
+  prd_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (clock_on & hand),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge span_clk) begin
+    span <= pend_span;
   end
 
   always_comb begin

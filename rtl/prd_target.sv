@@ -9,6 +9,7 @@ module prd_target (
 
   logic                  unit_rst;
   logic                  gated_clk;
+  logic                  table_clk;
   logic                  running;
   logic [4:0]            branch;
   logic [4:0][5:0]       taps_held;
@@ -50,14 +51,23 @@ module prd_target (
     end
   end
 
-  // The table fills by shifting, so entry j lands in place after 32 steps.
+  // The table fills by shifting, so entry j lands in place after 32 steps. It has a gate of its
+  // own on clk, open only while it shifts, in place of a hold multiplexer on every bit.
+  prd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
       taps_held <= taps;
     end
-    if (running) begin
-      expected <= {sum, expected[31:1]};
-    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    expected <= {sum, expected[31:1]};
   end
 
 endmodule
