@@ -5,6 +5,9 @@ OPENROAD := openroad
 KLAYOUT := klayout
 PYTHON := python3
 
+# timing settings of the router for the hand-off models
+PNR_VIEW_SETTINGS := tools/views.tcl
+
 SYNTH_THREADS ?= 4
 SYNTH_VT ?= RVT LVT
 SYNTH_SDC := constraints/func.sdc
