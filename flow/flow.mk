@@ -127,7 +127,8 @@ VIEW_DIR := $(RESULTS_DIR)/views
 VIEW_SDC := $(VIEW_DIR)/$(TOP)_model.sdc
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _slow.lib _slow.spef _fast.lib _fast.spef)
 
-view_run = @mkdir -p $(SCRATCH_DIR); VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) $(call layout_run,views_$(1),views)
+view_run = @mkdir -p $(SCRATCH_DIR); VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) \
+  VIEW_SETTINGS=$(PNR_VIEW_SETTINGS) $(call layout_run,views_$(1),views)
 
 views: $(VIEW_SDC) $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc \
   $(VIEW_DIR)/$(TOP).lef .WAIT $(VIEW_DIR)/$(TOP)_slow.lib .WAIT $(VIEW_DIR)/$(TOP)_fast.lib
@@ -142,7 +143,8 @@ $(VIEW_SDC): constraints/func.sdc
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(RESULTS_DIR)/7_eco.odb $(VIEW_SDC) flow/views.tcl $(FLOW_SCRIPTS)
 	$(call view_run,abstract)
 
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(RESULTS_DIR)/7_eco.odb $(VIEW_SDC) flow/views.tcl $(FLOW_SCRIPTS)
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(RESULTS_DIR)/7_eco.odb $(VIEW_SDC) flow/views.tcl \
+  $(PNR_VIEW_SETTINGS) $(FLOW_SCRIPTS)
 	$(call view_run,$*)
 
 $(VIEW_DIR)/$(TOP).gds: $(RESULTS_DIR)/7_eco.gds

@@ -22,6 +22,12 @@ if {![info exists view_corner]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $view_dir/${design_top}_$view_corner.spef
   read_spef $view_dir/${design_top}_$view_corner.spef
+
+  # The router times the inputs of a gate that share one net as switching together, unlike
+  # sign-off, so its settings in VIEW_SETTINGS have the model time each input alone.
+  if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+    source $::env(VIEW_SETTINGS)
+  }
   write_timing_model -corner $view_corner -library_name ${design_top}_$view_corner \
     $view_dir/${design_top}_$view_corner.lib
 }
