@@ -91,9 +91,14 @@ check_run = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)
 floorplan_check: $(RESULTS_DIR)/3_place.def $(NETLIST)
 	CHECK_DEF=$(RESULTS_DIR)/3_place.def CHECK_NETLIST=$(NETLIST) $(call check_run,floorplan_check,floorplan_check)
 
-floorplan_check_bad: $(NETLIST)
+# the heavy netlist is the real one with a seventh SRAM
+floorplan_check_bad: $(RESULTS_DIR)/3_place.def $(NETLIST) tests/cases/extra_macro.v
 	! CHECK_DEF=tests/cases/floorplan_bad.def CHECK_NETLIST=$(NETLIST) $(call check_run,floorplan_check_bad,floorplan_check)
 	grep -q 'FAIL die is' $(SCRATCH_DIR)/floorplan_check_bad.log
+	cat $(NETLIST) tests/cases/extra_macro.v > $(SCRATCH_DIR)/floorplan_heavy.v
+	! CHECK_DEF=$(RESULTS_DIR)/3_place.def CHECK_NETLIST=$(SCRATCH_DIR)/floorplan_heavy.v \
+	  $(call check_run,floorplan_check_heavy,floorplan_check)
+	grep -q 'FAIL starting utilization .* is above the ceiling' $(SCRATCH_DIR)/floorplan_check_heavy.log
 
 slvt_check: $(RESULTS_DIR)/7_eco.v
 	$(PYTHON) scripts/slvt_share.py $<
