@@ -220,7 +220,9 @@ Row tasks and pieces
    its decisions and for the combiner, with everything that the builder and the combiner need.
    In a long span the builder trails the stepper by about three rows (the 47-step decision
    delay and the pipeline). Five pieces cost the mixed sector about 400 cycles, and seven or
-   eight gain nothing.
+   eight gain nothing. A task holds no row. The stepper takes the span's first row for its
+   first task and the row after the one it left last for each later task, because a span's
+   tasks are consecutive rows and only a row of trailing positions alone is not stepped.
 
 Places and lists
    With places freed after the steps, a place on the mixed sector is held 17 to 36 cycles on
@@ -744,10 +746,12 @@ of standard cells, so the starting utilization in the frozen outline is 54.6%, a
 placement. The fetch storage was sized to need so that the outline stays as frozen. The place
 release must fit the same outline with a starting utilization no higher than 54.6%, and the
 fetch storage is sized from need toward the planned 53% rather than the outline grown. Its
-netlist (commit b316a43) has 8,043 um2 of standard cells, so the starting utilization is
-55.6%, one point above that ceiling, and 60.0% after the ECO round. The storage is already the
-smallest that the limiting sectors allow, so the excess is the fetch's pieces and lists, and
-it is listed as open.
+first netlist (commit b316a43) had 8,043 um2 of standard cells, a starting utilization of
+55.6%, though the storage was already the smallest that the limiting sectors allow. A clock
+gate for each storage entry then replaced the hold multiplexers of about 4,000 bits, and a
+fetch task derives its row instead of storing it. The netlist of commit 7217f44 has 7,278 um2
+of standard cells, so the starting utilization is 54.1%, under the ceiling, with every storage
+size unchanged.
 
 Three SRAMs stand in a column against the west core edge and three against the east edge,
 unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
@@ -801,8 +805,14 @@ strip, with the scan ports. No chain ends on the first flop of a synchronizer. `
 
 Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane and one for
 each lane's metric and survivor bank, one for the accumulate path, one for the scheduler and
-merger, and one for each register bank with an enable. Their test enable is ``scan_en``, so every
-gated clock runs in shift. A lane's gate and its fetch's are open in the cycle of a hand-off to
+merger, and one for each register bank with an enable. Storage that is written under an enable
+has a gate for each entry in place of a hold multiplexer on every bit. These are the places,
+span list entries, sample rows and pieces of each fetch with its step register and flush
+stream, the combiner's captured piece, entries and write queue, the mask rows of the scheduler
+and the merger, the scheduler's span registers, the merger's skid register and the
+expected-sample table, 106 gates in all with two lanes. Every gate takes ``clk`` directly, with
+its unit's enable folded into its own, so no gate stands behind another. Their test enable is
+``scan_en``, so every gated clock runs in shift. A lane's gate and its fetch's are open in the cycle of a hand-off to
 the lane and while the lane's span list is not empty, so the hand-off is always written and a
 span whose place is free is never frozen in the tail or the row builder.
 Synchronizers sit behind ``prd_sync`` and SRAMs behind ``prd_sram``.
@@ -876,63 +886,75 @@ whole block (six SRAMs counted as six cells). The lane count is set to 2, whose 
      - 19,407
 
 With two lanes, synthesis gives the units these counts at the frozen RTL, after the rerun
-change (commit ab27b39) and after the place release (commit b316a43).
+change (commit ab27b39), after the place release (commit b316a43) and after the storage gates
+(commit 7217f44).
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 40 12 12 12 12 12
 
    * - unit
      - planned
      - frozen RTL
      - rerun change
      - place release
+     - storage gates
    * - trellis lanes (two), loops and tails
      - 24,000
      - 14,965
      - 26,241
      - 27,570
+     - 25,753
    * - vote accumulator and pin rule
      - 2,500
      - 1,678
      - 1,711
      - 1,710
+     - 1,685
    * - input assembler
      - 1,000
      - 1,174
      - 1,181
      - 1,182
+     - 1,175
    * - SRAM wrappers and port arbiters
      - 3,000
      - 1,371
      - 1,289
      - 1,304
+     - 1,313
    * - span scheduler
      - 1,500
      - 1,615
      - 1,491
      - 2,253
+     - 1,769
    * - row fetch (two) and write combiner
      - 2,000
      - 18,205
      - 14,611
      - 16,469
+     - 10,324
    * - output merger
      - 1,200
      - 1,290
      - 1,308
      - 1,416
+     - 1,184
    * - APB bridge, registers, expected-sample table
      - 2,500
      - 1,429
      - 1,429
      - 1,427
+     - 1,135
    * - sequencer, resets, clock gates
      - 500
      - 60
      - 60
      - 60
+     - 258
    * - wrapper and top-level glue
+     - 1,439
      -
      - 836
      - 1,498
@@ -942,6 +964,7 @@ change (commit ab27b39) and after the place release (commit b316a43).
      - 42,623
      - 50,819
      - 54,907
+     - 46,035
 
 After the rerun change a lane with its tail was about 13,100 cells against the planned 12,000,
 and each lane's row fetch about 4,900 against about 1,000. The place release adds pieces and
@@ -951,7 +974,9 @@ unchanged apart from its gate enable, so its 1,300 more cells are the spread of 
 between runs, which reached about 450 cells a lane with the same RTL. The counts come from the
 synthesis of one module at a time, which moves some cells across module borders. The flat
 netlist has 53,972 cells after the place release, 50,418 after the rerun change and 42,493 at
-the freeze.
+the freeze. The storage gates take the hold multiplexers out of the fetch, the combiner, the
+scheduler and the merger, and the flat netlist falls to 46,031 cells. The lanes' RTL is
+unchanged there too, so their 1,800 fewer cells are again the spread of synthesis.
 
 The signed-off bench runs the chosen lane count with spans that finish out of order and share
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set
