@@ -151,6 +151,16 @@ standard-cell area reported at placement.
      - 0
      - 9,449 (58.4%)
      - Place release
+   * - storage gates, signoff run --record
+     - d4899f6
+     - ECO round, sign-off PASS, port comparison of mutants
+     - placed -67.5, ECO -8.6, sign-off +42.9
+     - 0
+     - ECO +2.7, sign-off +11.8
+     - 0
+     - 0
+     - 8,601 (56.7%)
+     - Storage gates
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

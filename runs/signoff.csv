@@ -1,5 +1,6 @@
 name,figure,value
 prd,bench_four_span_rerun_cycles,9266
+prd,bench_lane_choice_rerun_cycles,716
 prd,bench_lanes,2
 prd,bench_long_span_rerun_cycles,18470
 prd,bench_mixed_span_rerun_cycles,13120
@@ -7,19 +8,19 @@ prd,bench_one_to_seven_rerun_cycles,10096
 prd,bench_rerun_cycles,9860
 prd,bench_short_span_rerun_cycles,9507
 prd,bench_tail_span_rerun_cycles,9357
-prd,cell_area_um2,10007.6
+prd,cell_area_um2,9242.64
 prd,core_area_um2,51002.6
 prd,die_area_um2,52482.8
 prd,excepted_endpoints,714
 prd,exceptions,24
-prd,hold_slack_ns,0.012325
+prd,hold_slack_ns,0.01181
 prd,max_delays_ns,1
 prd,period_ns,1
-prd,power_mw,57.785
+prd,power_mw,55.3462
 prd,rerun_lane_cycles,19720
 prd,rerun_mixed_lane_cycles,26240
 prd,rerun_worst_lane_cycles,18532
-prd,setup_slack_ns,0.020562
-prd,synth_cells,53966
-prd,timed_endpoints,50760
-prd,wire_length_um,455721
+prd,setup_slack_ns,0.04293
+prd,synth_cells,46025
+prd,timed_endpoints,50522
+prd,wire_length_um,413551
