@@ -288,11 +288,8 @@ figures count from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that 
 place on each clock port. The column "mean from the pin" leaves that driver out. Port registers
 are those that face a port, and their column gives the one farthest from the mean.
 
-Figures from the sign-off run of release 1.0 and, for the last column, from the static timing
-session listed under Sources. The sign-off run of release 1.1 measured a mean latency of
-``clk`` of 338 ps at SS and 191 ps at FF, a skew of 47 ps and a worst clock slew of 41.2 ps
-against 60, and the port-register skew script 14.6 ps at SS and 9.3 ps at FF. The rest of the
-table was not measured again for release 1.1.
+Figures from ``make clock_arrivals`` on the routed layout of release 1.1, which times every
+register and SRAM clock pin at each corner on the router's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -308,36 +305,36 @@ table was not measured again for release 1.1.
      - mean from the pin (ps)
    * - ``clk``
      - SS
-     - 329.6
-     - 340.8
-     - 389.6
-     - 60.0
-     - 13.7
-     - 316.1
+     - 331.4
+     - 345.0
+     - 369.2
+     - 37.8
+     - 15.0
+     - 330.4
    * - ``clk``
      - FF
-     - 183.3
-     - 193.1
-     - 209.9
-     - 26.6
-     - 6.6
-     - 181.0
+     - 185.9
+     - 192.2
+     - 201.3
+     - 15.4
+     - 5.3
+     - 184.6
    * - ``pclk``
      - SS
-     - 67.7
-     - 68.3
-     - 68.8
-     - 1.0
-     - 0.6
-     - 56.9
+     - 68.6
+     - 69.3
+     - 70.1
+     - 1.4
+     - 0.8
+     - 63.9
    * - ``pclk``
      - FF
-     - 36.6
-     - 37.3
-     - 37.7
-     - 1.1
-     - 0.6
-     - 32.1
+     - 37.1
+     - 37.8
+     - 38.7
+     - 1.6
+     - 0.9
+     - 34.9
 
 The port budgets of the specification (section "Timing budgets") count from the mean arrival at
 the block's registers. The SoC must balance ``clk`` so that the registers of the primary detector

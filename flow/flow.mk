@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/setup.tcl
 GDS_EMPTY_CELLS := fakeram.*
 
 .PHONY: floorplan place cts route finish layout eco layout_picture views
-.PHONY: floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_bad acs_slack_final port_skew port_skew_bad
+.PHONY: clock_arrivals floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_bad acs_slack_final port_skew port_skew_bad
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -120,6 +120,10 @@ SIGNOFF_CHECKS += floorplan_check slvt_check acs_slack_final port_skew
 
 port_skew: $(RESULTS_DIR)/7_eco.odb
 	SKEW_STAGE=7_eco $(call check_run,port_skew,port_skew)
+
+# clock arrivals at every register for the integration notes
+clock_arrivals: $(RESULTS_DIR)/7_eco.odb
+	$(call check_run,clock_arrivals,clock_arrivals)
 
 port_skew_bad: $(RESULTS_DIR)/4_cts.odb
 	BAD_DIR=$(SCRATCH_DIR)/skew_bad $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/skew_move.log tests/cases/skew_move.tcl
