@@ -183,3 +183,86 @@ other beats from its first difference at cycle 1,071, and the bench, which compa
 with the model, still passes. Whether that difference is only a core reset cutting a result at
 another beat was not analysed, and no better test was written for 18, 99 or 103 in this
 release. The comparison's failure is listed in ``signoff/pending``.
+
+Lane choice and storage gates
+-----------------------------
+
+Mutant 99 of release 1.1 was described as a count that skips lane 0. The mutated netlist shows
+otherwise. It loads ``long_releases[1] <= lane_count[1] + 1 - place_done[1]`` in the cycle of a
+rerun start, where the design clears it, so lane 1 counts as holding a long span until its
+first span leaves its place, lane 0 takes every span until its five places are full, and a long
+span then waits for lane 0. On the resets run its only other transfer was one more beat of the
+result that the test cuts by a core reset, which the interface allows, because the later start
+of that result met a cycle in which the sink was ready.
+
+Commit b8bc823 adds a sector to ``shared_rows`` that makes the lane choice visible: five spans
+of seven rows behind pinned runs of four, one of nine rows, and a pinned rest, in a sector of
+224 rows whose stepped-position model limit is set by the lane term (497 cycles with two lanes
+against a mask term of 492, limit 897). The design takes 716, 621 and 611 cycles at two, three
+and four lanes. A copy of the scheduler with the mutant's load took 1,072 cycles, as the mutant
+netlist did, and mutant 99 now fails ``shared_rows``. The same commit adds the reread case of
+design review V2 to ``pinned_head``. A fetch that keeps its last requested row across the rerun
+start fails it bit-exact, while the previous bench passed that fault on every run.
+
+Mutant 18 (bit 2 of the borrowed-turn increment held at 1) counts 0, 5, 6, 7, 12 and so reaches
+31 after 15 borrows. The merger takes turns back only in cycles that the scheduler leaves free,
+so only the order on the mask port changes. In 157 reruns of the 12 runs one rerun time moved,
+the mixed sector from 13,120 to 13,184 cycles, under its model limit of 14,736. Mutant 103 of
+release 1.1 (the row arbiter's first turn after a start) changes the order of two lanes' reads
+in the same cycle, which the specification leaves open. Neither has a bound in the
+specification that shows it, and no test was written for them.
+
+The storage gates (commit 7217f44) moved the mutant sites, and the sign-off run of commit
+d4899f6 drew a new set. It caught 26 of 30 over all modules and 16 of 20 in control (80%), and
+``make mutant_ports`` passed::
+
+   mutant 18: ports same on 5 of 12 runs, same transfers in other cycles on 7
+   mutant 92: ports same on 11 of 12 runs, same transfers in other cycles on 1
+   mutant 102: ports same on 3 of 12 runs, same transfers in other cycles on 9
+   MUTANT PORTS PASS: 8 mutants change no transfer at the ports on 12 runs
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - ports on the 12 runs
+   * - 14
+     - lane 0's clock gate enable held at 1 (was 5)
+     - same in every cycle
+   * - 16
+     - ``rerun_start`` loses its reset
+     - same in every cycle
+   * - 18
+     - bit 2 of the borrowed-turn increment held at 1
+     - same transfers, other cycles on 7 runs
+   * - 26
+     - bit 13 of lane 1's ``tree_pos`` inverted (was 25)
+     - same in every cycle
+   * - 92
+     - the gate of entry 3 of lane 1's span list opens whenever the list's write pointer is 3
+     - same transfers, other cycles on 1 run
+   * - 95
+     - the APB request registers load in every ``pclk`` cycle (was 96)
+     - same in every cycle
+   * - 102
+     - the row arbiter's turn starts at lane 1 after a start (was 103)
+     - same transfers, other cycles on 9 runs
+   * - 105
+     - the merger's guard on open combiner rows always set (was 107)
+     - same in every cycle
+
+Mutant 92 is new. While lane 1's list is full its write pointer points at the head, so a
+hand-off to the other lane overwrites the head's first row and can raise the merger's bound
+above a row that lane 1 has not written. Commit 1936b76 adds a sector to ``pinned_head`` in
+which, as a probe showed, the merger waits at the head of a full list in every entry of both
+lanes' lists. The mutant still passes it, and moves the beats of that sector 34 cycles earlier
+with the same data. A trace of the mutant shows why the wrong bound is never used. A list is
+full only once five of its spans have left the loop, which takes 8 to 12 cycles after the head's
+last step, and the head's last write is granted 12 to 18 cycles after that step. The overwritten
+row reaches the merger's request at least four cycles after the list fills, writes go before
+the merger's reads on the mask port, and the merger must first read the head's rows that are
+already written. In that run every merger read came at least 10 cycles after its row's last
+write, with or without the mutant. The same fault placed on each of the 20 list entries of the
+two lanes passed the run in the simulator too. Whether the overwritten entry's one-or-two-row
+bit can release the wrong number of combiner entries when that head leaves was not examined.

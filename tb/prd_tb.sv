@@ -1023,9 +1023,10 @@ module prd_tb;
       end_pinned_sector(trailing);
     last_row_sector();
     reread_row_sector();
+    full_list_sector();
 
-    if (results_seen != 22)
-      fail($sformatf("%0d results, expected 22", results_seen));
+    if (results_seen != 24)
+      fail($sformatf("%0d results, expected 24", results_seen));
     apb_check(ADDR_STATUS);
   endtask
 
@@ -1159,6 +1160,34 @@ module prd_tb;
     for (int p = first; p <= last; p++)
       differ |= fresh[p] != stale[p];
     expect_shape(differ, "read 2's samples decide the span as read 3's do");
+  endtask
+
+  // full span lists behind long spans
+  // A lane that steps a nine-row span falls behind the other, then refills its list with spans
+  // far above its head, so the merger waits at the head of a full list, in every entry in turn.
+  task automatic full_list_sector();
+    int p;
+    set_sector(127);
+    new_sector(127);
+    p = 36;
+    while (p + 538 <= positions) begin
+      mark(p, 150);
+      p += 158;
+      repeat (2) begin
+        repeat (30) begin
+          mark(p, 1);
+          p += 5;
+        end
+        p += 40;
+      end
+    end
+    measure_shape();
+    show_shape();
+    expect_shape(shape_spans == 34 * 61 && shape_lengths.size() == 2 && shape_lengths[150] == 34 &&
+                 shape_head == 36 && shape_gap_min == 4 && shape_gap_max == 44 && shape_last_tail,
+                 "34 spans of 150, each followed by 60 of one position");
+    run_pattern(2, 6);
+    expect_model_spans();
   endtask
 
   // spans separated by four pinned positions in mid-row, two long ones among them
