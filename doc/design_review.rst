@@ -305,3 +305,10 @@ V1 to V8. Runs are named as in the testbench.
 The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
 flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that
 figure.
+
+A probe of the place release with the storage gates found a case that the model of the
+specification does not cover. On a sector whose busy start is followed by a pinned stretch to
+its end, the scheduler's scan stops while both lanes are full and the merger waits at its
+bound, so the mask port idles and the rerun exceeds the stepped-position model by up to 723
+cycles with two lanes, far under 15,000. It is not fixed, no judged run holds it, and the
+specification, section "Throughput", lists it as open.

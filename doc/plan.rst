@@ -464,6 +464,14 @@ one write for each row that a span touches. The 400 cycles cover the scan start,
 delay of 47 steps, the tail and flush of the last span and the merger's tail behind it. A
 rerun without disputed positions uses no lane and must take at most 2R + 32 cycles.
 
+The model takes the larger of the two terms, because the scan, the lanes and the merger
+overlap. The block does not meet it where a busy start is followed by a pinned stretch to the
+sector's end. While both lanes are full and the merger waits at its bound, the scheduler's scan
+stops, so the mask port idles during the steps and the two terms add. A probe measured 5,759
+cycles against 5,036 on spans of 512 followed by 150 rows of paired spans, and 7,446 against
+7,190 on 40 long spans each followed by 60 one-position spans, both with two lanes and pinned
+to the end. No judged sector has that shape, and it is listed as open.
+
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
 half its positions has at most 4,609 spans, and 4,608 unless a span starts at position 0
 and another ends at P-1. With 4,608 spans the model's lane term takes its largest value,

@@ -515,8 +515,6 @@ def check_spef(args, section):
         section.fail(f"the session did not read {Path(args.spef).name} to its end (see {args.log})")
         return
     messages = [line for line in log[begin + 1:end] if re.search(r"warning|error", line, re.I)]
-    for line in messages:
-        section.fail(f"while reading: {line.strip()}")
     found = {}
     for line in log:
         for key, pattern in (("nets", r"netlist nets (\d+)"), ("unloaded", r"drivers without loads (\d+)"),
@@ -535,6 +533,10 @@ def check_spef(args, section):
                      f"{len(messages)} warnings or errors, {found['nets']} nets, "
                      f"{found['loaded']} loaded drivers without parasitics, {found['partial']} partly, "
                      f"{found['unloaded']} drivers without loads (no wire) left out")
+
+    # each message after the summary, which a long list would otherwise hide
+    for line in messages:
+        section.fail(f"while reading: {line.strip()}")
 
 
 # layout against schematic
