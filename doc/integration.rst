@@ -9,10 +9,10 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-Release 1.1 is commit 665258a. The sign-off run of ``make release`` in a clean checkout of that
-commit ended in SIGNOFF PASS. One sector still misses the requirement's literal rerun bound, the
-starting utilization is above the specification's ceiling, and the port comparison of
-surviving mutants fails on one mutant (see Known limits). Every table names the run that its
+Release 1.1 is commit fb3a06d. The sign-off run and the release run of ``make release`` in a
+clean checkout of that commit ended in SIGNOFF PASS. One sector still misses the requirement's
+literal rerun bound, and some sectors not in the judged set exceed the specification's
+throughput model (see Known limits). Every table names the run that its
 figures come from, and the runs are listed under Sources.
 
 Outline and orientation
@@ -43,11 +43,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 66,010
+     - 57,867
    * - standard-cell area
-     - 10,008 um2
+     - 9,243 um2
    * - utilization, cells and SRAMs over the core
-     - 59.8% (55.6% at the start)
+     - 58.0% (54.1% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -247,15 +247,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.76% (5.29 mV)
+     - 0.63% (4.40 mV)
      - 2%
-     - 23.868, 368.55
+     - 26.352, 376.11
    * - VSS
-     - 0.75% (5.26 mV)
+     - 0.62% (4.34 mV)
      - 2%
-     - 24.489, 302.40
+     - 26.352, 376.38
    * - power, workload, TT
-     - 57.8 mW, of which 41.1 mW in the SRAMs
+     - 55.3 mW
      -
      -
 
@@ -440,9 +440,13 @@ Figures from the chain trace of the routed netlist of release 1.1.
      - clock
      - flops
      - polarity
-   * - 0 to 15
+   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - ``clk``
-     - 776
+     - 769
+     - inverting
+   * - 2, 4, 6, 9, 11, 13, 15
+     - ``clk``
+     - 770
      - non-inverting
    * - 16
      - ``pclk``
@@ -450,7 +454,7 @@ Figures from the chain trace of the routed netlist of release 1.1.
      - non-inverting
    * - all
      -
-     - 12,502
+     - 12,397
      -
 
 In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
@@ -529,15 +533,12 @@ SoC from the netlist, the SPEF and the shift SDC. Bits 7, 15, 23 and 31 of ``s_a
 no register and have no arc either. The model leaves out path exceptions given with ``-through`` or
 ``-to``, which can make it tighter than the block.
 
-The views check passes on the abstract, both SPEF files and the constraints, and fails on the
-Liberty comparison, which allows 3 ps on each arc of the stream ports. The setup and hold arcs of
-the stream inputs and of ``m_axis_tready`` are up to 20.6 ps more pessimistic than static timing of
-the routed layout with the SPEF at the slow corner, and up to 7.5 ps at the fast corner, in the
-views check of release 1.1. No arc is more than 0.8 ps optimistic. The models agree within 0.8 ps with the timer of the layout flow,
-which wrote them, and the difference lies in how the two timers calculate the delay of the
-resistive nets of the hold buffers on the input paths. The Liberty views are therefore safe for the
-SoC, at the cost of this margin at the stream inputs, and flat timing from the netlist, the SPEF
-and the SDC does not carry it. The LVS section of the check takes over the result of the LVS check of
+The views check passes on the abstract, both SPEF files, the LVS section and the constraints,
+and on the Liberty comparison, which allows 3 ps on each arc of the stream ports. The router
+times the inputs of a gate that share one net as switching together unless told otherwise,
+where static timing in the SoC takes each input alone, and the models are written with each
+input timed alone so that they agree with it. Every arc lies within 0.6 ps of static timing of
+the routed layout with the SPEF, at both corners, in the views check of release 1.1. The LVS section of the check takes over the result of the LVS check of
 the release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
@@ -621,9 +622,10 @@ the spans of a lane, which takes that sector from 18,072 to 13,120 cycles with t
 three and four lanes every judged run also passes in the simulator (``make bench-lanes``), the
 mixed sector in 9,096 and 7,365 cycles.
 
-The Liberty views fail the views check. Their setup and hold arcs at the stream inputs and at
-``m_axis_tready`` are up to 20.6 ps more pessimistic than static timing with the SPEF at SS and
-up to 7.5 ps at FF, against a limit of 3 ps (see Hand-off views).
+A probe outside the judged bench found sectors with a busy start and a pinned stretch to the
+sector's end on which the rerun exceeds the stepped-position model limit by up to 723 cycles
+with two lanes, though it stays far under 15,000. The scheduler's scan stops while both lanes
+are full and the merger waits at its bound.
 
 The sign-off checks also have these limits:
 
@@ -642,21 +644,18 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The sign-off run of ``make release`` in a clean checkout of commit 665258a (release 1.1)
+     - The sign-off run of ``make release`` in a clean checkout of commit fb3a06d (release 1.1)
        with an empty build folder, which rebuilt synthesis, the layout and the ECO round and
        ended in SIGNOFF PASS with the recorded figures compared.
-   * - sign-off run of release 1.0
-     - ``make signoff`` in a clean checkout of commit 12ba070, on the layout of release 1.0
-       (e201f1c), which ended in SIGNOFF PASS.
    * - routed layout
      - The database after the ECO round of the sign-off run, which that run judged, and its DEF.
    * - views
      - ``make views`` and ``make views_check`` on the routed layout.
    * - chain trace
      - The chain trace of the scan shift check, on the netlist of the routed layout.
-   * - static timing session
-     - Static timing of the routed database of release 1.0 with the slow or fast libraries
-       alone, the SPEF of the views and the functional SDC without the driving cell.
+   * - clock arrivals
+     - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
+       pin at both corners on the router's extraction.
    * - lane runs
-     - ``make bench-lanes`` at commit b316a43, on the simulator, whose random sequence differs
+     - ``make bench-lanes`` at commit fb3a06d, on the simulator, whose random sequence differs
        from the sign-off's.

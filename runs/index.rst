@@ -161,6 +161,16 @@ standard-cell area reported at placement.
      - 0
      - 8,601 (56.7%)
      - Storage gates
+   * - clean checkout, make release
+     - fb3a06d
+     - ECO round, sign-off PASS, release run PASS, views, project and bad-input checks pass
+     - sign-off +42.9
+     - 0
+     - sign-off +11.8
+     - 0
+     - 0
+     - 8,601 (56.7%)
+     - Storage gates
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

@@ -142,8 +142,8 @@ cycles, so the gates are not the cause, and the fault was not found in the time 
 Two sample rows and five tasks would have saved storage, but put the short-span run at 9,982
 cycles against its model limit of 9,972 and the pinned-head run at 11,657 against 11,429.
 
-Release 1.1
------------
+First build of release 1.1
+--------------------------
 
 ``make release`` ran in a fresh clone of commit 665258a with an empty build folder. It rebuilt
 synthesis, the layout and the ECO round, and the sign-off run passed with the recorded figures
@@ -168,7 +168,7 @@ must.
 
    * - figure
      - release 1.0
-     - release 1.1
+     - commit 665258a
    * - mixed sector, two lanes
      - 17,981
      - 13,120

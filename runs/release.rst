@@ -60,3 +60,27 @@ the APB, reset and scan pins and the clock pin's own arcs, a model of the shift 
 netlist against the RTL (the sign-off equivalence check covers the synthesized netlist). LVS is
 taken from the sign-off run and not run again. Both SPEF files come from one set of extraction
 rules, so they are the same extraction.
+
+Release 1.1 views
+-----------------
+
+In release 1.0 and in the first build of release 1.1 the stream-input and ``m_axis_tready``
+arcs were up to 20.6 ps more pessimistic than OpenSTA's timing of the same layout. The paths of
+the two timers agree to within 0.15 ps up to the last gate before the register, which has one
+net on two of its inputs (an ``AO32x1`` with A2 and A3 on one net for ``s_axis_tdata[11]``).
+The router times such inputs as switching together unless told otherwise, and OpenSTA times
+each alone, so that gate took 73.3 ps against 61.3 ps. The hold-buffer nets, which the earlier
+record blamed, time the same in both. The views are now written with each input timed alone
+(commit ddef3ba), and in the views check of the release 1.1 run every arc lies within 0.6 ps::
+
+   liberty slow: pass
+     s_axis inputs   setup               62    +0.17    +0.05   s_axis_tdata[16] rise (8.9, 8.7)
+     m_axis outputs  clock_min           70    -0.60    -0.36   m_axis_tdata[21] rise (531.4, 532.0)
+   liberty fast: pass
+     s_axis inputs   hold                62    +0.10    +0.05   s_axis_tdata[19] fall (138.2, 138.1)
+
+The layout's own stages keep the router's default, so on such gates their timing stays a few
+picoseconds off from sign-off's. In the bad-input run of the first clean build of commit
+1884779 the parasitics check of a damaged SPEF reported 29 read warnings ahead of its summary
+and hid it, so ``views_spef_bad`` did not find its line and the release target stopped. The
+summary now comes first (commit 52a6fe8).

@@ -109,3 +109,23 @@ clock slew, port-register skew or tree fault with the 106 gates::
 
 The worst register-to-register setup path is now in a lane's tail (+58.2 ps), whose RTL did not
 change. Every bench figure is unchanged, and the new lane-choice sector takes 716 cycles.
+
+Release 1.1
+-----------
+
+``make release`` ran in a fresh clone of commit fb3a06d with an empty build folder, at 8
+sign-off jobs. It rebuilt synthesis, the layout and the ECO round, whose DEF is the same file as
+that of the ``--record`` run, and both whole runs ended in SIGNOFF PASS with the recorded figures
+compared::
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS prd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed: the scan shift and four-state runs, the floorplan check (54.1% at
+the start, 56.7% placed), the SLVT share (5.7%), the loop and tail slack (+105.8 and +52.1 ps),
+the port-register skew (14.9 ps at SS, 7.1 ps at FF) and the port comparison of the eight
+surviving mutants. The views check passed in every section, and every bad-input check failed
+as it must. The whole target took 47.5 minutes. A first clean run of commit 1884779 passed the
+same way up to the bad-input check of the parasitics, which stopped it (run record "Release
+1.0", section "Release 1.1 views"). CI (``.ci/run``) passed on commit fb3a06d with an empty
+HOME in 13 minutes.

@@ -12,39 +12,40 @@ closed at 1.0 GHz.
 
 ## Status
 
-Release 1.1 (commit 665258a) frees a span's place after its last loop step, keeps an in-order
+Release 1.1 (commit fb3a06d) frees a span's place after its last loop step, keeps an in-order
 span list in each lane and reads each row once for the spans of a lane, so that the mixed
 sector of one-position and 512-position spans meets the rerun bound (run record "Place
-release"). `make release` from a clean checkout of 665258a with an empty build folder rebuilt
-synthesis, layout and the ECO round, and its sign-off run ended in SIGNOFF PASS (29 checks
-passed, the recorded figures compared). The project checks passed except the port comparison
-of surviving mutants, which fails on mutant 99 (see Known limits), so the release target
-stopped there, and the release run (SIGNOFF PASS), the views, their check and the bad-input
-checks were then run by hand on the same build, as the release target would have run them. The starting utilization is 55.6% against the specification's ceiling of 54.6%.
+release"). Each storage entry that is written under an enable has a clock gate of its own in
+place of hold multiplexers, which brings the starting utilization to 54.1%, under the
+specification's ceiling of 54.6% (run record "Storage gates"). `make release` from a clean
+checkout of fb3a06d with an empty build folder rebuilt synthesis, layout and the ECO round, and
+both its sign-off run and its release run ended in SIGNOFF PASS (29 checks passed, the recorded
+figures compared). Every project check passed, the hand-off views passed their check, and every
+bad-input check failed as it must.
 The known limits below remain, and `signoff/pending` lists each with its figure.
 
 ## Targets and results
 
-Figures are from the sign-off run of `make release` in a clean checkout of commit 665258a
+Figures are from the sign-off run of `make release` in a clean checkout of commit fb3a06d
 (`runs/signoff.csv`) and from the project's own checks in the same run, unless the row says
 otherwise. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths,
 power, IR drop) is an estimate.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +20.6 ps |
-| hold, SS/TT/FF, 8 ps uncertainty | met | hold slack +12.3 ps (FF) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +42.9 ps |
+| hold, SS/TT/FF, 8 ps uncertainty | met | hold slack +11.8 ps (FF) |
 | APB clock | 200 MHz, asynchronous | met, crossings bounded to 1 ns |
-| port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner, port registers within 14.6 ps of the mean |
-| modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +361.4 ps |
-| clock tree | balanced tree from the west pin | 338 ps latency (SS), 191 ps (FF), 47 ps skew, 41.2 ps worst slew against 60 |
-| scan | full scan, 16 chains on `clk`, 1 on `pclk` | 12,502 flops on 17 chains (776, 86), shift simulation passes |
-| clock gating | gates behind `prd_clock_gate` | 15 gates |
-| add-compare-select loop and tail | one cycle, no exception | loop slack +137.3 ps, tail +48.5 ps (routed, SS, extracted wires) |
-| SLVT share | at most 35% of cells | 5.1% |
-| outline and utilization | frozen at 87.48 x 599.94 um, about 53% | die 52,483 um2; **55.6% at the start, above the ceiling of 54.6%**; 59.8% after layout |
+| port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner, port registers within 14.9 ps of the mean |
+| modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +314.2 ps |
+| clock tree | balanced tree from the west pin | 345.0 ps mean latency (SS), 192.2 ps (FF), 37.8 ps skew (SS), 41.1 ps worst slew against 60 |
+| scan | full scan, 16 chains on `clk`, 1 on `pclk` | 12,397 flops on 17 chains (769 to 770 on `clk`, 86 on `pclk`), shift simulation passes |
+| clock gating | gates behind `prd_clock_gate` | 106 gates, one for each storage entry written under an enable |
+| add-compare-select loop and tail | one cycle, no exception | loop slack +105.8 ps, tail +52.1 ps (routed, SS, extracted wires) |
+| SLVT share | at most 35% of cells | 5.7% |
+| outline and utilization | frozen at 87.48 x 599.94 um, about 53% | die 52,483 um2; 54.1% at the start, under the ceiling of 54.6%; 58.0% after layout |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 |
-| static IR drop, 4 mW per SRAM | 2% per rail | 0.76% (estimate) |
+| static IR drop, 4 mW per SRAM | 2% per rail | 0.63% VDD, 0.62% VSS (estimate) |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers, router 0, LVS clean |
 | rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,860 cycles (19,720 lane cycles) |
 | rerun, spans 1 to 64 | same bound | 9,507 cycles |
@@ -52,35 +53,31 @@ power, IR drop) is an estimate.
 | rerun, mixed one-position and 512-position spans | same bound, model 14,736 | 13,120 cycles (26,240 lane cycles) |
 | rerun, spans 1 to 7 between pinned runs of four | same bound | 10,096 cycles |
 | rerun, spans 45 to 60 | same bound | 9,357 cycles |
+| rerun, lane choice at a rerun start (five seven-row spans and one nine-row span) | stepped-position model, 897 | 716 cycles |
 | rerun, long spans with single pinned positions | stepped-position model, 19,268 | 18,470 cycles, **above 15,000: known limit** |
-| size | about 50,000 cells, sign-off bar 100,000 | 53,966 synthesized, 66,010 placed |
-| power | | 57.8 mW on the workload (estimate) |
+| size | about 50,000 cells, sign-off bar 100,000 | 46,025 synthesized, 57,867 placed |
+| power | | 55.3 mW on the workload (estimate) |
 | coverage | 90% of lines and branches | 99.6% lines, 99.4% branches |
-| mutants | 85% overall, 70% in control | 26 of 30, 14 of 20; every survivor compared at the ports (`make mutant_ports`), which fails on mutant 99 |
+| mutants | 85% overall, 70% in control | 26 of 30, 16 of 20; every survivor compared at the ports (`make mutant_ports`): none changes a transfer |
 
 ## Known limits and open items
 
 - The requirement's rerun bound is read as a sector whose spans hold half its positions. A
   sector half disputed in spans of up to 512 but with single pinned positions inside them (the
-  long-span sector) needs 36,576 trellis steps, and at one step a cycle it takes 18,502 cycles
+  long-span sector) needs 36,576 trellis steps, and at one step a cycle it takes 18,470 cycles
   with two lanes against 15,000. No lane count meets the literal bound on it.
-- The place release's fetch holds pieces and span lists, so the netlist starts at 55.6%
-  utilization in the frozen outline, one point above the specification's ceiling of 54.6%
-  (run record "Place release"). Smaller storage puts the mixed, short-span or pinned-head
-  runs over their limits.
-- The hand-off Liberty's stream-input setup and hold arcs are up to 20.6 ps more pessimistic
-  than static timing of the layout, against the views check's 3 ps limit. The two timers
-  calculate the resistive hold-buffer nets on the input paths differently (run record "Release
-  1.0").
-- Ten mutants survive the mutant run of release 1.1, which catches 26 of 30 and 14 of 20 in
-  control, at the bar of 70%. Seven change no port in any cycle of the judged runs. Mutants 18
-  (the scheduler's borrowed turns) and 103 (the row arbiter's first turn) move transfers to
-  other cycles without changing them. Mutant 99 (a lane's long-span count) moves transfers on
-  nine runs and changes the beats sent on the resets run, in which the bench still passes, so
-  `make mutant_ports` fails. No better test for these was written in release 1.1 (run record
-  "Mutant survivors").
-- The row fetch of each lane is about 5,800 cells against the planned 1,000, and a lane with
-  its tail about 13,800 against 12,000.
+- A probe outside the judged bench found sectors whose busy start is followed by a pinned
+  stretch to the sector's end, on which the rerun exceeds the stepped-position model limit
+  (5,759 cycles against 5,036, and 7,446 against 7,190, with two lanes), though not 15,000.
+  The scheduler's scan stops while both lanes are full and the merger waits at its bound, so
+  the lane and mask terms add. No judged run holds such a sector, and the scheduler is not
+  changed.
+- Eight mutants survive the storage gates' draw, which catches 26 of 30 and 16 of 20 in
+  control. Five change no port in any cycle of the judged runs, and three (18, 92 and 102) move
+  transfers to other cycles without changing them, so `make mutant_ports` passes. No test
+  shows 18 or 102, and 92 passes the sector built to reach it (run record "Mutant survivors").
+- The row fetch of each lane is about 3,800 cells against the planned 1,000, and a lane with
+  its tail about 12,900 against 12,000.
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -88,8 +85,9 @@ power, IR drop) is an estimate.
 
 | release | commit | sign-off | notes |
 |---|---|---|---|
-| 1.0 | e201f1c | SIGNOFF PASS, release run PASS | first release that meets the four-position bound; views check fails on the Liberty arcs listed above |
-| 1.1 | 665258a | SIGNOFF PASS, release run PASS | place release, mixed sector 13,120 cycles; starting utilization 55.6% against 54.6%; mutant port comparison fails on mutant 99 |
+| 1.0 | e201f1c | SIGNOFF PASS, release run PASS | first release that meets the four-position bound; views check failed on the Liberty arcs |
+| 1.1, first build | 665258a | SIGNOFF PASS, release run PASS | place release, mixed sector 13,120 cycles; starting utilization 55.6% against 54.6%; mutant port comparison failed on mutant 99 |
+| 1.1 | fb3a06d | SIGNOFF PASS, release run PASS, every project check passes | storage gates, starting utilization 54.1%; views within 0.6 ps of the layout's timing |
 
 ## Using the block
 
@@ -103,6 +101,7 @@ power, IR drop) is an estimate.
 | `make release` | from a clean checkout: `make signoff`, the sign-off command's release run, the views and their check, and every bad-input check |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make bench`, `make bench-lanes`, `make tput-mixed` | the testbench, the same at 2, 3 and 4 lanes, the mixed sector alone |
+| `make clock_arrivals` | clock arrivals at every register of the routed layout at both corners, for the integration notes |
 | `make mutant_ports` | each surviving mutant of the last sign-off run against the design's port trace on every judged run (part of `make signoff` and `make ci`) |
 
 Every stage saves its database in `build/prd/` and reruns only when the content of its inputs
