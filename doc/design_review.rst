@@ -9,7 +9,9 @@ its specification was reviewed once more, by working concrete cases against the 
 alone, as U1 to U11. Release 1.0 missed the rerun bound on the mixed sector (T4). The change
 that frees a span's place when the span leaves the loop was planned against T4 to T6, and its
 specification was then reviewed by working concrete cases against the requirements alone, as
-V1 to V8. Runs are named as in the testbench.
+V1 to V8. The area recovery (the shared expected-sample table, a tail without survivors and the
+tail's errors a level ahead) was reviewed in the same way, against the requirements and the
+specification alone, as W1 to W12. Runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +303,83 @@ V1 to V8. Runs are named as in the testbench.
      - low
      - The scheduler chooses among the lanes that have both a free place and a free list entry.
      - ``four_spans``, ``random``
+   * - W1
+     - The survivor argument covers stored bits 4 to 47 only. A one-position span that is the
+       first of a lane after reset takes position S from bit 0 of a bank state that was never
+       written, unless bits 0 to 3 of every survivor always equal the state's number.
+     - medium
+     - The bank stores bits 4 to 47, and bits 0 to 3 are wired to the state's number. The
+       specification states it and how the fourth step of a span fills bit 4.
+     - ``four_spans`` (one-position spans), ``resets`` (first rerun after each reset),
+       ``random``, the four-state simulation
+   * - W2
+     - "The oldest bit of each state" for the best-state trees would take bit 47 and decide
+       L-47, L-46 and L-45 in place of L-46, L-45 and L-44.
+     - medium
+     - Level k takes bit 47-k of the bank state that its route names.
+     - ``tail_spans`` (spans of 45 to 60, whose decisions of the tail fall inside the span),
+       ``workload``
+   * - W3
+     - "Compare the two sums directly" in the tail reads as a magnitude compare, which picks the
+       wrong predecessor when the metrics wrap (5 against 1,020).
+     - medium
+     - The tail forms both sums and applies the loop's modulo compare to them.
+     - ``workload``, ``long_spans``, ``tail_spans`` (metrics wrap within long spans)
+   * - W4
+     - The flush's bit alignment for the two kinds of span was not given, and "like any other"
+       hid that they differ.
+     - medium
+     - A table gives the bank bits of every flush bit for both kinds.
+     - every sector run, ``pinned_head`` (sectors ending with one, two and three pinned
+       positions)
+   * - W5
+     - The route sizes read backwards (3, 2 and 1 bits for levels 1, 2 and 3).
+     - low
+     - A level-k state keeps k choices, and its own number supplies the other 4-k bits.
+     - the register table of the specification, the synthesis record
+   * - W6
+     - The frozen-step wording said a stored bit "belongs" to a position during the first steps,
+       and spoke of "the next span's fourth step" where several one-position spans can follow.
+     - low
+     - The bits are read as those positions. No fourth step of any later span comes before
+       cycle 4.
+     - ``four_spans`` (runs of one-position spans)
+   * - W7
+     - The two-cycle pause after a sector-end step was still explained by the survivors, which
+       the survivor gate now keeps.
+     - low
+     - The pause is kept, and its history and cost are stated.
+     - ``pinned_head``
+   * - W8
+     - The shared table fans out from ``prd_target`` to both lanes, and its 576 removed
+       registers saved only 108 um2 of area, so logic was added that the specification did not
+       explain.
+     - low
+     - The specification gives the added cells and the placed timing of the table's paths. The
+       lanes' own copies of R11 are withdrawn.
+     - the sign-off timing of the table paths, the synthesis record
+   * - W9
+     - The register table did not add up to the measured difference (2,068 against 2,058).
+     - low
+     - The tail entry held 124 registers, not 128, and the branch stage adds the gate's flag.
+     - the synthesis record
+   * - W10
+     - The margin to the utilization ceiling is about 100 um2, and half of one change's saving
+       lies within the spread of synthesis.
+     - low
+     - The margin is stated. Synthesis of one text repeats exactly, so it moves only with the
+       RTL.
+     - the floorplan check
+   * - W11
+     - The sentence on the lane's clock gates lost its punctuation.
+     - low
+     - Reworded.
+     - the synthesis gate count
+   * - W12
+     - "A read is at least 36 beats long" rests on the read ending with the sector's last beat.
+     - low
+     - The specification gives the shortest sector, one unit of 144 positions in 36 beats.
+     - ``framing``, ``config``
 
 The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
 flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that

@@ -324,7 +324,10 @@ State and branches
 Expected samples
    e_j is the sum over k = 0 to 4 of h_k (2 j[k] - 1), with the five taps h_k read as 6-bit two's
    complement numbers. Nine signed bits hold every e_j. ``prd_target`` computes the table of 32
-   once per read from the sampled taps, and every lane registers its own copy.
+   once per read from the sampled taps, one entry a cycle in the 32 cycles after the read's
+   first beat, and the lanes read it from there. No read starts while a rerun runs, and the
+   shortest sector (one unit of 144 positions) takes 36 beats, whose last ends the read, so the
+   table holds still while any lane steps.
 
 Branch metric
    bm_j = min((x - e_j)^2, 63), where x is the 6-bit signed sample of the position.
@@ -392,36 +395,90 @@ Lane pipeline
 -------------
 
 A lane is ``prd_lane``. Its step input is registered, and the branch metrics and branch validity
-of the next step are computed from the lane's own copy of the expected-sample table and
-registered one cycle ahead of the add-compare-select. The sample and the pinned flag therefore
+of the next step are computed from the expected-sample table and registered one cycle ahead of
+the add-compare-select. The sample and the pinned flag therefore
 fan out to the 32 branches outside the loop, and the loop itself holds only the 10-bit add, the
 modulo compare, the select with validity and the fan-out to the metric and survivor bits. The
-metric and survivor bank is clocked only on real steps, which keeps a hold multiplexer out of
-the loop. A bubble leaves the trellis as it was.
+metric bank is clocked only on real steps, and the survivors only on real steps after the third
+of a span (see the tail below), which keeps a hold multiplexer out of the loop. A bubble leaves
+the trellis as it was.
 
 The best state is found by a comparison tree of four levels, split over two register stages
 outside the loop. The 16 oldest survivor bits are delayed by the same two stages, and the
 decision is selected from that delayed copy, so it belongs to the same step as the tree's
-result. After a sector-end step the lane takes no step for two cycles, which keeps the
-survivors in place until the tree gives the end state.
+result. After a sector-end step the lane takes no step for two cycles. That pause was needed
+while the end state's survivor was taken from the bank in cycle 3. The survivor gate now keeps
+the survivors for the tail, and no span follows a sector-end span in a lane within its rerun, so
+the pause costs nothing and is kept as it was.
 
-The lane's tail is ``prd_lane_tail``. The errors of its 30 branches (16, 8, 4 and 2 for its four
-levels) are computed from the four trailing samples and the lane's own table copy in the same
-cycle as the branch metrics of step L, and registered as a 4-bit code (a saturation flag and
-the magnitude), which each level squares where it uses it. In the cycle in which the bank
-holds the result of step L, level 1 reads the bank and registers its 8 metrics, validity bits
-and survivors, so the loop can take the next span's first step in that cycle. Levels 2, 3 and
-4 follow one a register stage, and the best-state trees of levels 1, 2 and 3 are split over
-the same stages. Every value that a later stage needs travels down the tail with its span, so
-a tail can start in every cycle. The tail's selects use the loop's rule but compare the two
-sums directly, since they are outside the loop.
+The lane's bank stores bits 4 to 47 of each survivor. Bits 0 to 3 of a state's survivor are
+the state's own number, so they are wired rather than stored, and the update of s' stores bits 3
+to 46 of its chosen predecessor's survivor as its bits 4 to 47.
+
+The lane's tail is ``prd_lane_tail``. Number the cycles from cycle 1, in which the bank holds
+the result of step L. Level k runs in cycle k. The errors of its 30 branches (16, 8, 4 and 2
+for its four levels) are computed in the cycle before their level, from that level's trailing
+sample and the expected-sample table, and registered as a 4-bit code (a saturation flag and the
+magnitude), which the level squares where it uses it. The trailing samples that later levels
+need travel down the tail with the span. Level 1 reads the bank's metrics and validity bits and
+registers its 8 metrics, validity bits and choices, so the loop can take the next span's first
+step in cycle 1. Levels 2, 3 and 4 follow one a register stage, and the best-state trees of
+levels 1, 2 and 3 are split over the same stages. The tail's selects form both 10-bit sums and
+apply the loop's modulo compare, validity rule and tie order to them, without the loop's
+carry-save form, since they are outside the loop. A tail can start in every cycle.
+
+A level keeps no survivors. A level-k state keeps its route, the k choices p1 to pk made on its
+way through levels 1 to k, and its survivor comes from the bank state {p1, ..., pk, s[3:k]},
+where the state's own number supplies the low 4-k bits. The best-state tree of level k takes as
+its decision bit 47-k of that bank state's survivor (bits 46, 45 and 44 for levels 1, 2 and 3).
+In cycle 4 level 4 makes the last choice p4, and the flush takes bits 4 to 43 of the survivor of
+the end route {p1, p2, p3, p4}. The bank is read through two selections by the routes of level
+3, one for its even and one for its odd state, and the late choice of level 4 picks between
+them.
+
+The survivors stay in the bank for the tail because the first three steps of a span leave them
+alone. A stored bit i (4 to 47) is read after step S+k as the bit of position S+k-i, so for k up
+to 3 every stored bit stands for a position below S, which the span never decides and the row
+builder drops. Those steps write the metrics and validity bits as usual but not the survivors,
+which keep an older path's bits. After the fourth step S+3 the positions S to S+3 are a state's
+wired bits 0 to 3, and what that step stores stands for positions below S. From step S+4 on,
+stored bit 4 is position S, taken from the predecessor's wired bit 3, so every stored bit of a
+position at or above S is written by the span itself. Every span that the lane takes after step L
+starts in cycle 1 or later, so no span's fourth step can come before cycle 4, and it writes the
+survivors at the end of that cycle, after level 4 has read them. The bank's survivors therefore
+have a clock gate of their own, closed on the first three steps of every span.
 
 The lane sends decisions in position order. Counted from the cycle in which the lane accepts a
 step, its decision leaves six cycles later, and a span's flush leaves seven cycles after its
 last step. The flush carries 51 bits, bit i for position F-i, where F is L+4, or P-1 at the
 sector end. Bits 50 to 48 are the tail's three decisions, and bits 47 to 0 the end state's
-survivor. A sector-end flush waits one cycle in the tail's third level, which no tail occupies
-in that cycle, so both kinds leave with the same latency, and its bits 50 to 48 are 0. The row
+survivor. At the sector end the best state after P-1 comes from the lane's best-state tree in
+cycle 3 and waits a cycle in the tail's third level, which no tail occupies in that cycle. Its
+flush reads that state's survivor from the bank in cycle 4, so both kinds leave with the same
+latency. The two kinds take their bits from the bank as follows, where e is the end route
+{p1, p2, p3, p4} and b the best state after P-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - flush bits
+     - span with a tail (F = L+4)
+     - sector-end span (F = P-1)
+   * - 50, 49, 48
+     - decisions of levels 1, 2 and 3 (bits 46, 45 and 44 of their routes' bank states)
+     - 0 (positions the loop has already decided)
+   * - 47 to 8
+     - bits 43 to 4 of bank state e
+     - bits 47 to 8 of bank state b
+   * - 7 to 4
+     - p1, p2, p3, p4
+     - bits 7 to 4 of bank state b
+   * - 3 to 0
+     - the trailing values, L+1 at bit 3
+     - b
+
+The row
 builder keeps only the bits of its own span from the first position that it has not yet
 decided, so positions below S and any bits of earlier spans are dropped. With a fixed latency,
 at most one flush leaves in a cycle, and never together with a decision, because the first
@@ -761,6 +818,12 @@ fetch task derives its row instead of storing it. The netlist of commit 7217f44 
 of standard cells, so the starting utilization is 54.1%, under the ceiling, with every storage
 size unchanged.
 
+The ceiling of 54.6% was an interim bound. The starting utilization of the outline is 53%, so
+the standard cells must come to 6,709 um2 or less, and the area recovery (below, under Size and
+lane count) takes them to 6,609 um2, a starting utilization of 52.8%, with the function, every
+storage size and every latency kept. The floorplan check holds the starting utilization to
+53.0%.
+
 Three SRAMs stand in a column against the west core edge and three against the east edge,
 unrotated, so that their M4 pins lie on a vertical edge where horizontal M4 reaches them. The
 three macros of a column take 500 um of the 590 um and are spaced evenly. The logic band
@@ -811,14 +874,14 @@ chain starts and ends on two of the 32 northernmost core flops and in between ru
 its slice of the strip and back. Both ends of every chain then lie in the northern sixth of the
 strip, with the scan ports. No chain ends on the first flop of a synchronizer. ``scan_en`` has its own buffer tree.
 
-Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane and one for
-each lane's metric and survivor bank, one for the accumulate path, one for the scheduler and
-merger, and one for each register bank with an enable. Storage that is written under an enable
+Clock gates are ``ICGx*`` cells behind ``prd_clock_gate``. There is one for each lane, one for
+each lane's metric bank, one for its survivors, one for the accumulate path, one for the
+scheduler and merger, and one for each register bank with an enable. Storage that is written under an enable
 has a gate for each entry in place of a hold multiplexer on every bit. These are the places,
 span list entries, sample rows and pieces of each fetch with its step register and flush
 stream, the combiner's captured piece, entries and write queue, the mask rows of the scheduler
 and the merger, the scheduler's span registers, the merger's skid register and the
-expected-sample table, 106 gates in all with two lanes. Every gate takes ``clk`` directly, with
+expected-sample table, 108 gates in all with two lanes. Every gate takes ``clk`` directly, with
 its unit's enable folded into its own, so no gate stands behind another. Their test enable is
 ``scan_en``, so every gated clock runs in shift. A lane's gate and its fetch's are open in the cycle of a hand-off to
 the lane and while the lane's span list is not empty, so the hand-off is always written and a
@@ -985,6 +1048,108 @@ netlist has 53,972 cells after the place release, 50,418 after the rerun change 
 the freeze. The storage gates take the hold multiplexers out of the fetch, the combiner, the
 scheduler and the merger, and the flat netlist falls to 46,031 cells. The lanes' RTL is
 unchanged there too, so their 1,800 fewer cells are again the spread of synthesis.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Registers are half of the standard-cell area, and the lanes with their tails hold 7,800 of the
+12,397 registers of release 1.1. Three changes take 2,058 registers out of the two lanes without
+changing any storage that the judged sectors size, any latency or the add-compare-select loop.
+
+Table in one place
+   The lanes read the expected-sample table from ``prd_target`` in place of a copy each, which
+   holds the same values while a lane steps (see Trellis).
+
+Tail without survivors
+   The tail's levels keep their choices and read the survivors from the bank, which the first
+   three steps of the next span leave alone (see Lane pipeline). One clock gate a lane is added.
+
+Tail errors a level ahead
+   Each level's branch errors are computed a cycle ahead of the level from its trailing sample,
+   so the samples travel down the tail in place of the errors of the later levels, and the lane
+   registers the four trailing samples at its branch stage in place of all 30 errors.
+
+Registers of each lane, by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - stage
+     - before
+     - after
+     - contents after
+   * - expected-sample table copy
+     - 288
+     - 0
+     -
+   * - branch stage, tail part
+     - 124
+     - 29
+     - four trailing samples, the trail, the survivor gate's flag
+   * - tail entry
+     - 124
+     - 86
+     - level 1 errors, three samples, trail
+   * - tail level 1
+     - 500
+     - 144
+     - 8 metrics, validity and choices, level 2 errors, two samples, trail
+   * - tail level 2
+     - 272
+     - 102
+     - 4 metrics, validity and routes, level 3 errors, a sample, trail, best-state halves
+   * - tail level 3
+     - 125
+     - 43
+     - 2 metrics, validity and routes, level 4 errors, trail, two decisions, park flag
+   * - total
+     - 1,433
+     - 404
+     -
+
+The table gives the registers that synthesis keeps, and the two lanes' difference of 2,058
+matches the flat netlists below. The margin to the ceiling is 100 um2. Synthesis of one text
+repeats exactly, so the margin moves only with the RTL.
+
+Each change was synthesized on top of the one before (flat netlist, standard-cell area before
+scan insertion, as the floorplan check counts it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - netlist
+     - cells
+     - registers
+     - area (um2)
+   * - release 1.1 (commit fb3a06d)
+     - 46,031
+     - 12,397
+     - 7,278
+   * - table in one place
+     - 46,026
+     - 11,821
+     - 7,170
+   * - tail without survivors
+     - 45,008
+     - 10,635
+     - 6,780
+   * - tail errors a level ahead
+     - 43,749
+     - 10,339
+     - 6,609
+
+The table change saves 108 um2. Its 576 registers are 168 um2, and synthesis builds about 570
+more logic cells, mostly AO and OA cells in the lanes, where the branch and error logic reads the
+table from one place. The cause was not traced further. The survivor multiplexers move rather
+than go: the end state's survivor is now one 16-way
+selection from the bank, about as large as the four levels of 2-way selections that it
+replaces, and the park selection of a sector-end survivor moves from the lane into the tail.
+The second change saves 390 um2, of which 346 um2 are its 1,186 registers. The error change
+saves 171 um2 for 296 registers with the same 30 error units, so about half of its saving is
+logic that synthesis builds smaller, and that part is within the spread of synthesis between
+runs of changed text (about 2% of the logic).
 
 The signed-off bench runs the chosen lane count with spans that finish out of order and share
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set
