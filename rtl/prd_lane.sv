@@ -44,7 +44,6 @@ module prd_lane (
   logic              input_pin_value;
   logic [3:0][5:0]   input_tail_sample;
   logic [3:0]        input_tail_value;
-  logic [31:0][8:0]  expected_copy;
   logic [5:0]        span_depth;
   logic [5:0]        step_index;
 
@@ -165,7 +164,7 @@ module prd_lane (
   assign busy = input_valid | branch_valid | search_valid | tree_valid | best_valid | close_valid | dec_valid | flush_valid;
   assign idle = ~busy;
 
-  // step_valid opens the gate so that the table copy is current when a step is taken, and
+  // step_valid opens the gate so that a step is taken into the input registers, and
   // the gate stays open while the lane has listed spans, so a span in the tail is never frozen
   prd_clock_gate u_lane_gate (
     .clk         (clk),
@@ -208,7 +207,6 @@ module prd_lane (
     input_pin_value <= step_pin_value;
     input_tail_sample <= step_tail_sample;
     input_tail_value <= step_tail_value;
-    expected_copy <= expected;
   end
 
   // steps into the span, saturating at 47
@@ -224,33 +222,32 @@ module prd_lane (
 
   // branch metrics
   for (genvar j = 0; j < 32; j++) begin : g_branch
-    assign metric_of_branch[j] = clipped_square(input_sample, expected_copy[j]);
+    assign metric_of_branch[j] = clipped_square(input_sample, expected[j]);
   end
 
   for (genvar s = 0; s < 16; s++) begin : g_offset
     assign offset_of_state[s] = {2'b0, metric_of_branch[16 + s]} - {2'b0, metric_of_branch[s]} + 8'd1;
   end
 
-  // Tail branch errors, taken from the table copy of step L because a new table can arrive in
-  // the next cycle. They travel as far flag and magnitude, two bits narrower than a metric.
+  // Tail branch errors travel as far flag and magnitude, two bits narrower than a metric.
   // Level k takes only the branches whose k newest bits are the trailing values, which are
   // held with L+1 at bit 3 as in the survivors.
   assign trail = {input_tail_value[0], input_tail_value[1], input_tail_value[2], input_tail_value[3]};
 
   for (genvar i = 0; i < 16; i++) begin : g_tail1
-    assign tail_error1[i] = clipped_error(input_tail_sample[0], expected_copy[{4'(i), trail[3]}]);
+    assign tail_error1[i] = clipped_error(input_tail_sample[0], expected[{4'(i), trail[3]}]);
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_tail2
-    assign tail_error2[i] = clipped_error(input_tail_sample[1], expected_copy[{3'(i), trail[3:2]}]);
+    assign tail_error2[i] = clipped_error(input_tail_sample[1], expected[{3'(i), trail[3:2]}]);
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_tail3
-    assign tail_error3[i] = clipped_error(input_tail_sample[2], expected_copy[{2'(i), trail[3:1]}]);
+    assign tail_error3[i] = clipped_error(input_tail_sample[2], expected[{2'(i), trail[3:1]}]);
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_tail4
-    assign tail_error4[i] = clipped_error(input_tail_sample[3], expected_copy[{1'(i), trail}]);
+    assign tail_error4[i] = clipped_error(input_tail_sample[3], expected[{1'(i), trail}]);
   end
 
   always_ff @(posedge lane_clk) begin
