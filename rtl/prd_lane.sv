@@ -30,6 +30,7 @@ module prd_lane (
   logic busy;
   logic lane_clk;
   logic trellis_clk;
+  logic survivor_clk;
   logic accept;
 
   logic              input_valid;
@@ -62,6 +63,7 @@ module prd_lane (
   logic              branch_last;
   logic              branch_sector_end;
   logic              branch_emit;
+  logic              branch_early;
   logic [31:0][5:0]  branch_metric;
   logic [15:0][7:0]  branch_offset;
   logic [15:0]       branch_allowed;
@@ -182,6 +184,15 @@ module prd_lane (
     .gated_clk   (trellis_clk)
   );
 
+  // The first three steps of a span store no bit of their own span, so they leave the
+  // survivors alone, and the tail of the span before reads its survivors from the bank.
+  prd_clock_gate u_survivor_gate (
+    .clk         (clk),
+    .enable      ((branch_valid & ~branch_early) | unit_rst),
+    .test_enable (scan_en),
+    .gated_clk   (survivor_clk)
+  );
+
   // step input; the best-state search needs the survivors of a sector-end
   // step unchanged for three cycles, so no step is taken in the two cycles after it
   assign step_ready = ~unit_rst & ~(input_valid & input_last & input_sector_end) & ~(branch_valid & branch_last & branch_sector_end);
@@ -265,6 +276,7 @@ module prd_lane (
     branch_last <= input_last;
     branch_sector_end <= input_sector_end;
     branch_emit <= (step_index == 6'd47) & ~(input_last & input_sector_end);
+    branch_early <= step_index < 6'd3;
     branch_metric <= metric_of_branch;
     branch_offset <= offset_of_state;
     for (int s = 0; s < 16; s++) begin
@@ -308,6 +320,9 @@ module prd_lane (
   always_ff @(posedge trellis_clk) begin
     metric <= metric_next;
     state_valid <= valid_next;
+  end
+
+  always_ff @(posedge survivor_clk) begin
     survivor_stored <= survivor_next;
   end
 
@@ -410,7 +425,7 @@ module prd_lane (
     .state_valid   (state_valid),
     .survivor      (survivor_stored),
     .park          (best_last & best_sector_end),
-    .park_survivor (survivor[best_state]),
+    .park_state    (best_state),
     .bits          (tail_bits)
   );
 

@@ -9,7 +9,7 @@ module prd_lane_tail (
   input  logic [15:0]       state_valid,
   input  logic [15:0][47:4] survivor,
   input  logic              park,
-  input  logic [47:0]       park_survivor,
+  input  logic [3:0]        park_state,
   output logic [50:0]       bits
 );
 
@@ -33,11 +33,11 @@ module prd_lane_tail (
 
   logic [7:0][9:0]   metric1;
   logic [7:0]        valid1;
-  logic [7:0][47:4]  survivor1;
+  logic [7:0]        pick1;
 
   logic [7:0][9:0]   level1_metric;
   logic [7:0]        level1_valid;
-  logic [7:0][47:4]  level1_survivor;
+  logic [7:0]        level1_pick;
   logic [7:0][3:0]   level1_error2;
   logic [3:0][3:0]   level1_error3;
   logic [1:0][3:0]   level1_error4;
@@ -48,11 +48,11 @@ module prd_lane_tail (
 
   logic [3:0][9:0]   metric2;
   logic [3:0]        valid2;
-  logic [3:0][47:4]  survivor2;
+  logic [3:0][1:0]   route2;
 
   logic [3:0][9:0]   level2_metric;
   logic [3:0]        level2_valid;
-  logic [3:0][47:4]  level2_survivor;
+  logic [3:0][1:0]   level2_route;
   logic [3:0][3:0]   level2_error3;
   logic [1:0][3:0]   level2_error4;
   logic [3:0]        level2_trail;
@@ -64,11 +64,11 @@ module prd_lane_tail (
 
   logic [1:0][9:0]   metric3;
   logic [1:0]        valid3;
-  logic [1:0][47:4]  survivor3;
+  logic [1:0][2:0]   route3;
 
   logic [1:0][9:0]   level3_metric;
   logic [1:0]        level3_valid;
-  logic [1:0][47:4]  level3_survivor;
+  logic [1:0][2:0]   level3_route;
   logic [1:0][3:0]   level3_error4;
   logic [3:0]        level3_trail;
   logic [1:0]        level3_decision;
@@ -77,6 +77,9 @@ module prd_lane_tail (
   logic              decision3;
   choice_t           choice4;
   logic              end_pick;
+  logic [43:4]       end_even;
+  logic [43:4]       end_odd;
+  logic [47:4]       end_parked;
 
   // The rule of prd_lane_acs. The tail is outside the loop, so it compares the two sums
   // directly, which takes less area than the carry-save form.
@@ -121,8 +124,9 @@ module prd_lane_tail (
   end
 
   // Level k keeps only the states whose k newest bits are the trailing values. State i of a
-  // level of n states has the predecessors i and i + n in the level before, and its choice
-  // becomes the newest stored bit of its survivor.
+  // level of n states has the predecessors i and i + n in the level before. The levels keep
+  // only their choices, as the route back to the state of the bank that a survivor comes from,
+  // and read the survivors from the bank, which the loop leaves alone for the next three steps.
 
   // level 1, from the bank
   for (genvar i = 0; i < 8; i++) begin : g_level1
@@ -132,13 +136,13 @@ module prd_lane_tail (
                            metric[8 + i], state_valid[8 + i], metric_of(entry_error1[8 + i]));
     assign metric1[i] = choice.metric;
     assign valid1[i] = choice.valid;
-    assign survivor1[i] = {choice.pick ? survivor[8 + i][46:4] : survivor[i][46:4], choice.pick};
+    assign pick1[i] = choice.pick;
   end
 
   always_ff @(posedge clk) begin
     level1_metric <= metric1;
     level1_valid <= valid1;
-    level1_survivor <= survivor1;
+    level1_pick <= pick1;
     level1_error2 <= entry_error2;
     level1_error3 <= entry_error3;
     level1_error4 <= entry_error4;
@@ -153,12 +157,12 @@ module prd_lane_tail (
                            level1_metric[4 + i], level1_valid[4 + i], metric_of(level1_error2[4 + i]));
     assign metric2[i] = choice.metric;
     assign valid2[i] = choice.valid;
-    assign survivor2[i] = {choice.pick ? level1_survivor[4 + i][46:4] : level1_survivor[i][46:4], choice.pick};
+    assign route2[i] = {choice.pick ? level1_pick[4 + i] : level1_pick[i], choice.pick};
   end
 
   // best state after level 1, first two rounds
   for (genvar i = 0; i < 8; i++) begin : g_level1_candidate
-    assign level1_candidate[i] = {level1_metric[i], level1_valid[i], level1_survivor[i][47]};
+    assign level1_candidate[i] = {level1_metric[i], level1_valid[i], survivor[{level1_pick[i], 3'(i)}][46]};
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_level1_pair
@@ -172,7 +176,7 @@ module prd_lane_tail (
   always_ff @(posedge clk) begin
     level2_metric <= metric2;
     level2_valid <= valid2;
-    level2_survivor <= survivor2;
+    level2_route <= route2;
     level2_error3 <= level1_error3;
     level2_error4 <= level1_error4;
     level2_trail <= level1_trail;
@@ -187,12 +191,12 @@ module prd_lane_tail (
                            level2_metric[2 + i], level2_valid[2 + i], metric_of(level2_error3[2 + i]));
     assign metric3[i] = choice.metric;
     assign valid3[i] = choice.valid;
-    assign survivor3[i] = {choice.pick ? level2_survivor[2 + i][46:4] : level2_survivor[i][46:4], choice.pick};
+    assign route3[i] = {choice.pick ? level2_route[2 + i] : level2_route[i], choice.pick};
   end
 
   // decisions after levels 1 and 2
   for (genvar i = 0; i < 4; i++) begin : g_level2_candidate
-    assign level2_candidate[i] = {level2_metric[i], level2_valid[i], level2_survivor[i][47]};
+    assign level2_candidate[i] = {level2_metric[i], level2_valid[i], survivor[{level2_route[i], 2'(i)}][45]};
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_level2_pair
@@ -202,22 +206,21 @@ module prd_lane_tail (
   assign decision1 = better(level2_half[0], level2_half[1]).oldest;
   assign decision2 = better(level2_pair[0], level2_pair[1]).oldest;
 
-  // A sector-end survivor waits a cycle in state 0 of level 3, which no tail holds in that
+  // A sector-end end state waits a cycle in the trail of level 3, which no tail holds in that
   // cycle because the sector-end step is the only step of its cycle.
   always_ff @(posedge clk) begin
     level3_metric <= metric3;
     level3_valid <= valid3;
-    level3_survivor[1] <= survivor3[1];
-    level3_survivor[0] <= park ? {park_survivor[4], park_survivor[47:5]} : survivor3[0];
+    level3_route <= route3;
     level3_error4 <= level2_error4;
-    level3_trail <= park ? park_survivor[3:0] : level2_trail;
+    level3_trail <= park ? park_state : level2_trail;
     level3_decision <= {decision1, decision2};
     level3_parked <= park;
   end
 
   // decision after level 3
   for (genvar i = 0; i < 2; i++) begin : g_level3_candidate
-    assign level3_candidate[i] = {level3_metric[i], level3_valid[i], level3_survivor[i][47]};
+    assign level3_candidate[i] = {level3_metric[i], level3_valid[i], survivor[{level3_route[i], 1'(i)}][44]};
   end
 
   assign decision3 = better(level3_candidate[0], level3_candidate[1]).oldest;
@@ -226,10 +229,15 @@ module prd_lane_tail (
   assign choice4 = select(level3_metric[0], level3_valid[0], metric_of(level3_error4[0]),
                           level3_metric[1], level3_valid[1], metric_of(level3_error4[1]));
 
-  assign end_pick = choice4.pick & ~level3_parked;
+  // the end state's survivor, with the late choice of level 4 last
+  assign end_pick = choice4.pick;
+  assign end_even = survivor[{level3_route[0], 1'b0}][43:4];
+  assign end_odd = survivor[{level3_route[1], 1'b1}][43:4];
+  assign end_parked = survivor[level3_trail];
+
   assign bits[50:48] = level3_parked ? 3'b0 : {level3_decision, decision3};
-  assign bits[47:5] = level3_survivor[end_pick][46:4];
-  assign bits[4] = level3_parked ? level3_survivor[0][47] : choice4.pick;
+  assign bits[47:4] = level3_parked ? end_parked
+                                    : {end_pick ? end_odd : end_even, level3_route[end_pick], end_pick};
   assign bits[3:0] = level3_trail;
 
 endmodule
