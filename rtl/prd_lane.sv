@@ -51,10 +51,6 @@ module prd_lane (
   logic [31:0][5:0]  metric_of_branch;
   logic [15:0][7:0]  offset_of_state;
   logic [3:0]        trail;
-  logic [15:0][3:0]  tail_error1;
-  logic [7:0][3:0]   tail_error2;
-  logic [3:0][3:0]   tail_error3;
-  logic [1:0][3:0]   tail_error4;
 
   logic              branch_valid;
   logic [15:0]       branch_pos;
@@ -67,10 +63,7 @@ module prd_lane (
   logic [31:0][5:0]  branch_metric;
   logic [15:0][7:0]  branch_offset;
   logic [15:0]       branch_allowed;
-  logic [15:0][3:0]  branch_error1;
-  logic [7:0][3:0]   branch_error2;
-  logic [3:0][3:0]   branch_error3;
-  logic [1:0][3:0]   branch_error4;
+  logic [3:0][5:0]   branch_tail_sample;
   logic [3:0]        branch_trail;
 
   logic [15:0][9:0]  metric;
@@ -240,26 +233,8 @@ module prd_lane (
     assign offset_of_state[s] = {2'b0, metric_of_branch[16 + s]} - {2'b0, metric_of_branch[s]} + 8'd1;
   end
 
-  // Tail branch errors travel as far flag and magnitude, two bits narrower than a metric.
-  // Level k takes only the branches whose k newest bits are the trailing values, which are
-  // held with L+1 at bit 3 as in the survivors.
+  // trailing values, with L+1 at bit 3 as in the survivors
   assign trail = {input_tail_value[0], input_tail_value[1], input_tail_value[2], input_tail_value[3]};
-
-  for (genvar i = 0; i < 16; i++) begin : g_tail1
-    assign tail_error1[i] = clipped_error(input_tail_sample[0], expected[{4'(i), trail[3]}]);
-  end
-
-  for (genvar i = 0; i < 8; i++) begin : g_tail2
-    assign tail_error2[i] = clipped_error(input_tail_sample[1], expected[{3'(i), trail[3:2]}]);
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_tail3
-    assign tail_error3[i] = clipped_error(input_tail_sample[2], expected[{2'(i), trail[3:1]}]);
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_tail4
-    assign tail_error4[i] = clipped_error(input_tail_sample[3], expected[{1'(i), trail}]);
-  end
 
   always_ff @(posedge lane_clk) begin
     if (unit_rst) begin
@@ -282,10 +257,7 @@ module prd_lane (
     for (int s = 0; s < 16; s++) begin
       branch_allowed[s] <= ~input_pinned | (input_pin_value == s[0]);
     end
-    branch_error1 <= tail_error1;
-    branch_error2 <= tail_error2;
-    branch_error3 <= tail_error3;
-    branch_error4 <= tail_error4;
+    branch_tail_sample <= input_tail_sample;
     branch_trail <= trail;
   end
 
@@ -416,10 +388,8 @@ module prd_lane (
   // trailing pinned steps
   prd_lane_tail u_tail (
     .clk           (lane_clk),
-    .branch_error1 (branch_error1),
-    .branch_error2 (branch_error2),
-    .branch_error3 (branch_error3),
-    .branch_error4 (branch_error4),
+    .expected      (expected),
+    .branch_sample (branch_tail_sample),
     .branch_trail  (branch_trail),
     .metric        (metric),
     .state_valid   (state_valid),

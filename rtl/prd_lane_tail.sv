@@ -1,9 +1,7 @@
 module prd_lane_tail (
   input  logic              clk,
-  input  logic [15:0][3:0]  branch_error1,
-  input  logic [7:0][3:0]   branch_error2,
-  input  logic [3:0][3:0]   branch_error3,
-  input  logic [1:0][3:0]   branch_error4,
+  input  logic [31:0][8:0]  expected,
+  input  logic [3:0][5:0]   branch_sample,
   input  logic [3:0]        branch_trail,
   input  logic [15:0][9:0]  metric,
   input  logic [15:0]       state_valid,
@@ -25,10 +23,13 @@ module prd_lane_tail (
     logic       oldest;
   } candidate_t;
 
+  logic [15:0][3:0]  error1;
+  logic [7:0][3:0]   error2;
+  logic [3:0][3:0]   error3;
+  logic [1:0][3:0]   error4;
+
   logic [15:0][3:0]  entry_error1;
-  logic [7:0][3:0]   entry_error2;
-  logic [3:0][3:0]   entry_error3;
-  logic [1:0][3:0]   entry_error4;
+  logic [3:1][5:0]   entry_sample;
   logic [3:0]        entry_trail;
 
   logic [7:0][9:0]   metric1;
@@ -39,8 +40,7 @@ module prd_lane_tail (
   logic [7:0]        level1_valid;
   logic [7:0]        level1_pick;
   logic [7:0][3:0]   level1_error2;
-  logic [3:0][3:0]   level1_error3;
-  logic [1:0][3:0]   level1_error4;
+  logic [3:2][5:0]   level1_sample;
   logic [3:0]        level1_trail;
   candidate_t [7:0]  level1_candidate;
   candidate_t [3:0]  level1_pair;
@@ -54,7 +54,7 @@ module prd_lane_tail (
   logic [3:0]        level2_valid;
   logic [3:0][1:0]   level2_route;
   logic [3:0][3:0]   level2_error3;
-  logic [1:0][3:0]   level2_error4;
+  logic [5:0]        level2_sample;
   logic [3:0]        level2_trail;
   candidate_t [1:0]  level2_half;
   candidate_t [3:0]  level2_candidate;
@@ -102,6 +102,19 @@ module prd_lane_tail (
     return '{pick, valid_zero | valid_one, pick ? sum_one : sum_zero};
   endfunction
 
+  // Only errors of -7 to 7 square to less than 63, so a far flag and three bits of magnitude
+  // hold every branch metric.
+  function automatic logic [3:0] clipped_error(
+    input logic signed [5:0] sample,
+    input logic signed [8:0] target
+  );
+    logic signed [9:0] error;
+    logic              near;
+    error = 10'(sample) - 10'(target);
+    near = (error[9:3] == 7'd0) | ((error[9:3] == 7'h7f) & (error[2:0] != 3'd0));
+    return {~near, error[9] ? -error[2:0] : error[2:0]};
+  endfunction
+
   // branch metric from far flag and magnitude
   function automatic logic [5:0] metric_of(input logic [3:0] error);
     return error[3] ? 6'd63 : {3'b0, error[2:0]} * {3'b0, error[2:0]};
@@ -114,12 +127,29 @@ module prd_lane_tail (
     return (upper.valid & (~lower.valid | (difference < 0))) ? upper : lower;
   endfunction
 
+  // Each level's branch errors are registered a cycle ahead of the level, from its trailing
+  // sample. Level k takes only the branches whose k newest bits are the trailing values, which
+  // are held with L+1 at bit 3 as in the survivors.
+  for (genvar i = 0; i < 16; i++) begin : g_error1
+    assign error1[i] = clipped_error(branch_sample[0], expected[{4'(i), branch_trail[3]}]);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_error2
+    assign error2[i] = clipped_error(entry_sample[1], expected[{3'(i), entry_trail[3:2]}]);
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_error3
+    assign error3[i] = clipped_error(level1_sample[2], expected[{2'(i), level1_trail[3:1]}]);
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_error4
+    assign error4[i] = clipped_error(level2_sample, expected[{1'(i), level2_trail}]);
+  end
+
   // entry, in the cycle in which the bank holds step L
   always_ff @(posedge clk) begin
-    entry_error1 <= branch_error1;
-    entry_error2 <= branch_error2;
-    entry_error3 <= branch_error3;
-    entry_error4 <= branch_error4;
+    entry_error1 <= error1;
+    entry_sample <= branch_sample[3:1];
     entry_trail <= branch_trail;
   end
 
@@ -143,9 +173,8 @@ module prd_lane_tail (
     level1_metric <= metric1;
     level1_valid <= valid1;
     level1_pick <= pick1;
-    level1_error2 <= entry_error2;
-    level1_error3 <= entry_error3;
-    level1_error4 <= entry_error4;
+    level1_error2 <= error2;
+    level1_sample <= entry_sample[3:2];
     level1_trail <= entry_trail;
   end
 
@@ -177,8 +206,8 @@ module prd_lane_tail (
     level2_metric <= metric2;
     level2_valid <= valid2;
     level2_route <= route2;
-    level2_error3 <= level1_error3;
-    level2_error4 <= level1_error4;
+    level2_error3 <= error3;
+    level2_sample <= level1_sample[3];
     level2_trail <= level1_trail;
     level2_half <= level1_half;
   end
@@ -212,7 +241,7 @@ module prd_lane_tail (
     level3_metric <= metric3;
     level3_valid <= valid3;
     level3_route <= route3;
-    level3_error4 <= level2_error4;
+    level3_error4 <= error4;
     level3_trail <= park ? park_state : level2_trail;
     level3_decision <= {decision1, decision2};
     level3_parked <= park;

@@ -21,10 +21,10 @@ if {[dict size $lanes] == 0} {
   exit 1
 }
 
-# tail registers of each lane: its four levels and the flush register they end in
+# tail registers of each lane: its entry, its levels and the flush register they end in
 set tails {}
-foreach cell [get_cells -quiet {*u_lane.u_tail.level* *u_lane.flush_bits[*}] {
-  if {[regexp {^(.*u_lane)\.(u_tail\.level|flush_bits\[)} [get_full_name $cell] -> lane]} {
+foreach cell [get_cells -quiet {*u_lane.u_tail.entry* *u_lane.u_tail.level* *u_lane.flush_bits[*}] {
+  if {[regexp {^(.*u_lane)\.(u_tail\.entry|u_tail\.level|flush_bits\[)} [get_full_name $cell] -> lane]} {
     dict lappend tails $lane $cell
   }
 }
