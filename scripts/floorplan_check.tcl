@@ -75,12 +75,12 @@ if {[llength $unknown_masters] > 0} {
   fail "[llength $unknown_masters] netlist instances have no LEF master, such as [lindex $unknown_masters 0]"
 }
 set start_utilization [expr {($start_cells + $start_macros) / ($core_width * $core_height)}]
-puts [format "starting utilization %.1f%%: %d instances, cells %.0f um2, macros %.0f um2 of %s" \
+puts [format "starting utilization %.2f%%: %d instances, cells %.0f um2, macros %.0f um2 of %s" \
   [expr {100 * $start_utilization}] $start_instances $start_cells $start_macros [file tail $netlist_file]]
 
-# ceiling of the frozen outline
-if {$start_utilization > 0.546} {
-  fail [format "starting utilization %.1f%% is above the ceiling of 54.6%%" [expr {100 * $start_utilization}]]
+# starting utilization of the frozen outline
+if {$start_utilization > 0.530} {
+  fail [format "starting utilization %.2f%% is above the ceiling of 53.0%%" [expr {100 * $start_utilization}]]
 }
 
 # placed utilization
