@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth equivalence early signoff ci release mutant_ports mutant_ports_bad
+.PHONY: FORCE synth equivalence early signoff ci release mutant_ports mutant_ports_bad port_traces port_traces_bad
 
 # content stamps
 # A stage depends on a stamp that lists the hash of each input and its settings. The stamp is
@@ -72,6 +72,52 @@ mutant_ports:
 mutant_ports_bad:
 	test -n "$(CAUGHT_MUTANT)"
 	! $(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --numbers $(CAUGHT_MUTANT) --out build/mutant_ports_bad
+
+# port traces of the working tree against a base commit on every bench run
+# The base bench is built once for each base commit. The new bench is built from a copy of the
+# working tree taken when the target starts, so that edits made during the build are left for
+# the next run.
+TRACE_BASE ?= fb3a06d
+TRACE_DIR := build/traces
+TRACE_THREADS := 4
+TRACE_FLAGS ?=
+
+# $(call trace_bench,DIR)
+define trace_bench
+	cd $(1)/src && (for f in $(SIM_MODELS); do echo $$f; done; \
+	  $(SIM_JSON) 'print("\n".join(d["files"] + d["bench"]["files"]))') > ../bench.f
+	cd $(1)/src && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TRACE_THREADS) --build-jobs $(TRACE_THREADS) \
+	  --top-module $$($(SIM_JSON) 'print(d["bench"]["top"])') -f ../bench.f --Mdir ../obj -o bench \
+	  > ../build.log 2>&1 || (tail -n 20 ../build.log; exit 1)
+endef
+
+$(TRACE_DIR)/base/commit: FORCE
+	@mkdir -p $(dir $@)
+	@git rev-parse --verify '$(TRACE_BASE)^{commit}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TRACE_DIR)/base/obj/bench: $(TRACE_DIR)/base/commit
+	rm -rf $(TRACE_DIR)/base/src $(TRACE_DIR)/base/obj
+	mkdir -p $(TRACE_DIR)/base/src
+	git archive $$(cat $<) design.json rtl tb model | tar -x -C $(TRACE_DIR)/base/src
+	$(call trace_bench,$(TRACE_DIR)/base)
+
+port_traces: $(TRACE_DIR)/base/obj/bench
+	rm -rf $(TRACE_DIR)/new/src
+	mkdir -p $(TRACE_DIR)/new/src
+	cp -r design.json rtl tb model $(TRACE_DIR)/new/src
+	$(call trace_bench,$(TRACE_DIR)/new)
+	$(PYTHON) scripts/port_traces.py --base-bench $< --bench $(TRACE_DIR)/new/obj/bench \
+	  --design $(TRACE_DIR)/new/src/design.json --out $(TRACE_DIR)/compare --jobs $(TRACE_THREADS) $(TRACE_FLAGS)
+
+# the base bench against itself, with one output beat of the first new trace altered
+port_traces_bad: $(TRACE_DIR)/base/obj/bench
+	@mkdir -p $(TRACE_DIR)
+	status=0; \
+	$(PYTHON) scripts/port_traces.py --base-bench $< --bench $< --design $(TRACE_DIR)/base/src/design.json \
+	  --out $(TRACE_DIR)/compare_bad --jobs $(TRACE_THREADS) --corrupt-new-trace > $(TRACE_DIR)/compare_bad.txt || status=$$?; \
+	cat $(TRACE_DIR)/compare_bad.txt; \
+	test $$status -eq 1 && grep -q 'different transfers' $(TRACE_DIR)/compare_bad.txt
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
