@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/setup.tcl
 GDS_EMPTY_CELLS := fakeram.*
 
 .PHONY: floorplan place cts route finish layout eco layout_picture views
-.PHONY: clock_arrivals floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_bad acs_slack_final port_skew port_skew_bad
+.PHONY: clock_arrivals stage_area floorplan_check floorplan_check_bad slvt_check slvt_check_bad acs_slack acs_slack_bad acs_slack_final port_skew port_skew_bad
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -124,6 +124,15 @@ port_skew: $(RESULTS_DIR)/7_eco.odb
 # clock arrivals at every register for the integration notes
 clock_arrivals: $(RESULTS_DIR)/7_eco.odb
 	$(call check_run,clock_arrivals,clock_arrivals)
+
+# standard-cell area and utilization at every saved stage
+LAYOUT_STAGES := 2_floorplan 3_place 4_cts 5_route 6_final 7_eco
+
+stage_area: $(RESULTS_DIR)/7_eco.odb
+	@for stage in $(LAYOUT_STAGES); do \
+	  AREA_STAGE=$$stage $(call check_run,stage_area_$$stage,stage_area) > /dev/null || exit 1; \
+	  grep '^stage area:' $(SCRATCH_DIR)/stage_area_$$stage.log || exit 1; \
+	done
 
 port_skew_bad: $(RESULTS_DIR)/4_cts.odb
 	BAD_DIR=$(SCRATCH_DIR)/skew_bad $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(SCRATCH_DIR)/skew_move.log tests/cases/skew_move.tcl
