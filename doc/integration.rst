@@ -9,8 +9,8 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-Release 1.1 is commit fb3a06d. The sign-off run and the release run of ``make release`` in a
-clean checkout of that commit ended in SIGNOFF PASS. One sector still misses the requirement's
+Release 1.2 keeps the RTL and flow of commit 52a1d86, whose sign-off run ended in SIGNOFF
+PASS. One sector still misses the requirement's
 literal rerun bound, and some sectors not in the judged set exceed the specification's
 throughput model (see Known limits). Every table names the run that its
 figures come from, and the runs are listed under Sources.
@@ -43,11 +43,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 57,867
+     - 53,723
    * - standard-cell area
-     - 9,243 um2
+     - 8,333 um2
    * - utilization, cells and SRAMs over the core
-     - 58.0% (54.1% at the start)
+     - 56.2% (52.8% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -247,15 +247,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.63% (4.40 mV)
+     - 0.97% (6.77 mV)
      - 2%
-     - 26.352, 376.11
+     - 24.3, 417.69
    * - VSS
-     - 0.62% (4.34 mV)
+     - 0.96% (6.72 mV)
      - 2%
-     - 26.352, 376.38
+     - 24.3, 417.96
    * - power, workload, TT
-     - 55.3 mW
+     - 53.3 mW
      -
      -
 
@@ -288,7 +288,7 @@ figures count from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that 
 place on each clock port. The column "mean from the pin" leaves that driver out. Port registers
 are those that face a port, and their column gives the one farthest from the mean.
 
-Figures from ``make clock_arrivals`` on the routed layout of release 1.1, which times every
+Figures from ``make clock_arrivals`` on the routed layout of release 1.2, which times every
 register and SRAM clock pin at each corner on the router's extraction.
 
 .. list-table::
@@ -305,36 +305,36 @@ register and SRAM clock pin at each corner on the router's extraction.
      - mean from the pin (ps)
    * - ``clk``
      - SS
-     - 331.4
-     - 345.0
-     - 369.2
-     - 37.8
-     - 15.0
-     - 330.4
+     - 289.3
+     - 307.6
+     - 334.7
+     - 45.4
+     - 18.1
+     - 292.7
    * - ``clk``
      - FF
-     - 185.9
-     - 192.2
-     - 201.3
-     - 15.4
-     - 5.3
-     - 184.6
+     - 159.8
+     - 169.8
+     - 191.1
+     - 31.4
+     - 9.4
+     - 162.0
    * - ``pclk``
      - SS
-     - 68.6
-     - 69.3
-     - 70.1
-     - 1.4
+     - 71.6
+     - 72.3
+     - 72.8
+     - 1.3
      - 0.8
-     - 63.9
+     - 67.2
    * - ``pclk``
      - FF
-     - 37.1
-     - 37.8
-     - 38.7
-     - 1.6
-     - 0.9
-     - 34.9
+     - 38.2
+     - 38.8
+     - 39.3
+     - 1.1
+     - 0.6
+     - 36.1
 
 The port budgets of the specification (section "Timing budgets") count from the mean arrival at
 the block's registers. The SoC must balance ``clk`` so that the registers of the primary detector
@@ -430,7 +430,7 @@ operation ``scan_en`` must be held at 0.
 
 A chain that inverts gives at ``scan_out`` the complement of the bit shifted in.
 
-Figures from the chain trace of the routed netlist of release 1.1.
+Figures from the chain trace of the routed netlist of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -440,21 +440,21 @@ Figures from the chain trace of the routed netlist of release 1.1.
      - clock
      - flops
      - polarity
-   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
+   * - 0, 5, 10
      - ``clk``
-     - 769
-     - inverting
-   * - 2, 4, 6, 9, 11, 13, 15
-     - ``clk``
-     - 770
+     - 640
      - non-inverting
+   * - 1 to 4, 6 to 9, 11 to 15
+     - ``clk``
+     - 641
+     - inverting
    * - 16
      - ``pclk``
      - 86
      - non-inverting
    * - all
      -
-     - 12,397
+     - 10,339
      -
 
 In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
@@ -537,8 +537,8 @@ The views check passes on the abstract, both SPEF files, the LVS section and the
 and on the Liberty comparison, which allows 3 ps on each arc of the stream ports. The router
 times the inputs of a gate that share one net as switching together unless told otherwise,
 where static timing in the SoC takes each input alone, and the models are written with each
-input timed alone so that they agree with it. Every arc lies within 0.6 ps of static timing of
-the routed layout with the SPEF, at both corners, in the views check of release 1.1. The LVS section of the check takes over the result of the LVS check of
+input timed alone so that they agree with it. Every arc lies within 0.7 ps of static timing of
+the routed layout with the SPEF, at both corners, in the views check of release 1.2. The LVS section of the check takes over the result of the LVS check of
 the release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
@@ -644,9 +644,8 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The sign-off run of ``make release`` in a clean checkout of commit fb3a06d (release 1.1)
-       with an empty build folder, which rebuilt synthesis, the layout and the ECO round and
-       ended in SIGNOFF PASS with the recorded figures compared.
+     - The sign-off run with ``--record`` on commit 52a1d86, whose RTL and flow release 1.2
+       keeps, which ended in SIGNOFF PASS.
    * - routed layout
      - The database after the ECO round of the sign-off run, which that run judged, and its DEF.
    * - views
@@ -657,5 +656,5 @@ Sources
      - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
        pin at both corners on the router's extraction.
    * - lane runs
-     - ``make bench-lanes`` at commit fb3a06d, on the simulator, whose random sequence differs
+     - ``make bench-lanes`` at commit 185c290 (and the same figures at fb3a06d), on the simulator, whose random sequence differs
        from the sign-off's.

@@ -171,6 +171,16 @@ standard-cell area reported at placement.
      - 0
      - 8,601 (56.7%)
      - Storage gates
+   * - area recovery, make signoff
+     - 52a1d86
+     - ECO round, sign-off (record of release 1.1 moved), project checks pass
+     - placed -49.7, ECO -3.0, sign-off +44.9
+     - placed -174
+     - ECO +4.3, sign-off +11.9
+     - 0
+     - 0
+     - 7,781 (55.1%)
+     - Area recovery
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

@@ -266,3 +266,42 @@ already written. In that run every merger read came at least 10 cycles after its
 write, with or without the mutant. The same fault placed on each of the 20 list entries of the
 two lanes passed the run in the simulator too. Whether the overwritten entry's one-or-two-row
 bit can release the wrong number of combiner entries when that head leaves was not examined.
+
+Area recovery
+-------------
+
+The area recovery changes only the lane and its tail (commits 3787513, 7d0610b and 185c290).
+The whole sign-off run of commit 52a1d86, on the same RTL as 185c290, drew the same eight
+survivors with the same faults. Only the line of mutant 26 moved, to ``rtl/prd_lane.sv:340``,
+which is the same ``tree_pos`` register. It caught 26 of 30 over all modules and 16 of 20 in
+control, and ``make mutant_ports`` passed::
+
+   mutant 18: ports same on 5 of 12 runs, same transfers in other cycles on 7
+   mutant 92: ports same on 10 of 12 runs, same transfers in other cycles on 2
+   mutant 102: ports same on 3 of 12 runs, same transfers in other cycles on 9
+   MUTANT PORTS PASS: 8 mutants change no transfer at the ports on 12 runs
+
+The other five change no port in any cycle. The reasons above for all eight still hold, since
+none of them lies in the lane or its tail, and no new test was written for 18, 92 or 102.
+
+No mutant of this draw lies in the tail's routes or the survivor gate, so six faults were put
+into a copy of commit 52a1d86 by hand, one at a time, and the 12 judged runs were run on each in
+the simulator. A copy with a comment changed passed all 12. Every fault failed at least eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - judged runs that fail
+   * - survivor gate never closed (``branch_early`` held at 0)
+     - 12 of 12
+   * - survivors held on the first two steps of a span instead of three
+     - 11 (all but ``four_spans``)
+   * - the odd end state read by the even state's route of level 3
+     - 11 (all but ``tail_spans``)
+   * - the route of level 2 takes the choice of the other level-1 state
+     - 12 of 12
+   * - level 1's decision from bit 47 of the bank state instead of bit 46
+     - 9 (all but ``one_to_seven``, ``resets`` and ``framing``)
+   * - level 2's errors selected with the wrong trailing bits
+     - 12 of 12

@@ -8,19 +8,19 @@ prd,bench_one_to_seven_rerun_cycles,10096
 prd,bench_rerun_cycles,9860
 prd,bench_short_span_rerun_cycles,9507
 prd,bench_tail_span_rerun_cycles,9357
-prd,cell_area_um2,9242.64
+prd,cell_area_um2,8332.67
 prd,core_area_um2,51002.6
 prd,die_area_um2,52482.8
 prd,excepted_endpoints,714
 prd,exceptions,24
-prd,hold_slack_ns,0.01181
+prd,hold_slack_ns,0.011889
 prd,max_delays_ns,1
 prd,period_ns,1
-prd,power_mw,55.3462
+prd,power_mw,53.2533
 prd,rerun_lane_cycles,19720
 prd,rerun_mixed_lane_cycles,26240
 prd,rerun_worst_lane_cycles,18532
-prd,setup_slack_ns,0.04293
-prd,synth_cells,46025
-prd,timed_endpoints,50522
-prd,wire_length_um,413551
+prd,setup_slack_ns,0.044896
+prd,synth_cells,43743
+prd,timed_endpoints,42294
+prd,wire_length_um,402810

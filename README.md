@@ -5,47 +5,45 @@ fails a sector and firmware rereads it, the block counts the hard decisions of e
 the reads, pins the positions on which enough reads agree, and reruns a 16-state Viterbi detector
 over the disputed spans only, with the latest read's samples. It takes an AXI4-Stream from the
 primary detector, sends one to the LDPC decoder, and is configured over APB. It is a flat ASAP7
-block with two trellis lanes, about 54,000 synthesized cells and six `fakeram7_2048x39` SRAMs,
+block with two trellis lanes, about 44,000 synthesized cells and six `fakeram7_2048x39` SRAMs,
 closed at 1.0 GHz.
 
 <img src="doc/layout.png" alt="layout of the block" width="96" align="right">
 
 ## Status
 
-Release 1.1 (commit fb3a06d) frees a span's place after its last loop step, keeps an in-order
-span list in each lane and reads each row once for the spans of a lane, so that the mixed
-sector of one-position and 512-position spans meets the rerun bound (run record "Place
-release"). Each storage entry that is written under an enable has a clock gate of its own in
-place of hold multiplexers, which brings the starting utilization to 54.1%, under the
-specification's ceiling of 54.6% (run record "Storage gates"). `make release` from a clean
-checkout of fb3a06d with an empty build folder rebuilt synthesis, layout and the ECO round, and
-both its sign-off run and its release run ended in SIGNOFF PASS (29 checks passed, the recorded
-figures compared). Every project check passed, the hand-off views passed their check, and every
-bad-input check failed as it must.
+Release 1.2 recovers area so that the block starts at 52.8% utilization in the frozen outline,
+under the specification's 53% (run record "Area recovery"). The lanes read the expected-sample
+table from one place, the lane tail keeps only its choices and reads the survivors from the
+lane's bank, and the tail's branch errors are computed a level ahead from the trailing samples.
+Synthesis falls from 7,278 to 6,609 um2 of standard cells and from 12,397 to 10,339 registers,
+and every port trace of the 12 judged runs is the same as release 1.1's. The sign-off run with
+`--record` on commit 52a1d86, whose RTL and flow the release keeps, ended in SIGNOFF PASS, and
+every project check of `make signoff` passed on the same layout.
 The known limits below remain, and `signoff/pending` lists each with its figure.
 
 ## Targets and results
 
-Figures are from the sign-off run of `make release` in a clean checkout of commit fb3a06d
-(`runs/signoff.csv`) and from the project's own checks in the same run, unless the row says
+Figures are from the sign-off run with `--record` on commit 52a1d86 (`runs/signoff.csv`) and
+from the project's own checks of `make signoff` on the same layout, unless the row says
 otherwise. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths,
 power, IR drop) is an estimate.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +42.9 ps |
-| hold, SS/TT/FF, 8 ps uncertainty | met | hold slack +11.8 ps (FF) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +44.9 ps |
+| hold, SS/TT/FF, 8 ps uncertainty | met | hold slack +11.9 ps (FF) |
 | APB clock | 200 MHz, asynchronous | met, crossings bounded to 1 ns |
-| port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner, port registers within 14.9 ps of the mean |
-| modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +314.2 ps |
-| clock tree | balanced tree from the west pin | 345.0 ps mean latency (SS), 192.2 ps (FF), 37.8 ps skew (SS), 41.1 ps worst slew against 60 |
-| scan | full scan, 16 chains on `clk`, 1 on `pclk` | 12,397 flops on 17 chains (769 to 770 on `clk`, 86 on `pclk`), shift simulation passes |
-| clock gating | gates behind `prd_clock_gate` | 106 gates, one for each storage entry written under an enable |
-| add-compare-select loop and tail | one cycle, no exception | loop slack +105.8 ps, tail +52.1 ps (routed, SS, extracted wires) |
-| SLVT share | at most 35% of cells | 5.7% |
-| outline and utilization | frozen at 87.48 x 599.94 um, about 53% | die 52,483 um2; 54.1% at the start, under the ceiling of 54.6%; 58.0% after layout |
+| port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner, port registers within 17.4 ps of the mean |
+| modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +345.5 ps |
+| clock tree | balanced tree from the west pin | 307.6 ps mean latency (SS), 169.8 ps (FF), 45.4 ps skew (SS), 51.7 ps worst slew against 60 |
+| scan | full scan, 16 chains on `clk`, 1 on `pclk` | 10,339 flops on 17 chains (640 to 641 on `clk`, 86 on `pclk`), shift simulation passes |
+| clock gating | gates behind `prd_clock_gate` | 108 gates, one for each storage entry written under an enable |
+| add-compare-select loop and tail | one cycle, no exception | loop slack +141.0 ps, tail +102.8 ps (routed, SS, extracted wires) |
+| SLVT share | at most 35% of cells | 16.0% |
+| outline and utilization | frozen at 87.48 x 599.94 um, 53% at the start | die 52,483 um2; 52.8% at the start (6,609 um2 of cells), 55.1% placed, 56.2% after layout |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 |
-| static IR drop, 4 mW per SRAM | 2% per rail | 0.63% VDD, 0.62% VSS (estimate) |
+| static IR drop, 4 mW per SRAM | 2% per rail | 0.97% VDD, 0.96% VSS (estimate) |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers, router 0, LVS clean |
 | rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,860 cycles (19,720 lane cycles) |
 | rerun, spans 1 to 64 | same bound | 9,507 cycles |
@@ -55,8 +53,8 @@ power, IR drop) is an estimate.
 | rerun, spans 45 to 60 | same bound | 9,357 cycles |
 | rerun, lane choice at a rerun start (five seven-row spans and one nine-row span) | stepped-position model, 897 | 716 cycles |
 | rerun, long spans with single pinned positions | stepped-position model, 19,268 | 18,470 cycles, **above 15,000: known limit** |
-| size | about 50,000 cells, sign-off bar 100,000 | 46,025 synthesized, 57,867 placed |
-| power | | 55.3 mW on the workload (estimate) |
+| size | about 50,000 cells, sign-off bar 100,000 | 43,743 synthesized, 53,723 placed |
+| power | | 53.3 mW on the workload (estimate) |
 | coverage | 90% of lines and branches | 99.6% lines, 99.4% branches |
 | mutants | 85% overall, 70% in control | 26 of 30, 16 of 20; every survivor compared at the ports (`make mutant_ports`): none changes a transfer |
 
@@ -72,12 +70,11 @@ power, IR drop) is an estimate.
   The scheduler's scan stops while both lanes are full and the merger waits at its bound, so
   the lane and mask terms add. No judged run holds such a sector, and the scheduler is not
   changed.
-- Eight mutants survive the storage gates' draw, which catches 26 of 30 and 16 of 20 in
-  control. Five change no port in any cycle of the judged runs, and three (18, 92 and 102) move
+- Eight mutants survive the draw, which catches 26 of 30 and 16 of 20 in control. Five change no port in any cycle of the judged runs, and three (18, 92 and 102) move
   transfers to other cycles without changing them, so `make mutant_ports` passes. No test
   shows 18 or 102, and 92 passes the sector built to reach it (run record "Mutant survivors").
-- The row fetch of each lane is about 3,800 cells against the planned 1,000, and a lane with
-  its tail about 12,900 against 12,000.
+- The row fetch of each lane is about 3,800 cells against the planned 1,000. A lane with its
+  tail is about 11,500 cells against 12,000.
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -88,6 +85,7 @@ power, IR drop) is an estimate.
 | 1.0 | e201f1c | SIGNOFF PASS, release run PASS | first release that meets the four-position bound; views check failed on the Liberty arcs |
 | 1.1, first build | 665258a | SIGNOFF PASS, release run PASS | place release, mixed sector 13,120 cycles; starting utilization 55.6% against 54.6%; mutant port comparison failed on mutant 99 |
 | 1.1 | fb3a06d | SIGNOFF PASS, release run PASS, every project check passes | storage gates, starting utilization 54.1%; views within 0.6 ps of the layout's timing |
+| 1.2 | this record | SIGNOFF PASS on 52a1d86, every project check passes | area recovery, starting utilization 52.8% against 53%; port traces the same as 1.1's |
 
 ## Using the block
 
@@ -102,6 +100,8 @@ power, IR drop) is an estimate.
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make bench`, `make bench-lanes`, `make tput-mixed` | the testbench, the same at 2, 3 and 4 lanes, the mixed sector alone |
 | `make clock_arrivals` | clock arrivals at every register of the routed layout at both corners, for the integration notes |
+| `make stage_area` | standard-cell area and utilization of every saved layout stage |
+| `make port_traces` | the port traces of every judged run against those of a base commit (`TRACE_BASE`, fb3a06d by default) |
 | `make mutant_ports` | each surviving mutant of the last sign-off run against the design's port trace on every judged run (part of `make signoff` and `make ci`) |
 
 Every stage saves its database in `build/prd/` and reruns only when the content of its inputs
