@@ -9,8 +9,8 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-Release 1.2 keeps the RTL and flow of commit 52a1d86, whose sign-off run ended in SIGNOFF
-PASS. One sector still misses the requirement's
+Release 1.2 is commit f407e77. The sign-off run and the release run of ``make release`` in a
+clean checkout of that commit ended in SIGNOFF PASS. One sector still misses the requirement's
 literal rerun bound, and some sectors not in the judged set exceed the specification's
 throughput model (see Known limits). Every table names the run that its
 figures come from, and the runs are listed under Sources.
@@ -644,8 +644,9 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The sign-off run with ``--record`` on commit 52a1d86, whose RTL and flow release 1.2
-       keeps, which ended in SIGNOFF PASS.
+     - The sign-off run of ``make release`` in a clean checkout of commit f407e77 (release 1.2)
+       with an empty build folder, which rebuilt synthesis, the layout and the ECO round and
+       ended in SIGNOFF PASS with the recorded figures compared.
    * - routed layout
      - The database after the ECO round of the sign-off run, which that run judged, and its DEF.
    * - views

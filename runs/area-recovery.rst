@@ -836,6 +836,11 @@ A record cut at a line end passes the parser. ``tools/area_tables.py`` stops on 
 status 1, because it compares the kept registers with the register count of synthesis (4,900
 against 10,339 for the tree's record cut to 5,000 lines).
 
+Synthesis settings alone were tried first on fb3a06d with the same script otherwise: the area
+goal saved 16 um2, high effort 83 um2 for an estimated worst slack of -382 ps against -172 ps,
+and letting synthesis drop equal and constant registers, which the sign-off RTL check needs
+kept, 27 um2. None is used.
+
 The floorplan check, with its ceiling now 53.0%, passes the netlist of 185c290 at 52.80% and
 fails the netlist of release 1.1::
 
@@ -995,4 +1000,6 @@ from the routed layout with extracted wires by the router's timer. Their worst e
 error register at the entry of lane 1's tail. The clock slew, the IR drop and the SLVT share
 moved against release 1.1 but stay within their limits. Their causes were not traced: the worst
 clock slew is at the read data register of count 0, and the worst drop at a leaf clock buffer
-at (24.3, 417.7) um.
+at (24.3, 417.7) um. The SLVT share is 6.2% after placement and 15.2% after the clock-tree
+stage, whose sizing changed the threshold voltage of 8,149 cells (13,716 in release 1.1, which
+ended at 5.7%).

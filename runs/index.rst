@@ -181,6 +181,16 @@ standard-cell area reported at placement.
      - 0
      - 7,781 (55.1%)
      - Area recovery
+   * - clean checkout, make release
+     - f407e77
+     - ECO round, sign-off PASS, release run PASS, views, project and bad-input checks pass
+     - sign-off +44.9
+     - 0
+     - sign-off +11.9
+     - 0
+     - 0
+     - 7,781 (55.1%)
+     - Release 1.0 (section Release 1.2)
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

@@ -84,3 +84,27 @@ picoseconds off from sign-off's. In the bad-input run of the first clean build o
 1884779 the parasitics check of a damaged SPEF reported 29 read warnings ahead of its summary
 and hid it, so ``views_spef_bad`` did not find its line and the release target stopped. The
 summary now comes first (commit 52a6fe8).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit f407e77, the area recovery (run record "Area recovery"). ``make release``
+ran in a fresh clone of it with an empty build folder, at eight layout threads and eight
+sign-off jobs, in 53.6 minutes. It rebuilt synthesis, the layout and the ECO round, whose DEF is byte for byte
+the one of the ``--record`` run on 52a1d86, and the sign-off run and the release run both ended
+in SIGNOFF PASS with the recorded figures compared::
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS prd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check of the run passed (scan shift, four-state simulation of the RTL and the
+netlist, floorplan check at 52.80%, SLVT share 16.0%, loop and tail slack +102.8 ps, port skew
+17.4 ps, mutant port comparison). The views check passed in every section, with every Liberty
+arc within 0.62 ps of static timing of the routed layout at both corners, and every bad-input
+check failed as it must. CI (``.ci/run`` with an empty HOME in a fresh clone of f407e77) passed
+in 13.4 minutes, with the placed netlist proved equivalent to the RTL.
+
+The RTL check of the sign-off run rests 123 of its 31,405 compare points on 20,000 random
+cycles rather than a proof (113 of 37,579 in release 1.1). The first that it names are
+registers of the fetch's flush stream, and the other 120 were not listed. The command passes the
+check, and the project adds no check of its own there.

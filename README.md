@@ -12,20 +12,22 @@ closed at 1.0 GHz.
 
 ## Status
 
-Release 1.2 recovers area so that the block starts at 52.8% utilization in the frozen outline,
-under the specification's 53% (run record "Area recovery"). The lanes read the expected-sample
-table from one place, the lane tail keeps only its choices and reads the survivors from the
-lane's bank, and the tail's branch errors are computed a level ahead from the trailing samples.
-Synthesis falls from 7,278 to 6,609 um2 of standard cells and from 12,397 to 10,339 registers,
-and every port trace of the 12 judged runs is the same as release 1.1's. The sign-off run with
-`--record` on commit 52a1d86, whose RTL and flow the release keeps, ended in SIGNOFF PASS, and
-every project check of `make signoff` passed on the same layout.
+Release 1.2 (commit f407e77) recovers area so that the block starts at 52.8% utilization in
+the frozen outline, under the specification's 53% (run record "Area recovery"). The lanes read
+the expected-sample table from one place, the lane tail keeps only its choices and reads the
+survivors from the lane's bank, and the tail's branch errors are computed a level ahead from
+the trailing samples. Synthesis falls from 7,278 to 6,609 um2 of standard cells and from 12,397
+to 10,339 registers, and every port trace of the 12 judged runs is the same as release 1.1's.
+`make release` from a clean checkout of f407e77 with an empty build folder rebuilt synthesis,
+layout and the ECO round, and both its sign-off run and its release run ended in SIGNOFF PASS
+(29 checks passed, the recorded figures compared). Every project check passed, the hand-off
+views passed their check, and every bad-input check failed as it must.
 The known limits below remain, and `signoff/pending` lists each with its figure.
 
 ## Targets and results
 
-Figures are from the sign-off run with `--record` on commit 52a1d86 (`runs/signoff.csv`) and
-from the project's own checks of `make signoff` on the same layout, unless the row says
+Figures are from the sign-off run of `make release` in a clean checkout of commit f407e77
+(`runs/signoff.csv`) and from the project's own checks in the same run, unless the row says
 otherwise. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths,
 power, IR drop) is an estimate.
 
@@ -85,7 +87,7 @@ power, IR drop) is an estimate.
 | 1.0 | e201f1c | SIGNOFF PASS, release run PASS | first release that meets the four-position bound; views check failed on the Liberty arcs |
 | 1.1, first build | 665258a | SIGNOFF PASS, release run PASS | place release, mixed sector 13,120 cycles; starting utilization 55.6% against 54.6%; mutant port comparison failed on mutant 99 |
 | 1.1 | fb3a06d | SIGNOFF PASS, release run PASS, every project check passes | storage gates, starting utilization 54.1%; views within 0.6 ps of the layout's timing |
-| 1.2 | this record | SIGNOFF PASS on 52a1d86, every project check passes | area recovery, starting utilization 52.8% against 53%; port traces the same as 1.1's |
+| 1.2 | f407e77 | SIGNOFF PASS, release run PASS, every project check passes | area recovery, starting utilization 52.8% against 53%; port traces the same as 1.1's |
 
 ## Using the block
 
