@@ -72,9 +72,14 @@ power, IR drop) is an estimate.
   The scheduler's scan stops while both lanes are full and the merger waits at its bound, so
   the lane and mask terms add. No judged run holds such a sector, and the scheduler is not
   changed.
-- Eight mutants survive the draw, which catches 26 of 30 and 16 of 20 in control. Five change no port in any cycle of the judged runs, and three (18, 92 and 102) move
-  transfers to other cycles without changing them, so `make mutant_ports` passes. No test
+- Eight mutants survive the draw, which catches 26 of 30 and 16 of 20 in control. Five change
+  no port in any cycle of the judged runs, and three (18, 92 and 102) move transfers to other
+  cycles without changing them, so `make mutant_ports` passes. No test
   shows 18 or 102, and 92 passes the sector built to reach it (run record "Mutant survivors").
+- The starting utilization of 52.8% leaves 101 um2 of standard cells to the 53% of the outline.
+  Against release 1.1 the worst clock slew rose from 41.1 to 51.7 ps, the IR drop estimate from
+  0.63% to 0.97% and the SLVT share from 5.7% to 16.0%, each within its limit, and their causes
+  were not traced (run record "Area recovery").
 - The row fetch of each lane is about 3,800 cells against the planned 1,000. A lane with its
   tail is about 11,500 cells against 12,000.
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
