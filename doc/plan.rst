@@ -957,12 +957,12 @@ whole block (six SRAMs counted as six cells). The lane count is set to 2, whose 
      - 19,407
 
 With two lanes, synthesis gives the units these counts at the frozen RTL, after the rerun
-change (commit ab27b39), after the place release (commit b316a43) and after the storage gates
-(commit 7217f44).
+change (commit ab27b39), after the place release (commit b316a43), after the storage gates
+(commit 7217f44) and after the area recovery (commit 185c290).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 12 12
+   :widths: 34 11 11 11 11 11 11
 
    * - unit
      - planned
@@ -970,72 +970,84 @@ change (commit ab27b39), after the place release (commit b316a43) and after the 
      - rerun change
      - place release
      - storage gates
+     - area recovery
    * - trellis lanes (two), loops and tails
      - 24,000
      - 14,965
      - 26,241
      - 27,570
      - 25,753
+     - 22,990
    * - vote accumulator and pin rule
      - 2,500
      - 1,678
      - 1,711
      - 1,710
      - 1,685
+     - 1,687
    * - input assembler
      - 1,000
      - 1,174
      - 1,181
      - 1,182
      - 1,175
+     - 1,179
    * - SRAM wrappers and port arbiters
      - 3,000
      - 1,371
      - 1,289
      - 1,304
      - 1,313
+     - 1,312
    * - span scheduler
      - 1,500
      - 1,615
      - 1,491
      - 2,253
      - 1,769
+     - 1,771
    * - row fetch (two) and write combiner
      - 2,000
      - 18,205
      - 14,611
      - 16,469
      - 10,324
+     - 10,330
    * - output merger
      - 1,200
      - 1,290
      - 1,308
      - 1,416
      - 1,184
+     - 1,177
    * - APB bridge, registers, expected-sample table
      - 2,500
      - 1,429
      - 1,429
      - 1,427
      - 1,135
+     - 1,120
    * - sequencer, resets, clock gates
      - 500
      - 60
      - 60
      - 60
      - 258
+     - 258
    * - wrapper and top-level glue
-     - 1,439
      -
      - 836
      - 1,498
      - 1,516
+     - 1,439
+     - 1,507
    * - total
      - 38,200
      - 42,623
      - 50,819
      - 54,907
      - 46,035
+     - 43,331
 
 After the rerun change a lane with its tail was about 13,100 cells against the planned 12,000,
 and each lane's row fetch about 4,900 against about 1,000. The place release adds pieces and
@@ -1047,7 +1059,10 @@ synthesis of one module at a time, which moves some cells across module borders.
 netlist has 53,972 cells after the place release, 50,418 after the rerun change and 42,493 at
 the freeze. The storage gates take the hold multiplexers out of the fetch, the combiner, the
 scheduler and the merger, and the flat netlist falls to 46,031 cells. The lanes' RTL is
-unchanged there too, so their 1,800 fewer cells are again the spread of synthesis.
+unchanged there too, so their 1,800 fewer cells are again the spread of synthesis. The area
+recovery (below) takes the lanes with their tails to 22,990 cells and the flat netlist to 43,749.
+Each count of the table sums its module's instances, and the glue row is the total less the
+units above it.
 
 Area recovery
 ~~~~~~~~~~~~~
