@@ -11,7 +11,10 @@ that frees a span's place when the span leaves the loop was planned against T4 t
 specification was then reviewed by working concrete cases against the requirements alone, as
 V1 to V8. The area recovery (the shared expected-sample table, a tail without survivors and the
 tail's errors a level ahead) was reviewed in the same way, against the requirements and the
-specification alone, as W1 to W12. Runs are named as in the testbench.
+specification alone, as W1 to W12. The functional ECO of release 1.3 (the pinned tail
+look-ahead and the corrected model) was planned against E1 to E5, and its specification was then
+reviewed by working concrete cases against the requirements alone, as E6 onwards. Runs are named
+as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +383,143 @@ specification alone, as W1 to W12. Runs are named as in the testbench.
      - low
      - The specification gives the shortest sector, one unit of 144 positions in 36 beats.
      - ``framing``, ``config``
+   * - E1
+     - 13 spans of 512 at positions 7 + 540k, one-position spans in columns 4 and 9 of rows 390
+       to 539, then pinned to the end, two lanes: one lane steps seven long spans (3,584
+       cycles), the last from row 360, so beats 405 to 2,303 leave after its last step. At
+       least 5,483 cycles against the stepped-position limit of 5,036, for any design that
+       sends in order.
+     - high
+     - The specification adds a serial term for the output behind each span, derived from the
+       sector's shape, holds every sector to the corrected model and shows what the term adds
+       on each judged sector. The requirement's 30,000 / N is unchanged.
+     - ``pinned_head`` (the sector of spans of 512, held to its corrected limit), every sector
+       of every run against the corrected model
+   * - E2
+     - 40 repetitions of a span of 150 and 60 one-position spans, then pinned from row 1,009:
+       when the lanes drain, the tail still needs a scan read and a merger read for each row,
+       about 7,450 cycles against 7,190 whatever the turn order. A scan that keeps running
+       holds one pending span and passes the last span only about ten cycles before the lanes
+       drain.
+     - high
+     - Each wholly pinned row behind the last span costs one mask access: the scheduler reads
+       downward from the last row in otherwise idle port cycles and ends its scan at the pinned
+       tail. The look-ahead takes no turn from anyone else, so a sector without spans keeps
+       2R + 32.
+     - ``pinned_head`` (the sector of long and one-position spans, held to 7,190), the sectors
+       without spans, a span alone in row 2,047 behind a pinned head, the short sectors
+   * - E3
+     - A change that reaches registers only through a clock gate's enable leaves their D cones
+       equal, so an ECO that copies only the cones of differing registers changes nothing
+       there, and the final equivalence fails. Copied cells also take generated names from the
+       same series as the base's.
+     - high
+     - The enable of every clock gate is a compare point of its own; its cone is replaced and
+       the gate cell kept. Copied cells and nets take the prefix ``eco_``. Added or removed
+       gates and flops and moved sinks are listed exceptions of the frozen check.
+     - the ECO's changed-point list, the equivalence of the ECO netlist with the patched RTL,
+       the frozen check
+   * - E4
+     - The look-ahead adds flops that synthesis leaves as plain flops, so they join no chain,
+       while equivalence holds scan_en at 0 and the shift simulation shifts only the old
+       chains. A removed flop would cut a chain.
+     - medium
+     - Added flops are swapped to scan flops and stitched by location into the nearest chains,
+       keeping the chains of a clock within one flop of each other; a chain is rejoined around
+       a removed flop. Shift simulation and shift-mode timing run on the ECO netlist.
+     - the scan shift simulation of the ECO netlist, the shift mode of the ECO's sign-off
+   * - E5
+     - Two more runs would exceed the bench's twelve, which sign-off refuses.
+     - low
+     - The two sectors close an existing run after its other sectors, so those draw the same
+       values, and each prints its own figure.
+     - the ECO configuration's design check, the port-trace comparison of every judged run
+       with release 1.2
+   * - E6
+     - Two reads of one sector, the second unpinning a position inside the first read's pinned tail:
+       if the look-ahead kept its tail row, the scan would end before the new span, which would go
+       out with its hard decision. A change of sector length has the same effect.
+     - high
+     - Every rerun start restarts the look-ahead at row R-1 of the sampled length with the tail's
+       first row at R; a core reset clears it with its return flags. Stated in the specification
+       (Scheduler); the RTL restarts them on the start pulse.
+     - every run with more than one rerun starts the look-ahead again; no run reads a sector
+       twice with a row unpinned inside the earlier tail, so that case rests on the RTL's restart
+       on the start pulse
+   * - E7
+     - When the scan ends at the tail, up to five rows it asked for are still on their way or in its
+       row store; if they survived into the next rerun, its rows 0 to 4 would be decoded from the
+       old tail.
+     - high
+     - Every rerun start empties the scan's row store and its read count (stated). A sector with
+       spans in rows 0 to 4 follows the two pinned-end sectors in the pinned-head run.
+     - ``pinned_head`` (the sector after the pinned-end sectors)
+   * - E8
+     - The scan may end while its last span, closed in the tail's first row, still waits for a lane;
+       read as written, the settled row would jump past that span and the merger could read its rows
+       first.
+     - medium
+     - The settled row stays at the first row of a pending span until it is handed, exactly as at
+       the sector end (stated; the settled row already takes the pending span first).
+     - ``pinned_head`` (the pinned-end sector of long and one-position spans reaches this state),
+       bit-exact against the model
+   * - E9
+     - Look-ahead reads still on their way after the first row with a disputed position could lower
+       the tail past that row.
+     - medium
+     - Returns after the first disputed row are ignored, so the tail only holds an unbroken run of
+       pinned rows up to row R-1 (stated).
+     - ``pinned_head`` (a span alone in row 2,047; sector-end spans), every run against the model
+   * - E10
+     - The new sectors' bounds were stated three ways, and the corrected model alone lets release
+       1.2 pass both.
+     - medium
+     - The sector of long and one-position spans is held to its stepped-position limit (7,190) and
+       to the corrected one, the sector of spans of 512 to the corrected one only; each prints its
+       own figure. The bench of release 1.3 on release 1.2's RTL fails the first.
+     - ``pinned_head`` on both RTLs
+   * - E11
+     - One disputed position in the last row ends the look-ahead at its first return, so a sector
+       with a pinned stretch that stops one row short of the end runs as in release 1.2; a sector of
+       2,304 four-position spans in its first half and a span at P-1 meets its corrected limit only
+       if the lanes beat the model.
+     - medium
+     - The specification states that only a pinned run that reaches row R-1 is skipped. The first
+       case was run as a probe outside the bench (runs "Functional ECO"); the second was not run.
+     - a probe of the first case, not in the judged bench; the second is listed as open
+   * - E12
+     - Figures of the draft: R_w of the mixed pinned-end sector is 1,010, its corrected limit 8,357
+       (integer division), and the release 1.2 figures named no run.
+     - low
+     - Corrected; the figures before are the bench's on release 1.2's RTL.
+     - ``pinned_head``
+   * - E13
+     - The corrected model's wording: "adds cycles only where spans end before row R-1" misled, "at
+       the latest" is an assumption of the model, and the 400 cycles cover the rows of span i.
+     - low
+     - Reworded.
+     - none needed
+   * - E14
+     - The mask port's accounting did not mention the fourth requester: turns, borrowed turns and
+       the budget of 6,144 accesses.
+     - low
+     - A look-ahead grant changes neither the turn nor the borrow count, and uses only cycles that
+       none of the three others asks for, so it adds nothing to the budget (stated).
+     - the sector without spans (2R + 32), every run against the model
+   * - E15
+     - The ECO section left out how new flops are clocked, the repair of the new logic, the area
+       against the utilization ceiling, which rule wins in stitching, the make targets and the runs
+       on the ECO netlist.
+     - medium
+     - The runs record of the ECO gives them; the section names the configuration and its checks.
+     - the ECO sign-off and its run record
+   * - E16
+     - Scan shift in mid-rerun leaves the functional state undefined; the specification does not say
+       that a core reset follows shift. The change adds only a read requester, so shift cannot make
+       it write.
+     - low
+     - Not changed by this ECO; listed.
+     - the scan shift simulation
 
 The add-compare-select estimate was also found to use a plain flop's clock-to-output. With a scan
 flop's 100 ps the loop is about 600 ps, which still closes, and the specification uses that
@@ -389,5 +529,6 @@ A probe of the place release with the storage gates found a case that the model 
 specification does not cover. On a sector whose busy start is followed by a pinned stretch to
 its end, the scheduler's scan stops while both lanes are full and the merger waits at its
 bound, so the mask port idles and the rerun exceeds the stepped-position model by up to 723
-cycles with two lanes, far under 15,000. It is not fixed, no judged run holds it, and the
-specification, section "Throughput", lists it as open.
+cycles with two lanes, far under 15,000. Release 1.2 left it open. Release 1.3 mends it as a
+functional ECO (E1 to E5 above, and the specification, sections "Throughput" and "Functional
+ECO").

@@ -122,6 +122,40 @@ that the scheduler leaves free. A rerun without spans keeps strict turns. With f
 scan sets the rate on the mixed sector, because a span is handed only once its end has been
 read, and the sector ends about 600 cycles after the scan reaches its last long span.
 
+The scan holds one pending span, so it stops while no lane can take that span. On a sector whose
+spans end well before the sector end, it then reaches the pinned rows behind the last span only
+as the lanes drain, and every one of those rows would cost a scan read and a merger read after
+the last step. From release 1.3 the scheduler also looks ahead for the pinned tail, the wholly
+pinned rows that reach row R-1:
+
+- In cycles in which neither the combiner, the scan nor the merger asks for the mask port, the
+  scheduler reads the mask downward from row R-1. The arbiter grants it only then, as a fourth
+  and lowest requester, so no other request waits for it, and a look-ahead grant changes neither
+  the scan's and merger's turn nor the count of borrowed turns. Its data returns in order, four
+  cycles after the grant (the request reaches the memory in the cycle after the grant).
+- Each returned row whose 18 flags are all set lowers the first row of the tail by one. The
+  first row with a disputed position ends the look-ahead, and returns still on their way after
+  it are ignored, so the tail only ever holds an unbroken run of pinned rows up to row R-1. The
+  look-ahead also stops once its next row is one that the scan has asked for, and after row 0.
+- The flags do not change during a rerun, because the combiner writes back the pin rule's flags
+  with each decision, so a row seen wholly pinned stays so for the rest of the rerun.
+- When the scan leaves a row, no span is open after it and the next row is in the tail, the
+  scan ends there: its row and read counters jump to the sector end. A span whose last positions
+  lie in the final columns of the row before the tail is closed by the end that the scan finds in
+  the tail's first row, which it decodes before it ends. A closed span that still waits for a
+  lane keeps the settled row at its first row until it is handed (below), exactly as at the
+  sector end. Scan reads still on their way when the scan ends are left in its row store, which
+  nothing reads any more.
+- Every start of a rerun restarts the look-ahead at row R-1 of the sampled sector length, with
+  the tail's first row at R, and empties the scan's row store and the return flags; a core reset
+  clears them too.
+
+A pinned stretch that does not reach row R-1 is not skipped: a single disputed position in the
+last row ends the look-ahead at its first return, and the rerun then takes as long as in release
+1.2 (see Throughput). The look-ahead holds 26 registers in the scheduler (the next row to read,
+the tail's first row and two flags) and a four-stage return flag in the mask arbiter
+(``prd_rerun_mask_arbiter``; ``prd_rerun`` wires the rerun units together).
+
 The scheduler publishes a settled row. Every row below it has been read from the mask,
 decoded, and had each of its spans handed to a lane. Because a lane steps only through
 positions that the scheduler has already decoded, every row is read by the scheduler before a
@@ -283,7 +317,8 @@ with a mean reserve of 11.3 entries, and 15 entries would cost about 850 cycles.
 
 With the combiner, the mask port carries at most three accesses for every row in a rerun (the
 scheduler read, one write and the merger read), which is 6,144 for a full sector whatever the
-spans look like.
+spans look like. The look-ahead of release 1.3 reads more rows, some of them twice, but only in
+cycles that none of the three asks for, so it adds nothing to that budget.
 
 Output merger
 ~~~~~~~~~~~~~
@@ -309,6 +344,17 @@ combiner row lies at or below the row after the one it reads next. The place no 
 last span of a sector alone in row 2,047, whose place is free from its last step until its
 direct write is granted, holds the bound through its list entry. The next read is accepted
 once the last beat of the result has been sent.
+
+Once the scan has ended at a pinned tail, the settled row is the sector end and only the list
+heads bound the merger, which reads each row of the tail once as soon as the last span has left
+its list. To keep up with the output there, the merger buffers five rows from release 1.3. While
+any row is still to be settled it holds at most four rows from grant to gearbox, as release 1.2
+did, so that it takes no more turns from the scan than before. Once the bound has reached the
+sector end it holds five, and a row that moves into the gearbox frees its slot for a read in the
+same cycle. A slot is then held five cycles from its grant, so the merger can read a row every
+cycle and the output sends a beat every cycle, nine beats for each eight rows. With four rows,
+freed a cycle later, the merger read two rows in three cycles behind the last span. The fifth
+row adds 36 registers and a clock gate, and the two slot pointers a bit each.
 
 Trellis
 -------
@@ -508,7 +554,8 @@ span bound the idle cycles of the loop between spans. The scan start, the lane i
 end of the sector and the merger's tail come on top. The mask port needs at most 6,144 cycles
 of the budget, so it limits no lane count.
 
-Every rerun is held to this model as the block's performance requirement, at every lane count.
+Every judged sector is held to this model as the block's performance requirement, at every lane
+count, and from release 1.3 every sector is held to its correction below as well.
 Let R = P / 18 be the rows of the sector, M the steps of the longest span, and R_w the rows that
 the spans touch, trailing positions included. The rerun time, less the cycles in which an
 output beat waited for the decoder, must not exceed
@@ -522,12 +569,104 @@ delay of 47 steps, the tail and flush of the last span and the merger's tail beh
 rerun without disputed positions uses no lane and must take at most 2R + 32 cycles.
 
 The model takes the larger of the two terms, because the scan, the lanes and the merger
-overlap. The block does not meet it where a busy start is followed by a pinned stretch to the
-sector's end. While both lanes are full and the merger waits at its bound, the scheduler's scan
-stops, so the mask port idles during the steps and the two terms add. A probe measured 5,759
-cycles against 5,036 on spans of 512 followed by 150 rows of paired spans, and 7,446 against
-7,190 on 40 long spans each followed by 60 one-position spans, both with two lanes and pinned
-to the end. No judged sector has that shape, and it is listed as open.
+overlap. That holds only while output can leave during the steps. The merger sends rows in
+position order, and no beat of a row at or after the first row of a listed span leaves before
+that span has left its list. Behind the last span that a lane finishes, every row therefore
+costs the output nine eighths of a cycle, since eight rows give nine beats and one beat leaves a
+cycle. On a sector whose long spans end well before the sector end, this serial part exceeds
+both terms, and no design that sends in order meets the stepped-position model there.
+
+From release 1.3 the specification adds a serial term. Take the spans in sector order, and for
+span i let W_i be the stepped positions of spans 1 to i, M_i the longest of them and l_i the last
+row that span i touches with its trailing positions. The model assumes that span i has been
+stepped once the lanes have done the work of spans 1 to i with one span of imbalance, (W_i +
+2i) / N + M_i cycles, and the rows after l_i leave after that at nine beats for eight rows. The
+largest of these over the spans is the serial term
+
+``T = max over i of ((W_i + 2i) / N + M_i + 9 (R - 1 - l_i) / 8)``
+
+with integer divisions, and the corrected model bounds the rerun, less decoder waits, at
+
+``max((W + 2S) / N + M, 2R + R_w, T) + 400``
+
+cycles, the 400 covering the rows of span i up to l_i, the decision delay and the start. For the
+last span the term is at least the lane term, and it exceeds the lane term wherever the rows
+behind some span cost the output more than the lanes' work after it. The requirement's bound of
+30,000 / N lane cycles is not touched by the correction. The bench holds every sector of every
+run to the corrected model, and the judged sectors to the stepped-position model as well. On the
+judged sectors the serial term adds little or nothing (two lanes, bench runs of release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sector
+     - stepped-position limit
+     - serial term
+     - corrected limit
+   * - workload
+     - 10,591
+     - 10,191
+     - 10,591
+   * - short spans
+     - 10,250
+     - 9,850
+     - 10,250
+   * - four-position
+     - 14,228
+     - 13,828
+     - 14,228
+   * - one to seven
+     - 14,231
+     - 13,831
+     - 14,231
+   * - tail decisions
+     - 10,023
+     - 9,625
+     - 10,025
+   * - mixed
+     - 14,736
+     - 14,336
+     - 14,736
+   * - long spans
+     - 19,268
+     - 18,868
+     - 19,268
+   * - lane choice (shared-rows run)
+     - 897
+     - 698
+     - 1,098
+
+The lane-choice sector is short, six spans in its first rows of a 144-row sector, so the rows
+behind its spans add 201 cycles. Elsewhere the term adds at most 16 cycles, on small sectors of
+the short-span, tail, pinned-head and shared-rows runs.
+
+Two sectors close the pinned-head run and show what the serial term is for (two lanes, 2,048
+rows each). The bench of release 1.3 run on release 1.2's RTL gives the figures before.
+
+Pinned end with long and one-position spans
+   40 repetitions of a span of 150 and 60 one-position spans, each span after four pinned
+   positions, then pinned to the end: W = 8,400, S = 2,440, M = 150, R_w = 1,010, rows 1,009
+   to 2,047 wholly pinned (the last span's trailing positions lie in row 1,009). Stepped-position limit 7,190, serial term 7,957, corrected limit 8,357; the sector is
+   held to both. Release 1.2 takes 7,896 cycles: its scan stops behind its pending span while
+   the lanes are full, and when they drain the rows of the pinned tail still cost a scan read and
+   a merger read each, in alternate turns. In release 1.3 the look-ahead reads the 1,039 rows of
+   the tail during the steps, in cycles that nobody else asks for, the scan ends once it has
+   decoded row 1,009, and after the last span the merger reads a row and the output sends a beat
+   every cycle.
+   Release 1.3 takes 6,997 cycles.
+
+Pinned end with spans of 512
+   13 spans of 512 at positions 7 + 540k (rows 0 to 389), one-position spans in columns 4 and
+   9 of rows 390 to 539, then pinned to the end: W = 6,956, S = 313, M = 512, R_w = 540.
+   Stepped-position limit 5,036, serial term 5,999, corrected limit 6,399. One lane steps
+   seven long spans, 3,584 cycles, and the last of them starts in row 360, so beats 405 to
+   2,303 leave after its last step at one a cycle: at least 3,584 + 1,899 = 5,483 cycles, above
+   the stepped-position limit for any design that sends in order. The sector is held to the
+   corrected model only. Release 1.2 takes 7,017 cycles and release 1.3 5,630.
+
+A probe of release 1.2, outside the bench, had measured 7,446 and 5,759 cycles on sectors of
+these two shapes. The bench's sectors are built from the shapes alone and take longer on release
+1.2, since its scan reaches the last span later on them; release 1.3 is below both figures.
 
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
 half its positions has at most 4,609 spans, and 4,608 unless a span starts at position 0
@@ -585,6 +724,16 @@ model and held to the stepped-position model.
      - 72 spans of 508 positions, each with 252 single pinned positions inside, pinned runs of
        exactly four between them
      - model only
+   * - pinned end, long and one-position spans (from release 1.3)
+     - 40 spans of 150 and 2,400 of one position, pinned runs of exactly four, pinned from row
+       1,009 to the end
+     - model
+   * - pinned end, spans of 512 (from release 1.3)
+     - 13 spans of 512 and 300 of one position, pinned from row 540 to the end
+     - corrected model only
+   * - clean start after a pinned tail (from release 1.3)
+     - 256 rows; 8 spans in rows 0 to 4 and one in row 2,040, three reads
+     - corrected model
 
 Lengths are uniform over the given ranges and a sector starts with a pinned run. In the
 one-to-seven sector each length occurs 658 times, with two more spans of four, so that the
@@ -596,6 +745,13 @@ so that the valid states often disagree 47 steps back, which exercises the best-
 
 The mixed sector shares the four-position run and prints its own figure after that sector's.
 Its spans are in random order, and its last span ends at P-1.
+
+The two pinned-end sectors close the pinned-head run, after its other sectors, so that those
+draw the same values as before (see Throughput). A short sector follows them, whose first read
+pins every position and whose second ends the scan at a pinned tail of seven rows while scan
+reads beyond its last span are still on their way. Its third read has spans in rows 0 to 4, which
+a rerun that kept the scan's row store would decode from the earlier rows. Its values come from
+a generator of its own, so that it draws nothing from the simulator's.
 
 Two more cases sit in the pinned-head run, with the output always ready. In the first, the
 last span of a full sector is positions 36,855 to 36,863, alone in row 2,047, so that between
@@ -1169,3 +1325,42 @@ runs of changed text (about 2% of the logic).
 The signed-off bench runs the chosen lane count with spans that finish out of order and share
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set
 to 2, 3 and 4 from the simulator's command line.
+
+Functional ECO
+--------------
+
+Release 1.3 mends the pinned tail of release 1.2 (see Scheduler and Throughput) as a functional
+ECO on release 1.2's signed-off layout, commit f407e77. The RTL, the bench and model, the design
+description, the constraints, the flow and the base sign-off configuration stay as release 1.2
+has them, so the build still makes release 1.2's database exactly and its release still passes.
+
+The change is two patches in ``eco/``, which make applies to a copy of the sources in the build
+folder, and a patch that no longer applies stops the build:
+
+``eco/rtl.patch``
+   the look-ahead in ``prd_scheduler``, its requester in ``prd_rerun_mask_arbiter``, their
+   wiring in ``prd_rerun``, and the five-row buffer of ``prd_merger``
+
+``eco/bench.patch``
+   the two pinned-end sectors at the end of the pinned-head run, each with its own figure, the
+   short sector after them that starts a rerun behind a scan ended at a pinned tail, and the
+   corrected model on every sector
+
+The ECO stage starts from release 1.2's routed database after its timing ECO round. An
+equivalence run between release 1.2's synthesis and the synthesis of the patched RTL names the
+compare points that differ: registers, which keep their names, outputs, and the enable of every
+clock gate. A gate's enable is a point of its own, because a change can reach registers through
+the gate while their D cones stay the same. For each point the stage replaces the cone (for a
+gate, the enable's cone only, and the gate cell stays) with a copy from the patched synthesis,
+whose cells and nets take the prefix ``eco_``, and removes base cells left driving nothing.
+Every other cell keeps its place and its wires. New cells go into free sites near their fan-in
+and are legalized with the other cells locked. Added flops become scan flops and join the
+nearest chains by location, keeping the chains of a clock within one flop of each other, and a
+chain is joined again around a removed flop. Incremental global and detailed routing, fill, the
+supply connection and the GDS follow.
+
+The final netlist is proved equal to the patched RTL with scan held off, and sign-off compares it
+with the patched synthesis. A sign-off configuration of its own applies the same limits to the
+ECO layout, with a frozen check against release 1.2's DEF that keeps the pins, their order, the
+outline, the placement and the clock tree, and lists each exception with its reason.
+
