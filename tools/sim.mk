@@ -74,3 +74,11 @@ tput-mixed: sim-files
 	grep -h '^FIGURE\|^ERROR\|model limit\|^BENCH' $(SIM_DIR)/poppy/mixed_spans.log; \
 	last=$$(grep -v '^poppy: ' $(SIM_DIR)/poppy/mixed_spans.log | tail -n 1); \
 	[ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+
+# the simulator on a file list of another source folder, such as a patched copy
+# $(call sim_run,FILE_LIST,TOPS,SEED,PLUSARGS,LOG)
+sim_run = poppy sim -f $(1) $(addprefix --top ,$(2)) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  $(4) $(SIM_PERIOD) > $(5) 2>&1
+
+# last line of a run's log, without the simulator's own notes
+sim_last_line = grep -v '^poppy: ' $(1) | tail -n 1
