@@ -32,6 +32,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/dft.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 synth: $(RESULTS_DIR)/synth.v
 

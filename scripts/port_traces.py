@@ -3,6 +3,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -14,7 +15,10 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=300)
 parser.add_argument("--allow-cycles", action="store_true", help="pass runs whose transfers only move to other cycles")
-parser.add_argument("--corrupt-new-trace", action="store_true", help="alter one output beat of the first new trace")
+parser.add_argument("--corrupt-new-trace", nargs="?", const="", metavar="RUN",
+                    help="alter one output beat of the new trace of RUN, the first run if none is given")
+parser.add_argument("--appended-mark", metavar="TEXT",
+                    help="log line, ending in a cycle, from which a run holds sectors that the base run does not have")
 args = parser.parse_args()
 
 
@@ -37,6 +41,16 @@ period = design["clocks"][0]["period_ns"]
 names = [",".join(plus.replace("+", "").split()) for plus in plusargs]
 for side in ("base", "new"):
     os.makedirs(os.path.join(args.out, side), exist_ok=True)
+
+
+def find_mark(lines):
+    marks = [line for line in lines if args.appended_mark and args.appended_mark in line]
+    if not marks:
+        return None
+    found = re.search(r"(\d+)\s*$", marks[0])
+    if len(marks) > 1 or not found:
+        raise Unparsed(f"appended-sector mark unreadable or repeated: {marks[0].strip()}")
+    return int(found.group(1))
 
 
 def run(side, bench, name, plus):
@@ -66,37 +80,79 @@ def run(side, bench, name, plus):
         fields = line.split()
         if len(fields) >= 3 and fields[0] == "FIGURE":
             figures[fields[1]] = " ".join(fields[2:])
-    return passed, trace, figures
+    try:
+        mark = find_mark(lines)
+    except Unparsed as error:
+        passed = False
+        mark = None
+        print(f"{side} {name}: {error}")
+    return passed, trace, figures, mark
 
 
-def first_difference(reference, trace):
-    with open(reference) as left, open(trace) as right:
-        for index, (a, b) in enumerate(zip(left, right), 1):
-            if a != b:
-                return f"line {index}: {a.strip()} / {b.strip()}"
-    count_reference = sum(1 for _ in open(reference))
-    count_trace = sum(1 for _ in open(trace))
-    if count_reference != count_trace:
-        return f"{count_trace} lines against {count_reference}"
+# trace lines before the cycle end, all of them without one
+def trace_lines(trace, end=None):
+    kept = []
+    for line in open(trace):
+        fields = line.split()
+        if len(fields) < 2 or not fields[1].isdigit():
+            raise Unparsed(f"{trace}: unparsed line {line.strip()}")
+        if end is None or int(fields[1]) < end:
+            kept.append(line)
+    return kept
+
+
+def first_difference(reference, lines):
+    for index, (a, b) in enumerate(zip(reference, lines), 1):
+        if a != b:
+            return f"line {index}: {a.strip()} / {b.strip()}"
+    if len(reference) != len(lines):
+        return f"{len(lines)} lines against {len(reference)}"
     return ""
 
 
-# output beats and APB responses in order, without their cycles
-def transfers(trace):
+# output beats and APB responses in order, each with its cycle
+def transfers(trace, lines):
     found = []
-    for line in open(trace):
+    for line in lines:
         fields = line.split()
         if fields and fields[0] == "clk" and len(fields) == 9:
             data, valid, last, user, ready = fields[3:8]
             if valid == "1" and ready == "1":
-                found.append(("beat", data, last, user))
+                found.append((int(fields[1]), ("beat", data, last, user)))
         elif fields and fields[0] == "pclk" and len(fields) == 7:
             prdata, pready, pslverr, psel, penable = fields[2:7]
             if pready == "1" and psel == "1" and penable == "1":
-                found.append(("apb", prdata, pslverr))
+                found.append((int(fields[1]), ("apb", prdata, pslverr)))
         else:
             raise Unparsed(f"{trace}: unparsed line {line.strip()}")
     return found
+
+
+# transfers that moved to another cycle, output beats by result and beat, in runs of equal shift
+def moved_transfers(base, new, path):
+    groups = []
+    result = beat = response = 0
+    with open(path, "w") as handle:
+        handle.write("transfer\tbase cycle\tnew cycle\n")
+        for (base_cycle, key), (new_cycle, _) in zip(base, new):
+            if key[0] == "beat":
+                place, number = f"result {result} beat", beat
+                beat += 1
+                if key[2] == "1":
+                    result += 1
+                    beat = 0
+            else:
+                place, number = "apb response", response
+                response += 1
+            if base_cycle == new_cycle:
+                continue
+            handle.write(f"{place} {number}\t{base_cycle}\t{new_cycle}\n")
+            shift = new_cycle - base_cycle
+            if groups and groups[-1][0] == place and groups[-1][2] == number - 1 and groups[-1][3] == shift:
+                groups[-1][2] = number
+            else:
+                groups.append([place, number, number, shift])
+    return groups
 
 
 # flips the low bit of the data on the first accepted output beat
@@ -130,36 +186,60 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
                       pool.submit(run, "new", args.bench, name, plus))
     results = {name: (base.result(), new.result()) for name, (base, new) in jobs.items()}
 
-if args.corrupt_new_trace:
-    line = corrupt(results[names[0]][1][1])
-    print(f"new trace of {names[0]} altered on line {line}")
+if args.corrupt_new_trace is not None:
+    altered = args.corrupt_new_trace or names[0]
+    if altered not in results:
+        stop(f"no run {altered} to alter")
+    line = corrupt(results[altered][1][1])
+    print(f"new trace of {altered} altered on line {line}")
 
+# A run whose log marks appended sectors is compared with the base up to the mark, and the base
+# must hold no transfer after it. The lines of a base without a mark are cut at the new mark
+# too, since its last lines are idle cycles that the appended sectors replace.
 rows = []
+moves = []
+appended = []
 failed = False
+os.makedirs(os.path.join(args.out, "moved"), exist_ok=True)
 for name in names:
-    (base_passed, base_trace, base_figures), (new_passed, new_trace, new_figures) = results[name]
+    (base_passed, base_trace, base_figures, base_mark), (new_passed, new_trace, new_figures, new_mark) = results[name]
     if not base_passed or not new_passed:
         failed = True
     if os.path.getsize(base_trace) == 0 or os.path.getsize(new_trace) == 0:
         verdict = "no trace"
         failed = True
     else:
-        difference = first_difference(base_trace, new_trace)
         try:
-            same_transfers = transfers(base_trace) == transfers(new_trace)
+            base_all = trace_lines(base_trace, base_mark)
+            new_all = trace_lines(new_trace)
+            new_common = trace_lines(new_trace, new_mark)
+            difference = first_difference(trace_lines(base_trace, base_mark if base_mark is not None else new_mark),
+                                          new_common)
+            base_transfers = transfers(base_trace, base_all)
+            new_transfers = transfers(new_trace, new_common)
         except Unparsed as error:
             verdict = str(error)
             failed = True
         else:
+            same_transfers = [key for _, key in base_transfers] == [key for _, key in new_transfers]
             if not difference:
                 verdict = "same"
             elif same_transfers:
-                verdict = f"same transfers, other cycles ({difference})"
+                groups = moved_transfers(base_transfers, new_transfers, os.path.join(args.out, "moved", f"{name}.txt"))
+                count = sum(last - first + 1 for _, first, last, _ in groups)
+                verdict = f"same transfers, {count} of {len(new_transfers)} in other cycles ({difference})"
+                moves.append((name, groups))
                 if not args.allow_cycles:
                     failed = True
             else:
                 verdict = f"different transfers ({difference})"
                 failed = True
+            if new_mark is not None:
+                verdict += f", compared up to cycle {new_mark}"
+                extra = transfers(new_trace, new_all[len(new_common):])
+                beats = [key for _, key in extra if key[0] == "beat"]
+                appended.append((name, new_mark, len(beats), sum(key[2] == "1" for key in beats),
+                                 len(extra) - len(beats)))
     rows.append((name, "PASS" if base_passed else "FAIL", "PASS" if new_passed else "FAIL", verdict,
                  figure_changes(base_figures, new_figures)))
 
@@ -173,6 +253,16 @@ width = max(len(name) for name in names)
 print(f"{'run':<{width}}  base  new   ports  |  figures (base -> new)")
 for name, base, new, verdict, figures in rows:
     print(f"{name:<{width}}  {base:<4}  {new:<4}  {verdict}  |  {figures}")
+for name, mark, beats, results_sent, responses in appended:
+    print(f"{name}: appended sectors from cycle {mark}, {beats} output beats in {results_sent} results, "
+          f"{responses} APB responses, checked by the bench alone")
+for name, groups in moves:
+    print(f"{name}: transfers in other cycles, with the shift in cycles "
+          f"(each one in {os.path.join(args.out, 'moved', name + '.txt')})")
+    for place, first, last, shift in groups[:40]:
+        print(f"  {place} {first}" + (f" to {last}" if last > first else "") + f": {shift:+d}")
+    if len(groups) > 40:
+        print(f"  and {len(groups) - 40} more runs of transfers")
 print(f"traces and logs in {args.out}")
 if failed:
     print(f"PORT TRACES FAIL: {args.bench} against {args.base_bench}")
