@@ -107,3 +107,18 @@ eco_port_traces_bad: $(ECO_TRACE_BENCHES)
 	  > $(ECO_BENCH_DIR)/traces_bad.txt || status=$$?; \
 	cat $(ECO_BENCH_DIR)/traces_bad.txt; \
 	test $$status -eq 1 && grep -q '^test=pinned_head .*different transfers' $(ECO_BENCH_DIR)/traces_bad.txt
+
+# probe outside the judged bench: the patched bench with the pinned-end sector of long and
+# one-position spans ending one row short of the sector end, every run on the simulator
+ECO_PROBE := $(ECO_DIR)/probe
+ECO_PROBE_PATCH := tests/cases/probe_short_tail.patch
+
+.PHONY: eco_probe
+
+eco_probe: $(ECO_DIR)/design.json
+	rm -rf $(ECO_PROBE)/src
+	mkdir -p $(ECO_PROBE)/src
+	cp -r $(ECO_SRC)/. $(ECO_PROBE)/src
+	patch -d $(ECO_PROBE)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PROBE_PATCH)
+	$(MAKE) --no-print-directory eco_bench ECO_BENCH_SRC=$(ECO_PROBE)/src ECO_BENCH_DIR=$(ECO_PROBE)/bench
+	grep -h 'pinned_end_mixed_rerun_cycles\|rerun of result 27:' $(ECO_PROBE)/bench/sim/test=pinned_head.log
