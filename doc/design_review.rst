@@ -476,7 +476,8 @@ as in the testbench.
      - medium
      - The sector of long and one-position spans is held to its stepped-position limit (7,190) and
        to the corrected one, the sector of spans of 512 to the corrected one only; each prints its
-       own figure. The bench of release 1.3 on release 1.2's RTL fails the first.
+       own figure. The bench of release 1.3 on release 1.2's RTL fails both: 7,017 cycles against
+       the corrected 6,399, and 7,896 against 7,190 (``make eco_bench_before``).
      - ``pinned_head`` on both RTLs
    * - E11
      - One disputed position in the last row ends the look-ahead at its first return, so a sector

@@ -122,3 +122,25 @@ eco_probe: $(ECO_DIR)/design.json
 	patch -d $(ECO_PROBE)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PROBE_PATCH)
 	$(MAKE) --no-print-directory eco_bench ECO_BENCH_SRC=$(ECO_PROBE)/src ECO_BENCH_DIR=$(ECO_PROBE)/bench
 	grep -h 'pinned_end_mixed_rerun_cycles\|rerun of result 27:' $(ECO_PROBE)/bench/sim/test=pinned_head.log
+
+# release 1.2's RTL with the bench patch alone: the figures before, and the check that the
+# patched bench fails it on both pinned-end sectors (results 25 and 27 of the pinned-head run),
+# while every other run passes
+ECO_BEFORE := $(ECO_DIR)/before
+
+.PHONY: eco_bench_before
+
+eco_bench_before: $(ECO_DIR)/design.json
+	rm -rf $(ECO_BEFORE)/src
+	mkdir -p $(ECO_BEFORE)/src
+	cp -r design.json rtl tb model $(ECO_BEFORE)/src
+	patch -d $(ECO_BEFORE)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
+	status=0; \
+	$(MAKE) --no-print-directory eco_bench ECO_BENCH_SRC=$(ECO_BEFORE)/src ECO_BENCH_DIR=$(ECO_BEFORE)/bench \
+	  > $(ECO_BEFORE)/bench.txt || status=$$?; \
+	cat $(ECO_BEFORE)/bench.txt; \
+	grep -h 'rerun of result 2[57]' $(ECO_BEFORE)/bench/sim/test=pinned_head.log; \
+	test $$status -ne 0 && test "$$(grep -c ' FAIL ' $(ECO_BEFORE)/bench.txt)" = 1 && \
+	  grep -q '^test=pinned_head .* FAIL ' $(ECO_BEFORE)/bench.txt && \
+	  grep -q 'ERROR.*rerun of result 25 .*above the corrected limit' $(ECO_BEFORE)/bench/sim/test=pinned_head.log && \
+	  grep -q 'ERROR.*rerun of result 27 .*above the model limit' $(ECO_BEFORE)/bench/sim/test=pinned_head.log

@@ -258,5 +258,5 @@ eco_release:
 	$(MAKE) eco_signoff
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT)
 	$(MAKE) eco_views_check
-	$(MAKE) eco_port_traces eco_bench_lanes
+	$(MAKE) eco_port_traces eco_bench_lanes eco_bench_before eco_probe
 	$(MAKE) $(ECO_RELEASE_BAD)
