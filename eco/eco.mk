@@ -254,9 +254,13 @@ eco_views_check: eco_views
 	$(eco_views_make) -j 4 views_check SIGNOFF_REPORT=$(ECO_RELEASE_OUT)/report.json
 	$(eco_views_make) views_check_bad SIGNOFF_REPORT=$(ECO_RELEASE_OUT)/report.json
 
+# Every step runs after a failing one too, so that one run shows all of them, and the target fails
+# at the end if any step failed.
 eco_release:
-	$(MAKE) eco_signoff
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT)
-	$(MAKE) eco_views_check
-	$(MAKE) eco_port_traces eco_bench_lanes eco_bench_before eco_probe
-	$(MAKE) $(ECO_RELEASE_BAD)
+	status=0; \
+	$(MAKE) eco_signoff || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT) || status=1; \
+	$(MAKE) eco_views_check || status=1; \
+	$(MAKE) -k eco_port_traces eco_bench_lanes eco_bench_before eco_probe || status=1; \
+	$(MAKE) -k $(ECO_RELEASE_BAD) || status=1; \
+	exit $$status
