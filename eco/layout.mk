@@ -56,3 +56,10 @@ eco_layout_bad: $(ECO_SYNTH) $(ECO_POINTS)
 	{ cat $(ECO_POINTS); echo 'removed $(ECO_BAD_REGISTER)'; } > $(ECO_LAYOUT_BAD)/points.txt
 	! ( $(call eco_layout_run,$(ECO_LAYOUT_BAD)/points.txt,$(ECO_LAYOUT_BAD)/synth.v,$(ECO_LAYOUT_BAD),$(ECO_LAYOUT_BAD)) )
 	grep -q 'removed flop .* is still read by' $(ECO_LAYOUT_BAD)/8_eco.log
+
+# picture of the ECO layout, as the flow draws release 1.2's
+.PHONY: eco_layout_picture
+
+eco_layout_picture: $(ECO_DIR)/8_eco.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PICTURE=doc/layout-eco.png \
+	  $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
