@@ -120,6 +120,7 @@ port_traces_bad: $(TRACE_DIR)/base/obj/bench
 	cat $(TRACE_DIR)/compare_bad.txt; \
 	test $$status -eq 1 && grep -q 'different transfers' $(TRACE_DIR)/compare_bad.txt
 
+# the test command, ending with the bench of release 1.3's patched copy through the ECO configuration
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 	$(MAKE) mutant_ports mutant_ports_bad MUTANT_DIR=build/signoff/$(LEVEL)-bench/mutants
@@ -128,3 +129,4 @@ ci:
 	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
 	$(MAKE) early EARLY_INPUT=$(RESULTS_DIR)/3_place.def
 	$(MAKE) floorplan_check
+	$(MAKE) eco_ci
