@@ -443,9 +443,12 @@ as in the testbench.
      - Every rerun start restarts the look-ahead at row R-1 of the sampled length with the tail's
        first row at R; a core reset clears it with its return flags. Stated in the specification
        (Scheduler); the RTL restarts them on the start pulse.
-     - every run with more than one rerun starts the look-ahead again; no run reads a sector
-       twice with a row unpinned inside the earlier tail, so that case rests on the RTL's restart
-       on the start pulse
+     - a probe outside the judged bench, ``make eco_probe_tail_unpinned``: three reads of one
+       sector, the third unpinning position 5 of row 1,500 inside the tail that the second
+       rerun skipped; every beat bit-exact, 5,566 cycles against the corrected 6,118. On a copy
+       whose start does not reset the tail's first row (``make eco_probe_tail_unpinned_bad``) the
+       probe's third result differs at beat 1,687 (row 1,500), and the judged ``random`` run
+       fails too
    * - E7
      - When the scan ends at the tail, up to five rows it asked for are still on their way or in its
        row store; if they survived into the next rerun, its rows 0 to 4 would be decoded from the
@@ -485,9 +488,12 @@ as in the testbench.
        2,304 four-position spans in its first half and a span at P-1 meets its corrected limit only
        if the lanes beat the model.
      - medium
-     - The specification states that only a pinned run that reaches row R-1 is skipped. The first
-       case was run as a probe outside the bench (runs "Functional ECO"); the second was not run.
-     - a probe of the first case, not in the judged bench; the second is listed as open
+     - The specification states that only a pinned run that reaches row R-1 is skipped. Both
+       cases were run as probes outside the bench (runs "Functional ECO"): the first takes 7,876
+       cycles against the stepped-position 7,191 and the corrected 8,357; the second 6,690
+       against the stepped-position 7,317 and the corrected 8,466 (serial term 8,066), so the
+       lanes beat the model there.
+     - ``make eco_probe`` and ``make eco_probe_four_half``, not in the judged bench
    * - E12
      - Figures of the draft: R_w of the mixed pinned-end sector is 1,010, its corrected limit 8,357
        (integer division), and the release 1.2 figures named no run.

@@ -108,20 +108,57 @@ eco_port_traces_bad: $(ECO_TRACE_BENCHES)
 	cat $(ECO_BENCH_DIR)/traces_bad.txt; \
 	test $$status -eq 1 && grep -q '^test=pinned_head .*different transfers' $(ECO_BENCH_DIR)/traces_bad.txt
 
-# probe outside the judged bench: the patched bench with the pinned-end sector of long and
-# one-position spans ending one row short of the sector end, every run on the simulator
+# probes outside the judged bench: the patched bench with one sector changed or added by a patch
+# from tests/cases, every run on the simulator
+# eco_probe: the pinned-end sector of long and one-position spans ending one row short of the
+# sector end. eco_probe_four_half: four-position spans in the first half and a span at P-1.
 ECO_PROBE := $(ECO_DIR)/probe
 ECO_PROBE_PATCH := tests/cases/probe_short_tail.patch
+ECO_PROBE_FOUR_HALF := $(ECO_DIR)/probe_four_half
+ECO_PROBE_FOUR_HALF_PATCH := tests/cases/probe_four_half.patch
 
-.PHONY: eco_probe
+# $(1): folder, $(2): patch, $(3): lines of the pinned-head log to show
+define eco_probe_run
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(ECO_SRC)/. $(1)/src
+	patch -d $(1)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(2)
+	status=0; \
+	$(MAKE) --no-print-directory eco_bench ECO_BENCH_SRC=$(1)/src ECO_BENCH_DIR=$(1)/bench || status=$$?; \
+	grep -h '$(3)' $(1)/bench/sim/test=pinned_head.log || status=1; \
+	exit $$status
+endef
+
+ECO_PROBE_TAIL := $(ECO_DIR)/probe_tail_unpinned
+ECO_PROBE_TAIL_PATCH := tests/cases/probe_tail_unpinned.patch
+ECO_PROBE_TAIL_BAD := $(ECO_DIR)/probe_tail_unpinned_bad
+ECO_PROBE_TAIL_BAD_PATCH := tests/cases/look_ahead_no_restart.patch
+
+.PHONY: eco_probe eco_probe_four_half eco_probe_tail_unpinned eco_probe_tail_unpinned_bad
 
 eco_probe: $(ECO_DIR)/design.json
-	rm -rf $(ECO_PROBE)/src
-	mkdir -p $(ECO_PROBE)/src
-	cp -r $(ECO_SRC)/. $(ECO_PROBE)/src
-	patch -d $(ECO_PROBE)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PROBE_PATCH)
-	$(MAKE) --no-print-directory eco_bench ECO_BENCH_SRC=$(ECO_PROBE)/src ECO_BENCH_DIR=$(ECO_PROBE)/bench
-	grep -h 'pinned_end_mixed_rerun_cycles\|rerun of result 27:' $(ECO_PROBE)/bench/sim/test=pinned_head.log
+	$(call eco_probe_run,$(ECO_PROBE),$(ECO_PROBE_PATCH),pinned_end_mixed_rerun_cycles\|rerun of result 27:)
+
+eco_probe_four_half: $(ECO_DIR)/design.json
+	$(call eco_probe_run,$(ECO_PROBE_FOUR_HALF),$(ECO_PROBE_FOUR_HALF_PATCH),four_half_rerun\|rerun of result 29:\|^ERROR)
+
+eco_probe_tail_unpinned: $(ECO_DIR)/design.json
+	$(call eco_probe_run,$(ECO_PROBE_TAIL),$(ECO_PROBE_TAIL_PATCH),tail_unpinned probe\|rerun of result 29:\|rerun of result 30:\|^ERROR)
+
+# the same probe on a copy whose look-ahead keeps the tail's first row from the rerun before: the
+# pinned-head run must fail on the probe's third result (other runs may fail too)
+eco_probe_tail_unpinned_bad: $(ECO_DIR)/design.json
+	rm -rf $(ECO_PROBE_TAIL_BAD)/src
+	mkdir -p $(ECO_PROBE_TAIL_BAD)/src
+	cp -r $(ECO_SRC)/. $(ECO_PROBE_TAIL_BAD)/src
+	patch -d $(ECO_PROBE_TAIL_BAD)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PROBE_TAIL_PATCH)
+	patch -d $(ECO_PROBE_TAIL_BAD)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PROBE_TAIL_BAD_PATCH)
+	status=0; \
+	$(MAKE) --no-print-directory eco_bench ECO_BENCH_SRC=$(ECO_PROBE_TAIL_BAD)/src ECO_BENCH_DIR=$(ECO_PROBE_TAIL_BAD)/bench \
+	  > $(ECO_PROBE_TAIL_BAD)/bench.txt || status=$$?; \
+	cat $(ECO_PROBE_TAIL_BAD)/bench.txt; \
+	test $$status -ne 0 && grep -q '^test=pinned_head  *FAIL' $(ECO_PROBE_TAIL_BAD)/bench.txt && \
+	  grep '^ERROR .*result 30 beat' $(ECO_PROBE_TAIL_BAD)/bench/sim/test=pinned_head.log
 
 # release 1.2's RTL with the bench patch alone: the figures before, and the check that the
 # patched bench fails it on both pinned-end sectors (results 25 and 27 of the pinned-head run),

@@ -239,7 +239,8 @@ ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/7_eco,.odb .def .v .gds)
 eco_views_make = $(MAKE) RESULTS_DIR=$(ECO_HANDOFF) SCRATCH_DIR=$(ECO_SCRATCH)/views SIGNOFF_CONFIG=$(ECO_CONFIG) \
   $(addprefix -o ,$(ECO_HANDOFF_FILES))
-ECO_RELEASE_BAD := eco_src_bad eco_points_bad eco_layout_bad eco_scan_shift_bad eco_mutant_ports_bad eco_port_traces_bad
+ECO_RELEASE_BAD := eco_src_bad eco_points_bad eco_layout_bad eco_scan_shift_bad eco_mutant_ports_bad eco_port_traces_bad \
+  eco_probe_tail_unpinned_bad
 
 .PHONY: eco_handoff eco_views eco_views_check
 
@@ -261,6 +262,7 @@ eco_release:
 	$(MAKE) eco_signoff || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT) || status=1; \
 	$(MAKE) eco_views_check || status=1; \
-	$(MAKE) -k eco_port_traces eco_bench_lanes eco_bench_before eco_probe || status=1; \
+	$(MAKE) -k eco_port_traces eco_bench_lanes eco_bench_before eco_probe eco_probe_four_half \
+	  eco_probe_tail_unpinned || status=1; \
 	$(MAKE) -k $(ECO_RELEASE_BAD) || status=1; \
 	exit $$status
