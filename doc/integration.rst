@@ -9,20 +9,22 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-Release 1.2 is commit f407e77. The sign-off run and the release run of ``make release`` in a
-clean checkout of that commit ended in SIGNOFF PASS. One sector still misses the requirement's
-literal rerun bound, and some sectors not in the judged set exceed the specification's
-throughput model (see Known limits). Every table names the run that its
-figures come from, and the runs are listed under Sources.
+The block handed off is release 1.3: a functional ECO on the routed layout of release 1.2
+(commit f407e77) that mends the rerun of sectors pinned to their end (specification, section
+"Functional ECO"). Pins, their order, the outline, the placement of every unchanged cell and the
+clock tree are those of release 1.2, so the floorplan, supply and pin tables below hold for both.
+The ECO's sign-off run and release run ended in SIGNOFF PASS on the ECO configuration. One
+sector still misses the requirement's literal rerun bound (see Known limits). Every table names
+the run that its figures come from, and the runs are listed under Sources.
 
 Outline and orientation
 -----------------------
 
-.. figure:: layout.png
+.. figure:: layout-eco.png
    :width: 96px
    :align: right
 
-   The routed layout of the sign-off run, north up.
+   The ECO layout of release 1.3, north up.
 
 The block is a strip in the read-channel row, with the primary detector to its west and the LDPC
 decoder to its east. Its outline is 7:1 with the long axis north to south, and it is placed
@@ -43,11 +45,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 53,723
+     - 54,708
    * - standard-cell area
-     - 8,333 um2
+     - 8,443 um2
    * - utilization, cells and SRAMs over the core
-     - 56.2% (52.8% at the start)
+     - 56.4% (52.9% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -288,8 +290,8 @@ figures count from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that 
 place on each clock port. The column "mean from the pin" leaves that driver out. Port registers
 are those that face a port, and their column gives the one farthest from the mean.
 
-Figures from ``make clock_arrivals`` on the routed layout of release 1.2, which times every
-register and SRAM clock pin at each corner on the router's extraction.
+Figures from ``make clock_arrivals`` on the ECO layout, which times every register and SRAM
+clock pin at each corner on the router's extraction (10,327 pins on ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -306,19 +308,19 @@ register and SRAM clock pin at each corner on the router's extraction.
    * - ``clk``
      - SS
      - 289.3
-     - 307.6
+     - 307.9
      - 334.7
      - 45.4
-     - 18.1
-     - 292.7
+     - 18.4
+     - 292.9
    * - ``clk``
      - FF
      - 159.8
-     - 169.8
+     - 169.9
      - 191.1
-     - 31.4
-     - 9.4
-     - 162.0
+     - 31.3
+     - 9.5
+     - 162.1
    * - ``pclk``
      - SS
      - 71.6
@@ -430,7 +432,8 @@ operation ``scan_en`` must be held at 0.
 
 A chain that inverts gives at ``scan_out`` the complement of the bit shifted in.
 
-Figures from the chain trace of the routed netlist of release 1.2.
+Figures from the chain trace of the ECO netlist. The ECO's 68 added flops joined the nearest
+chains, which now hold 645 or 646 flops.
 
 .. list-table::
    :header-rows: 1
@@ -440,21 +443,21 @@ Figures from the chain trace of the routed netlist of release 1.2.
      - clock
      - flops
      - polarity
-   * - 0, 5, 10
+   * - 0 to 14
      - ``clk``
-     - 640
-     - non-inverting
-   * - 1 to 4, 6 to 9, 11 to 15
-     - ``clk``
-     - 641
+     - 645
      - inverting
+   * - 15
+     - ``clk``
+     - 646
+     - non-inverting
    * - 16
      - ``pclk``
      - 86
      - non-inverting
    * - all
      -
-     - 10,339
+     - 10,407
      -
 
 In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
@@ -465,9 +468,10 @@ coverage are delivered with the block.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database after its ECO round, into
-``build/prd/views/``. The GDS is written by ``make layout`` and copied into the views. Each view
-below is of the routed layout named under Sources.
+``make eco_views`` writes the views from the ECO layout, into ``build/prd-eco/handoff/views/``,
+by the same rules as ``make views`` for release 1.2's layout (``build/prd/views/``). The GDS is
+written by ``make eco_layout`` and copied into the views. Each view below is of the layout
+named under Sources.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +542,9 @@ and on the Liberty comparison, which allows 3 ps on each arc of the stream ports
 times the inputs of a gate that share one net as switching together unless told otherwise,
 where static timing in the SoC takes each input alone, and the models are written with each
 input timed alone so that they agree with it. Every arc lies within 0.7 ps of static timing of
-the routed layout with the SPEF, at both corners, in the views check of release 1.2. The LVS section of the check takes over the result of the LVS check of
-the release run, which passed.
+the routed layout with the SPEF, at both corners, in the views check of the ECO release
+(worst 0.61 ps, the slow corner's minimum clock-to-output arc of ``m_axis_tuser``). The LVS section of the check takes over the result of the LVS check of the
+release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
 numbering. The fast corner therefore has the same RC as the slow one. The sign-off timing uses
@@ -587,11 +592,11 @@ bound on it, and it is held to the stepped-position model instead.
      - run
    * - workload
      - 15,000
-     - 9,860
+     - 9,858
      - sign-off run
    * - short spans
      - 15,000
-     - 9,507
+     - 9,504
      - sign-off run
    * - four-position
      - 15,000
@@ -607,11 +612,19 @@ bound on it, and it is held to the stepped-position model instead.
      - sign-off run
    * - tail decisions
      - 15,000
-     - 9,357
+     - 9,355
      - sign-off run
    * - long spans
      - model, 19,268
-     - 18,470, a miss against 15,000
+     - 18,456, a miss against 15,000
+     - sign-off run
+   * - pinned end, long and one-position spans
+     - model, 7,190
+     - 6,997
+     - sign-off run
+   * - pinned end, spans of 512
+     - corrected model, 6,399
+     - 5,630
      - sign-off run
 
 The long-span sector meets its model bound and is listed as a miss against the requirement's
@@ -622,10 +635,12 @@ the spans of a lane, which takes that sector from 18,072 to 13,120 cycles with t
 three and four lanes every judged run also passes in the simulator (``make bench-lanes``), the
 mixed sector in 9,096 and 7,365 cycles.
 
-A probe outside the judged bench found sectors with a busy start and a pinned stretch to the
-sector's end on which the rerun exceeds the stepped-position model limit by up to 723 cycles
-with two lanes, though it stays far under 15,000. The scheduler's scan stops while both lanes
-are full and the merger waits at its bound.
+On sectors with a busy start and a pinned stretch to the sector's end, release 1.2 exceeds the
+specification's model: 7,896 cycles against 7,190 and 7,017 against the corrected 6,399 on the
+two pinned-end sectors of the bench of release 1.3. The ECO layout takes 6,997 and 5,630 cycles
+on them. A pinned stretch that ends one row before the sector end is not skipped, and takes
+7,876 cycles against the stepped-position limit of 7,191 and within the corrected 8,357 (a
+probe outside the judged bench, on the simulator).
 
 The sign-off checks also have these limits:
 
@@ -644,15 +659,17 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The sign-off run of ``make release`` in a clean checkout of commit f407e77 (release 1.2)
-       with an empty build folder, which rebuilt synthesis, the layout and the ECO round and
-       ended in SIGNOFF PASS with the recorded figures compared.
+     - The sign-off run of the ECO configuration in ``make eco_release``, in a clean checkout of
+       commit 6b11ff0 whose build folder was empty before ``make release`` of release 1.2
+       (same RTL and flow as f407e77) rebuilt release 1.2's layout; it ended in
+       SIGNOFF PASS with the recorded figures compared.
    * - routed layout
-     - The database after the ECO round of the sign-off run, which that run judged, and its DEF.
+     - The ECO layout (``build/prd-eco/8_eco.*``) that the sign-off run judged: release 1.2's
+       database after its ECO round, with the ECO stage applied.
    * - views
-     - ``make views`` and ``make views_check`` on the routed layout.
+     - ``make eco_views`` and the views check of ``make eco_release`` on the ECO layout.
    * - chain trace
-     - The chain trace of the scan shift check, on the netlist of the routed layout.
+     - The chain trace of the scan shift check, on the netlist of the ECO layout.
    * - clock arrivals
      - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
        pin at both corners on the router's extraction.

@@ -191,9 +191,55 @@ standard-cell area reported at placement.
      - 0
      - 7,781 (55.1%)
      - Release 1.0 (section Release 1.2)
+   * - clean checkout, make release
+     - 4ce8645
+     - ECO round, sign-off PASS, release run PASS, views, project and bad-input checks pass
+     - sign-off +44.9
+     - 0
+     - sign-off +11.9
+     - 0
+     - 0
+     - 7,781 (55.1%)
+     - Functional ECO (release 1.2 rebuilt, same RTL and flow as f407e77)
+   * - clean checkout, make release
+     - 6b11ff0
+     - ECO round, sign-off PASS, release run PASS, views, project and bad-input checks pass
+     - sign-off +44.9
+     - 0
+     - sign-off +11.9
+     - 0
+     - 0
+     - 7,781 (55.1%)
+     - Functional ECO (release 1.2 rebuilt before the ECO release in the same checkout)
+   * - functional ECO, make eco_signoff with --record
+     - def9214
+     - ECO stage on release 1.2's routed database, sign-off PASS (prd-eco), mutant port
+       comparison fails on survivor 103
+     - ECO stage -2.95 (router's joint-input timing), sign-off +44.9
+     - ECO stage -2.95
+     - ECO stage +4.3, sign-off +11.9
+     - 0
+     - 0 router, 0 judged
+     - 7,781 (55.1%) placed; ECO stage 8,615 (56.7%)
+     - Functional ECO
+   * - clean checkout, make eco_release
+     - 6b11ff0
+     - ECO stage, sign-off PASS and release run PASS (prd-eco, frozen check passes, record 29
+       of 29), views, port traces, lane runs and bad-input checks pass; mutant port comparison
+       fails on survivor 103
+     - sign-off +44.9
+     - 0
+     - sign-off +11.9
+     - 0
+     - 0 router, 0 judged
+     - ECO stage 8,615 (56.7%)
+     - Functional ECO
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.
 
 The bench changes that answer the surviving mutants of release 1.0 are recorded under Mutant
 survivors.
+
+Release 1.3, the functional ECO on release 1.2's layout for the pinned tail, is recorded under
+Functional ECO.
