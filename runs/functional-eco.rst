@@ -189,6 +189,10 @@ threads and eight sign-off jobs, one after the other:
   survivor 103.
 - The probes and the bad-input check of commit a65e264 then ran in the same checkout and passed
   with the figures above.
+- ``.ci/run`` with an empty HOME, in a fresh clone of 1cd4140, passed in 19.1 minutes, the ECO
+  configuration's bench included (SIGNOFF PARTIAL prd-eco, lock, design and bench passed); on
+  6b11ff0 it had taken 12.9 minutes in an earlier run. The aim is 20 minutes, and the sign-off
+  command's mutant run took 10.5 of the 19.1.
 
 Mutants
 -------
