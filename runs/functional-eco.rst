@@ -201,9 +201,16 @@ The sign-off command drew its mutants on the patched RTL. Two lie in the new log
 caught: 93 (the scan's end at the tail, ``tail_skip``, inverted) hangs ``shared_rows``, and 104
 (``settled_all`` held at 0) fails ``pinned_head``. The survivors 14, 16, 18, 26, 92, 96, 103 and
 107 are release 1.2's 14, 16, 18, 26, 92, 95, 102 and 105 at new numbers (runs "Mutant
-survivors"). Mutant 103, the row arbiter's first turn after a start given to lane 1, moved
-transfers in release 1.2. On the ECO it sends one more beat of the result that the resets run
-cuts by a core reset, 509 transfers against 508, and the data of that beat is the result's. The
+survivors"). Mutant 103 holds the row arbiter's turn at lane 1: its mutated netlist loads 1 into the
+turn register in every cycle outside the unit reset, so lane 1 wins every tie on the count and
+sample ports that the last grant does not settle. It moved transfers in release 1.2. On the ECO
+it sends one more beat of the result that the resets run cuts by a core reset, 509 transfers
+against 508, and the data of that beat is the result's. That reset lands two cycles after the
+result's fifth beat while the sink is ready in 20% of cycles. The design's fifth beat leaves at
+cycle 1,274 and the sink is not ready at 1,275, while the mutant's result starts later, its fifth
+beat leaves at 1,279 and the sink takes a sixth at 1,280. Under the mutant the judged rerun
+figures move by -66 to +3 cycles (spans 1 to 64: 9,438 against 9,504; spans 1 to 7: 10,099
+against 10,096), all within their limits. The
 specification fixes neither the order of two lanes' row reads in one cycle nor the beat at which
 a core reset cuts a result, so no test written from it shows the mutant. ``make
 eco_mutant_ports`` fails on it, and ``signoff/pending`` lists it.

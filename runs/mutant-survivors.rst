@@ -86,7 +86,7 @@ Survivors
        ``pready``, and the APB protocol holds ``paddr``, ``pwrite`` and ``pwdata`` stable
        over that time.
    * - 103
-     - the row arbiter's turn starts at lane 1 after a start
+     - the row arbiter's turn held at lane 1 outside its reset
      - same beats and responses, other cycles on 5 runs
      - Only the order of the count and sample reads when both lanes ask in one cycle changes.
        Results stay bit-exact, and reruns move by -13 to +70 cycles. The specification does not
@@ -169,7 +169,7 @@ at the ports::
      - the scheduler's count of long spans leaving their places skips lane 0
      - other cycles on 9 runs, other beats on the resets run
    * - 103
-     - the row arbiter's turn starts at lane 1 after a start
+     - the row arbiter's turn held at lane 1 outside its reset
      - same transfers, other cycles on 9 runs
    * - 107
      - the merger's guard on open combiner rows always set
@@ -208,7 +208,7 @@ Mutant 18 (bit 2 of the borrowed-turn increment held at 1) counts 0, 5, 6, 7, 12
 31 after 15 borrows. The merger takes turns back only in cycles that the scheduler leaves free,
 so only the order on the mask port changes. In 157 reruns of the 12 runs one rerun time moved,
 the mixed sector from 13,120 to 13,184 cycles, under its model limit of 14,736. Mutant 103 of
-release 1.1 (the row arbiter's first turn after a start) changes the order of two lanes' reads
+release 1.1 (the row arbiter's turn held at lane 1) changes the order of two lanes' reads
 in the same cycle, which the specification leaves open. Neither has a bound in the
 specification that shows it, and no test was written for them.
 
@@ -246,11 +246,19 @@ d4899f6 drew a new set. It caught 26 of 30 over all modules and 16 of 20 in cont
      - the APB request registers load in every ``pclk`` cycle (was 96)
      - same in every cycle
    * - 102
-     - the row arbiter's turn starts at lane 1 after a start (was 103)
+     - the row arbiter's turn held at lane 1 outside its reset (was 103)
      - same transfers, other cycles on 9 runs
    * - 105
      - the merger's guard on open combiner rows always set (was 107)
      - same in every cycle
+
+Mutant 102 (103 in releases 1.1 and 1.3) was at first described as the turn starting at lane 1
+after a start. The sign-off text names the value of the turn's ``if`` chain after its ``start``
+branch, and the mutated netlist of the ECO sign-off (commit 6b11ff0) ORs the mutant's select into
+the turn register's input below the unit reset only, so the turn loads 1 in every cycle outside
+that reset. With two lanes, lane 1 therefore wins every tie on the count and sample ports that
+the last grant does not settle, since a lane granted in one cycle cannot be granted in the next.
+The reasons above hold for that reading too: only the order of two lanes' reads changes.
 
 Mutant 92 is new. While lane 1's list is full its write pointer points at the head, so a
 hand-off to the other lane overwrites the head's first row and can raise the merger's bound

@@ -85,10 +85,13 @@ every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
   layout meets both pinned-end limits. A pinned stretch that ends one row before the sector end
   is not skipped: 7,876 cycles against the stepped-position limit of 7,191, within the corrected
   8,357 (`make eco_probe`).
-- On the ECO configuration the surviving mutant 103 (the row arbiter's first turn after a start)
-  sends one more beat, with the result's own data, before the core reset of the resets run cuts
-  that result, so the mutant port comparison fails there. The specification fixes neither that
-  order nor the beat at which a reset cuts a result, and no test shows it. Mutants 18 and 92 move
+- On the ECO configuration the surviving mutant 103 holds the row arbiter's turn at lane 1, so
+  lane 1 wins every tie on the count and sample ports that the last grant does not settle. Its
+  results are bit-exact and move in time, and it sends one more beat, with the result's own data,
+  before the core reset of the resets run cuts that result (the reset lands two cycles after the
+  fifth beat, and the sink is ready in the second of them), so the mutant port comparison fails
+  there. The specification fixes neither the order of two lanes' reads in one cycle nor the beat
+  at which a reset cuts a result, and no test shows it. Mutants 18 and 92 move
   transfers in time only, and no test shows them (run record "Mutant survivors").
 - Design review E6 (a reread that unpins a position inside the earlier pinned tail) and the second
   case of E11 (four-position spans in the first half, a span at P-1) pass only as probes outside
