@@ -78,6 +78,16 @@ eco_bench_verilator: $(ECO_BENCH_DIR)/verilator/obj/bench $(ECO_BENCH_DIR)/bench
 	awk "BEGIN { exit !($$total < $(ECO_BENCH_SECONDS)) }" || status=1; \
 	exit $$status
 
+# where the output of the two pinned-end sectors waits: their beats in the port trace of the
+# pinned-head run under Verilator, and the last stretch in which one beat leaves a cycle
+ECO_PINNED_END_RESULTS := 25 27
+
+.PHONY: eco_result_beats
+
+eco_result_beats: $(ECO_BENCH_DIR)/verilator/obj/bench
+	$< +test=pinned_head $(SIM_PERIOD) +port_trace > $(ECO_BENCH_DIR)/verilator/pinned_head_trace.log 2>&1
+	$(PYTHON) scripts/result_beats.py $(ECO_BENCH_DIR)/verilator/pinned_head_trace.log --results $(ECO_PINNED_END_RESULTS)
+
 # port traces of every run against the base commit
 # The pinned-head run holds three sectors more than the base one. It is compared up to the cycle
 # at which they start, and their transfers are counted apart, since only the bench checks them.

@@ -80,6 +80,24 @@ pinned end, spans of 512               7,017        5,630        corrected 6,399
 The goals of the ECO configuration are 7,190 and 5,758 cycles for the two pinned-end sectors,
 below the 7,446 and 5,759 that an earlier probe of release 1.2 measured on sectors of these
 shapes; 6,997 is 193 cycles inside the first limit and 5,630 is 769 inside the corrected one.
+
+Where the two sectors' time goes shows in the port trace of the pinned-head run (``make
+eco_result_beats``: the Verilator bench of the patched copy with ``+port_trace``, read by
+``scripts/result_beats.py``; cycles count from the rerun start, two lanes)::
+
+   result 25: 2304 beats, rerun 5630 cycles, 0 waits; first beat at cycle 598; one beat a cycle from beat 457 (row 406) at cycle 3784, 1847 beats to the end; 457 beats before it
+   result 27: 2304 beats, rerun 6997 cycles, 0 waits; first beat at cycle 211; one beat a cycle from beat 1110 (row 986) at cycle 5804, 1194 beats to the end; 1110 beats before it
+
+On the sector of long and one-position spans (result 27) the output sends 1,110 beats while the
+lanes work through rows 0 to 985, at the pace at which spans leave their lists, and from cycle
+5,804 the last 1,194 beats leave at one a cycle, so the rerun is the lanes' finish plus the beats
+behind it. An estimate of about 6,570 cycles for this sector would need that stretch to start by
+cycle 5,376, 428 cycles sooner. The two lanes took about 2 x 5,804 - 8,400 = 3,208 lane cycles
+besides the 8,400 steps, 1.3 a span with the start included, where the model allows two; 5,376
+would leave under one a span. Sending beats of the pinned tail before the last span has left its
+list would also save the time, and the in-order output rules that out. On the sector of spans
+of 512 (result 25) the stretch starts at cycle 3,784, once the lane with seven long spans (3,584
+steps) is done, and 1,847 beats follow.
 With the simulator at three and four lanes (``make
 eco_bench_lanes``, 36 of 36 runs pass) the mixed sector takes 9,084 and 7,353 cycles (9,096 and
 7,365 on release 1.2), the pinned-end sectors 5,335 and 5,156, and 4,814 and 4,750.

@@ -138,6 +138,7 @@ every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | `make eco_signoff`, `make eco_release` | the whole sign-off of the ECO configuration with the project's checks on the ECO layout; the release of the ECO layout with its views, the bench comparisons and the bad-input checks |
 | `make eco_bench`, `make eco_bench_lanes`, `make eco_port_traces` | the patched bench on the simulator, at 2, 3 and 4 lanes, and the port traces of every judged run against f407e77 |
 | `make eco_bench_before`, `make eco_probe` | the patched bench on release 1.2's RTL (it must fail both pinned-end sectors); the pinned-end sector with a span in its last row |
+| `make eco_result_beats` | the pinned-end sectors' output beats in the port trace of the pinned-head run: first beat, and the last stretch at one beat a cycle |
 | `make eco_probe_four_half`, `make eco_probe_tail_unpinned` | probes outside the judged bench: four-position spans in the first half and a span at P-1; three reads of a sector whose third read unpins a position inside the earlier pinned tail (`make eco_probe_tail_unpinned_bad` shows it failing on a look-ahead that does not restart) |
 
 Every stage saves its database in `build/prd/` and reruns only when the content of its inputs
