@@ -207,6 +207,20 @@ threads and eight sign-off jobs, one after the other:
   survivor 103.
 - The probes and the bad-input check of commit a65e264 then ran in the same checkout and passed
   with the figures above.
+- A second clean checkout, of 8a2a02b, with an empty build folder, four sign-off jobs, and placed
+  outside the project's parent folder, so that the sign-off command's lock comparison had nothing
+  to compare there (``signoff lock`` passed in the working tree). ``make release`` passed in 160
+  minutes: SIGNOFF PASS prd, 28 passed, in the sign-off and release runs, record 27 of 27, every
+  project check, the views check and every bad-input check; the 1.2 ECO DEF had the same SHA-256
+  as before (bfcb5dab...). The ECO stage rebuilt the ECO DEF with the same SHA-256 (6602db2f...),
+  and ``make eco_signoff`` gave SIGNOFF PASS prd-eco, 29 passed (frozen 6 of 6, record 29 of 29),
+  with every project check passing except the mutant port comparison on survivor 103, as above.
+  Beside that sign-off run, a separate make ran the port traces (12 runs), the 36 lane runs, the
+  figures before, the three probes, ``make eco_result_beats`` and the bad-input checks of the ECO
+  release except the mutant port comparison's, all passing with the figures above.
+  The sign-off command's release run of the ECO configuration was stopped in its DRC check, 53
+  minutes in with every earlier check passing, to end the session; it and the ECO views check did
+  not run to the end in this checkout.
 - ``.ci/run`` with an empty HOME, in a fresh clone of 1cd4140, passed in 19.1 minutes, the ECO
   configuration's bench included (SIGNOFF PARTIAL prd-eco, lock, design and bench passed); on
   6b11ff0 it had taken 12.9 minutes in an earlier run. The aim is 20 minutes, and the sign-off

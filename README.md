@@ -114,7 +114,7 @@ every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | 1.1, first build | 665258a | SIGNOFF PASS, release run PASS | place release, mixed sector 13,120 cycles; starting utilization 55.6% against 54.6%; mutant port comparison failed on mutant 99 |
 | 1.1 | fb3a06d | SIGNOFF PASS, release run PASS, every project check passes | storage gates, starting utilization 54.1%; views within 0.6 ps of the layout's timing |
 | 1.2 | f407e77 | SIGNOFF PASS, release run PASS, every project check passes | area recovery, starting utilization 52.8% against 53%; port traces the same as 1.1's; `make release` passed again in clean checkouts of 4ce8645 and 6b11ff0 |
-| 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; frozen check passes (1,712 cells added, 727 removed, 0 resized, 0 moved, 3,295 nets rerouted); port traces carry the same transfers as 1.2's |
+| 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; frozen check passes (1,712 cells added, 727 removed, 0 resized, 0 moved, 3,295 nets rerouted); port traces carry the same transfers as 1.2's; the ECO DEF and sign-off repeated in a clean checkout of 8a2a02b |
 
 ## Using the block
 
