@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth equivalence early signoff ci release mutant_ports mutant_ports_bad port_traces port_traces_bad
+.PHONY: FORCE synth equivalence early signoff ci ci_bench ci_layout release mutant_ports mutant_ports_bad port_traces port_traces_bad
 
 # content stamps
 # A stage depends on a stamp that lists the hash of each input and its settings. The stamp is
@@ -120,13 +120,27 @@ port_traces_bad: $(TRACE_DIR)/base/obj/bench
 	cat $(TRACE_DIR)/compare_bad.txt; \
 	test $$status -eq 1 && grep -q 'different transfers' $(TRACE_DIR)/compare_bad.txt
 
-# the test command, ending with the bench of release 1.3's patched copy through the ECO configuration
+# the test command
+# Two parts run side by side, since neither reads what the other writes. The sign-off command's
+# bench, coverage and mutants, with the port comparison of the survivors, take seven simulator
+# jobs and set the time. Beside them one chain takes the rest of the machine's 15 cores: synthesis
+# to the placed layout (one thread, eight in placement), the bench of release 1.3's patched copy
+# through the ECO configuration, the equivalence of the placed netlist, the early sign-off and the
+# floorplan check (four jobs or one thread each). Each part stops at its first failure, and make
+# fails when either part fails.
+CI_BENCH_JOBS ?= 7
+
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
+	$(MAKE) -j 2 --output-sync=line --no-print-directory ci_bench ci_layout
+
+ci_bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 	$(MAKE) mutant_ports mutant_ports_bad MUTANT_DIR=build/signoff/$(LEVEL)-bench/mutants
+
+ci_layout:
 	$(MAKE) synth
 	$(MAKE) floorplan place
+	$(MAKE) eco_ci
 	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
 	$(MAKE) early EARLY_INPUT=$(RESULTS_DIR)/3_place.def
 	$(MAKE) floorplan_check
-	$(MAKE) eco_ci

@@ -224,7 +224,13 @@ threads and eight sign-off jobs, one after the other:
 - ``.ci/run`` with an empty HOME, in a fresh clone of 1cd4140, passed in 19.1 minutes, the ECO
   configuration's bench included (SIGNOFF PARTIAL prd-eco, lock, design and bench passed); on
   6b11ff0 it had taken 12.9 minutes in an earlier run. The aim is 20 minutes, and the sign-off
-  command's mutant run took 10.5 of the 19.1.
+  command's mutant run took 10.5 of the 19.1. CI took 25.2 minutes on 66a4445, whose changes lay
+  outside ``make ci``, so the steps of ``make ci`` now run in two parts side by side: the sign-off
+  command's bench, coverage and mutants with seven jobs, and beside them synthesis, placement, the
+  ECO configuration's bench, equivalence, the early sign-off and the floorplan check. On this
+  machine, in a fresh clone with an empty HOME, ``.ci/run`` then passed in 10.4 minutes (622 s,
+  mutants 503 s of it) against 14.5 minutes with three parts and four jobs, with the same
+  mutants caught (26 of 30) and the same port comparison (8 survivors, none changing a transfer).
 
 Mutants
 -------

@@ -120,7 +120,7 @@ every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through the sign-off command, the port comparison of surviving mutants and its bad-input run, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and the patched copy's bench through the ECO configuration (called by `.ci/run`) |
+| `make ci` | the test command, in two parts side by side: bench, coverage and mutants through the sign-off command (seven jobs) with the port comparison of surviving mutants and its bad-input run; and synthesis, floorplan and placement, the patched copy's bench through the ECO configuration, equivalence of the placed netlist, the early sign-off and the floorplan check (called by `.ci/run`) |
 | `make synth` | synthesis at the slow corner into `build/prd/synth.v` |
 | `make layout` | floorplan, placement, clock tree, routing, finish and the ECO round, to `build/prd/7_eco.gds` |
 | `make views` | hand-off views in `build/prd/views/`: GDS, abstract LEF, netlist, Liberty and SPEF of both corners, each corner in a session of its own, SDC of both modes |
