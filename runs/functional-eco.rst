@@ -192,35 +192,26 @@ one survivor, below.
 Release
 -------
 
-Both releases ran from one clean checkout of 6b11ff0 with an empty build folder, eight layout
-threads and eight sign-off jobs, one after the other:
+Three clean checkouts with an empty build folder ran both releases, one after the other. The
+last, of 6183d47, lay beside the working tree, so the sign-off command's lock comparison ran in
+every run; it used eight layout threads and eight sign-off jobs:
 
-- ``make release`` (release 1.2, 97 minutes): SIGNOFF PASS prd, 29 passed, in the sign-off run
-  and the release run, record 27 of 27; every project check, the views check (every arc within
-  0.62 ps) and every bad-input check pass.
-- ``make eco_release`` (122 minutes): the ECO stage rebuilt a DEF with the same SHA-256 as the
-  working tree's (6602db2f...); the ECO sign-off run and release run ended in SIGNOFF PASS
-  prd-eco, 30 passed, frozen check 6 of 6, record 29 of 29, with the figures of the table above.
-  The views check of the ECO layout passed in every section, every Liberty arc within 0.61 ps.
-  Port traces (12 runs), the 36 lane runs, the figures before, the probe and every bad-input
-  check passed. The target exits with an error because ``make eco_mutant_ports`` fails on
-  survivor 103.
-- The probes and the bad-input check of commit a65e264 then ran in the same checkout and passed
-  with the figures above.
-- A second clean checkout, of 8a2a02b, with an empty build folder, four sign-off jobs, and placed
-  outside the project's parent folder, so that the sign-off command's lock comparison had nothing
-  to compare there (``signoff lock`` passed in the working tree). ``make release`` passed in 160
-  minutes: SIGNOFF PASS prd, 28 passed, in the sign-off and release runs, record 27 of 27, every
-  project check, the views check and every bad-input check; the 1.2 ECO DEF had the same SHA-256
-  as before (bfcb5dab...). The ECO stage rebuilt the ECO DEF with the same SHA-256 (6602db2f...),
-  and ``make eco_signoff`` gave SIGNOFF PASS prd-eco, 29 passed (frozen 6 of 6, record 29 of 29),
-  with every project check passing except the mutant port comparison on survivor 103, as above.
-  Beside that sign-off run, a separate make ran the port traces (12 runs), the 36 lane runs, the
-  figures before, the three probes, ``make eco_result_beats`` and the bad-input checks of the ECO
-  release except the mutant port comparison's, all passing with the figures above.
-  The sign-off command's release run of the ECO configuration was stopped in its DRC check, 53
-  minutes in with every earlier check passing, to end the session; it and the ECO views check did
-  not run to the end in this checkout.
+- ``make release`` (release 1.2, 81 minutes): SIGNOFF PASS prd, 29 passed, in the sign-off run
+  and the release run, record 27 of 27; every project check, the views check and every
+  bad-input check pass. The routed DEF of release 1.2 has the same SHA-256 as before
+  (bfcb5dab...).
+- ``make eco_release`` (122 minutes): the ECO stage rebuilt the ECO DEF with the same SHA-256 as
+  before (6602db2f...) and the same frozen figures; the ECO sign-off run and release run ended in
+  SIGNOFF PASS prd-eco, 30 passed, lock 2 of 2, frozen 6 of 6, record 29 of 29, with the
+  figures of the table above. The views check of the ECO layout, the port traces (12 runs), the
+  36 lane runs, the figures before (7,017 and 7,896 cycles), the three probes (7,876 and 6,690
+  cycles, and the unpinned tail bit-exact) and every bad-input check passed. The target exits
+  with an error because ``make eco_mutant_ports`` fails on survivor 103, as in the two earlier
+  checkouts. ``make eco_result_beats`` then gave the figures above.
+- The clean checkout of 6b11ff0 (eight jobs) had passed the same steps in 97 and 122 minutes,
+  and the probes of a65e264 after them. The one of 8a2a02b (four jobs, outside the project's
+  parent folder, so the lock had nothing to compare) passed ``make release`` in 160 minutes and
+  ``make eco_signoff``; its ECO release run was stopped in DRC at 53 minutes to end the session.
 - ``.ci/run`` with an empty HOME, in a fresh clone of 1cd4140, passed in 19.1 minutes, the ECO
   configuration's bench included (SIGNOFF PARTIAL prd-eco, lock, design and bench passed); on
   6b11ff0 it had taken 12.9 minutes in an earlier run. The aim is 20 minutes, and the sign-off

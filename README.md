@@ -24,24 +24,29 @@ gains a serial term for the output behind each span, and every sector is held to
 model (specification, section "Throughput").
 
 Release 1.2 (commit f407e77) stays buildable and signed off: its RTL, bench, constraints, flow
-and `signoff/prd.toml` are unchanged. `make release` in a clean checkout of 6b11ff0 with an empty
-build folder rebuilt synthesis, layout and the ECO round and passed again in 97 minutes (SIGNOFF
-PASS in the sign-off and release runs, the recorded figures compared 27 of 27, every project
-check, the views check and the bad-input checks pass), and the fault of its layout stays listed
-as `rerun_scan_stall`. `make eco_release` in the
-same checkout then ran for 122 minutes: the ECO configuration's sign-off run and release run
-ended in SIGNOFF PASS prd-eco (30 passed, the frozen check among them, record 29 of 29), and the
-project checks, the views check, the port traces, the runs at 2 to 4 lanes, the figures before,
-the probe and every bad-input check passed. The target fails at its end on one project check
-only, the mutant port comparison (survivor 103, see Known limits), so release 1.3 does not pass
-every project check.
+and `signoff/prd.toml` are unchanged, and the fault of its layout stays listed as
+`rerun_scan_stall`. In a clean checkout of 6183d47 with an empty build folder, `make release`
+rebuilt synthesis, layout and the ECO round of release 1.2 and passed in 81 minutes (SIGNOFF PASS
+prd, 29 passed with the lock compared, in the sign-off and release runs; recorded figures 27 of
+27; every project check, the views check and the bad-input checks pass; the routed DEF has the
+same SHA-256 as in the earlier clean checkouts). `make eco_release` in the same checkout then ran
+for 122 minutes: the ECO stage rebuilt the same ECO DEF, the ECO configuration's sign-off run and
+release run ended in SIGNOFF PASS prd-eco (30 passed, the lock and the frozen check among them,
+record 29 of 29), and the project checks, the views check, the port traces, the runs at 2 to 4
+lanes, the figures before, the probes and every bad-input check passed. The target fails at its
+end on one project check only, the mutant port comparison (survivor 103, see Known limits), so
+release 1.3 does not pass every project check.
 
 ## Targets and results
 
-Release 1.2's figures are from the release run of `make release` in a clean checkout of 6b11ff0
+Release 1.2's figures are from the release run of `make release` in the clean checkout of 6183d47
 (same RTL and flow as f407e77); release 1.3's from the release run of `make eco_release` in the
-same checkout, also at 6b11ff0. Both are in `runs/signoff.csv` as configurations `prd` and
-`prd-eco`; the project's own checks ran in the same runs. The SRAM has a typical-only view, so
+same checkout. Both DEFs have the same SHA-256 as in the clean checkout of 6b11ff0, whose
+release runs the table quoted before. The clock tree row then gave the mean latency and skew
+over every clock pin from `make clock_arrivals` (307.6 ps and 45.4 ps at SS, integration guide,
+section "Clocks"); it now quotes the sign-off command's release runs, whose latency is the mean
+at the port registers. Both are in `runs/signoff.csv` as configurations `prd` and `prd-eco`;
+the project's own checks ran in the same runs. The SRAM has a typical-only view, so
 every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 
 | target | specification | release 1.2 (f407e77) | release 1.3, ECO (handed off) |
@@ -51,7 +56,7 @@ every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | APB clock | 200 MHz, asynchronous | met, crossings bounded to 1 ns | same |
 | port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner, port registers within 17.4 ps of the mean | met, within 17.5 ps |
 | modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +345.5 ps | +345.5 ps |
-| clock tree | balanced tree from the west pin | 307.6 ps mean latency (SS), 169.8 ps (FF), 45.4 ps skew (SS), 51.7 ps worst slew against 60 | tree kept; 306.9 ps mean at the port registers (SS), 51.7 ps worst slew |
+| clock tree | balanced tree from the west pin | 312.9 ps mean latency at the port registers (SS), 174.0 ps (FF), 30.9 ps clock skew, 51.7 ps worst slew against 60 | tree kept; 313.1 ps (SS), 174.1 ps (FF), 30.9 ps skew, 51.7 ps worst slew |
 | scan | full scan, 16 chains on `clk`, 1 on `pclk` | 10,339 flops on 17 chains (640 to 641 on `clk`, 86 on `pclk`), shift simulation passes | 10,407 flops (645 to 646 on `clk`, 86 on `pclk`), shift simulation passes |
 | clock gating | gates behind `prd_clock_gate` | 108 gates | 109 gates (the merger's fifth row) |
 | add-compare-select loop and tail | one cycle, no exception | loop slack +141.0 ps, tail +102.8 ps | same |
@@ -113,8 +118,8 @@ every figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | 1.0 | e201f1c | SIGNOFF PASS, release run PASS | first release that meets the four-position bound; views check failed on the Liberty arcs |
 | 1.1, first build | 665258a | SIGNOFF PASS, release run PASS | place release, mixed sector 13,120 cycles; starting utilization 55.6% against 54.6%; mutant port comparison failed on mutant 99 |
 | 1.1 | fb3a06d | SIGNOFF PASS, release run PASS, every project check passes | storage gates, starting utilization 54.1%; views within 0.6 ps of the layout's timing |
-| 1.2 | f407e77 | SIGNOFF PASS, release run PASS, every project check passes | area recovery, starting utilization 52.8% against 53%; port traces the same as 1.1's; `make release` passed again in clean checkouts of 4ce8645 and 6b11ff0 |
-| 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; frozen check passes (1,712 cells added, 727 removed, 0 resized, 0 moved, 3,295 nets rerouted); port traces carry the same transfers as 1.2's; the ECO DEF and sign-off repeated in a clean checkout of 8a2a02b |
+| 1.2 | f407e77 | SIGNOFF PASS, release run PASS, every project check passes | area recovery, starting utilization 52.8% against 53%; port traces the same as 1.1's; `make release` passed again in clean checkouts of 4ce8645, 6b11ff0 and 6183d47 |
+| 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; frozen check passes (1,712 cells added, 727 removed, 0 resized, 0 moved, 3,295 nets rerouted); port traces carry the same transfers as 1.2's; the ECO DEF and sign-off repeated in clean checkouts of 8a2a02b and 6183d47, the latter with the lock compared |
 
 ## Using the block
 
