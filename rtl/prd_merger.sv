@@ -41,13 +41,23 @@ module prd_merger (
   assign done = m_tvalid & m_tready & m_tlast;
 
   // settled rows only, in order
+  // While any row is still to be settled, at most four rows are held from the grant until they
+  // leave the buffer, which leaves the scan its turns. Once the bound has reached the sector end,
+  // a fifth row is held and a row that leaves the buffer frees its slot in the same cycle, so a
+  // slot is held five cycles from its grant and reads follow at one a cycle.
+  localparam int BUFFERED = 5;
+
+  function automatic logic [2:0] slot_after(input logic [2:0] slot);
+    return (int'(slot) == BUFFERED - 1) ? '0 : slot + 3'd1;
+  endfunction
+
   logic [11:0] rows_q;
   logic [11:0] beats_m1;
   logic [11:0] read_row;
   logic [2:0]  reads_held;
-  logic [35:0] row_fifo [4];
-  logic [1:0]  fifo_wr;
-  logic [1:0]  fifo_rd;
+  logic [35:0] row_fifo [BUFFERED];
+  logic [2:0]  fifo_wr;
+  logic [2:0]  fifo_rd;
   logic [2:0]  fifo_count;
   logic        read_go;
   logic        push;
@@ -57,7 +67,10 @@ module prd_merger (
   // Rows below an earlier bound stay finished, so the window may lag it by a cycle. A read is
   // also held back while the combiner has an open row up to the row after read_next, which it
   // registers, so the check covers the row read next without waiting for the grant.
-  assign mask_req = running & below & (reads_held < 3'd4);
+  logic        settled_all;
+
+  assign settled_all = bound_row >= rows_q;
+  assign mask_req = running & below & ((reads_held < 3'd4) | (settled_all & ((reads_held < 3'(BUFFERED)) | push)));
   assign mask_row = read_row[10:0];
   assign read_go = mask_req & mask_grant;
   assign read_ahead = read_go ? read_next : read_row;
@@ -86,10 +99,10 @@ module prd_merger (
       end
       reads_held <= reads_held + 3'(read_go) - 3'(push);
       if (mask_rvalid) begin
-        fifo_wr <= fifo_wr + 2'd1;
+        fifo_wr <= slot_after(fifo_wr);
       end
       if (push) begin
-        fifo_rd <= fifo_rd + 2'd1;
+        fifo_rd <= slot_after(fifo_rd);
       end
       fifo_count <= fifo_count + 3'(mask_rvalid) - 3'(push);
     end
@@ -109,13 +122,13 @@ module prd_merger (
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_buffer
+  for (genvar b = 0; b < BUFFERED; b++) begin : g_buffer
     logic        buffer_clk;
     logic [35:0] word;
 
     prd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clock_on & mask_rvalid & (fifo_wr == 2'(b))),
+      .enable      (clock_on & mask_rvalid & (fifo_wr == 3'(b))),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );

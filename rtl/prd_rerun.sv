@@ -36,6 +36,10 @@ module prd_rerun
   logic [10:0]      scan_row;
   logic             scan_grant;
   logic             scan_rvalid;
+  logic             look_req;
+  logic [10:0]      look_row;
+  logic             look_grant;
+  logic             look_rvalid;
   logic [LANES-1:0] span_valid;
   span_t            span;
   logic [LANES-1:0] place_done;
@@ -62,6 +66,10 @@ module prd_rerun
     .mask_grant   (scan_grant),
     .mask_rvalid  (scan_rvalid),
     .mask_rdata   (mem_rdata[2][35:0]),
+    .look_req     (look_req),
+    .look_row     (look_row),
+    .look_grant   (look_grant),
+    .look_rvalid  (look_rvalid),
     .span_valid   (span_valid),
     .span         (span),
     .place_done   (place_done),
@@ -287,6 +295,10 @@ module prd_rerun
     .merge_row    (merge_row),
     .merge_grant  (merge_grant),
     .merge_rvalid (merge_rvalid),
+    .look_req     (look_req),
+    .look_row     (look_row),
+    .look_grant   (look_grant),
+    .look_rvalid  (look_rvalid),
     .mask_ce      (mask_ce),
     .mask_we      (mask_we),
     .mask_addr    (mask_addr),

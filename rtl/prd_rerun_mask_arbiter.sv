@@ -17,6 +17,10 @@ module prd_rerun_mask_arbiter (
   input  logic [10:0] merge_row,
   output logic        merge_grant,
   output logic        merge_rvalid,
+  input  logic        look_req,
+  input  logic [10:0] look_row,
+  output logic        look_grant,
+  output logic        look_rvalid,
   output logic        mask_ce,
   output logic        mask_we,
   output logic [10:0] mask_addr,
@@ -75,12 +79,17 @@ module prd_rerun_mask_arbiter (
   assign write_grant = grant[1];
   assign merge_grant = grant[2];
 
+  // the scheduler's look-ahead takes only cycles that nobody else asks for
+  assign look_grant = look_req & ~(|request);
+
   // read data returns four cycles after the grant
   logic [3:0] scan_pipe;
   logic [3:0] merge_pipe;
+  logic [3:0] look_pipe;
 
   assign scan_rvalid = scan_pipe[3];
   assign merge_rvalid = merge_pipe[3];
+  assign look_rvalid = look_pipe[3];
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -91,6 +100,7 @@ module prd_rerun_mask_arbiter (
       mask_we <= 1'b0;
       scan_pipe <= '0;
       merge_pipe <= '0;
+      look_pipe <= '0;
     end else if (start) begin
       running <= 1'b1;
       turn <= '0;
@@ -99,14 +109,16 @@ module prd_rerun_mask_arbiter (
       mask_we <= 1'b0;
       scan_pipe <= '0;
       merge_pipe <= '0;
+      look_pipe <= '0;
     end else begin
       if (finish) begin
         running <= 1'b0;
       end
-      mask_ce <= |grant;
+      mask_ce <= (|grant) | look_grant;
       mask_we <= grant[1];
       scan_pipe <= {scan_pipe[2:0], grant[0]};
       merge_pipe <= {merge_pipe[2:0], grant[2]};
+      look_pipe <= {look_pipe[2:0], look_grant};
       if (grant[0]) begin
         turn <= 1'b1;
       end else if (grant[2]) begin
@@ -125,6 +137,8 @@ module prd_rerun_mask_arbiter (
       mask_addr <= write_row;
     end else if (grant[2]) begin
       mask_addr <= merge_row;
+    end else if (look_grant) begin
+      mask_addr <= look_row;
     end else begin
       mask_addr <= scan_row;
     end

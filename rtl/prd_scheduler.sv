@@ -17,6 +17,10 @@ module prd_scheduler
   input  logic             mask_grant,
   input  logic             mask_rvalid,
   input  logic [35:0]      mask_rdata,
+  output logic             look_req,
+  output logic [10:0]      look_row,
+  input  logic             look_grant,
+  input  logic             look_rvalid,
   output logic [LANES-1:0] span_valid,
   output span_t            span,
   input  logic [LANES-1:0] place_done,
@@ -62,6 +66,14 @@ module prd_scheduler
   logic [2:0]  fifo_count;
   logic        pop;
   logic        read_go;
+  logic        tail_skip;
+  logic [11:0] tail_first;
+
+  function automatic logic [17:0] head_flag_of(input logic [35:0] word);
+    for (int c = 0; c < 18; c++) begin
+      head_flag_of[c] = word[2*c+1];
+    end
+  endfunction
 
   function automatic logic [2:0] slot_after(input logic [2:0] slot);
     return (int'(slot) == BUFFERED - 1) ? '0 : slot + 3'd1;
@@ -90,7 +102,9 @@ module prd_scheduler
       if (finish) begin
         running <= 1'b0;
       end
-      if (read_go) begin
+      if (tail_skip) begin
+        read_row <= rows_q;
+      end else if (read_go) begin
         read_row <= read_row + 12'd1;
       end
       reads_held <= reads_held + 3'(read_go) - 3'(pop);
@@ -217,6 +231,7 @@ module prd_scheduler
   logic        drop;
   logic        final_step;
   logic        hand;
+  logic        open_after;
 
   always_comb begin
     new_span = open_span;
@@ -256,6 +271,10 @@ module prd_scheduler
   assign pop = scan_step & ~end_more;
   assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & pend_valid);
 
+  // Once the rows left are known to be wholly pinned and no span is open, the scan ends at once.
+  assign open_after = end_hit ? restart_hit : (open_valid | start_hit);
+  assign tail_skip = pop & ~open_after & (scan_row + 12'd1 >= tail_first);
+
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       scan_row <= '0;
@@ -281,7 +300,7 @@ module prd_scheduler
         pend_valid <= 1'b1;
       end
       if (pop) begin
-        scan_row <= scan_row + 12'd1;
+        scan_row <= tail_skip ? rows_q : scan_row + 12'd1;
         scan_col <= '0;
       end
       if (pop & (end_hit ? restart_hit : start_hit)) begin
@@ -293,6 +312,48 @@ module prd_scheduler
       end
       if (final_step & open_valid) begin
         pend_valid <= 1'b1;
+      end
+    end
+  end
+
+  // pinned tail look-ahead
+  // In cycles that nobody else asks the mask port for, rows are read downward from the last one.
+  // Results return in order, so each wholly pinned row lowers the tail's first row by one, until
+  // a row with a disputed position is seen or the scan has asked for the row itself.
+  logic [11:0] look_next;
+  logic        look_on;
+  logic        look_found;
+  logic        look_go;
+
+  assign look_req = running & look_on & ~scan_done & (look_next >= read_row);
+  assign look_row = look_next[10:0];
+  assign look_go = look_req & look_grant;
+
+  always_ff @(posedge gated_clk) begin
+    if (unit_rst) begin
+      look_on <= 1'b0;
+      look_found <= 1'b0;
+      look_next <= '0;
+      tail_first <= '0;
+    end else if (start) begin
+      look_on <= rows != 12'd0;
+      look_found <= 1'b0;
+      look_next <= rows - 12'd1;
+      tail_first <= rows;
+    end else begin
+      if (look_go) begin
+        look_next <= look_next - 12'd1;
+        if (look_next == 12'd0) begin
+          look_on <= 1'b0;
+        end
+      end
+      if (look_rvalid & ~look_found) begin
+        if (&head_flag_of(mask_rdata)) begin
+          tail_first <= tail_first - 12'd1;
+        end else begin
+          look_found <= 1'b1;
+          look_on <= 1'b0;
+        end
       end
     end
   end
