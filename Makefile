@@ -28,22 +28,59 @@ endef
 # project checks that the whole run adds to the sign-off command
 SIGNOFF_CHECKS :=
 
+# bench copy
+# The testbench and its model are frozen, so the tests added since release 1.2 are a patch. The
+# sources are copied and the patch applied with no fuzz, so a patch that no longer applies exactly
+# stops the build. The copy's design.json names the copied files from the project root; the
+# sign-off configuration and the simulator read it.
+BENCH_DIR := build/bench
+BENCH_SRC := $(BENCH_DIR)/src
+BENCH_DESIGN := $(BENCH_DIR)/design.json
+BENCH_PATCH ?= tb/bench.patch
+BENCH_SOURCES := design.json $(sort $(shell find rtl tb model -type f -name '*.sv'))
+
+.PHONY: bench_src bench_src_bad
+
+bench_src: $(BENCH_DESIGN)
+
+$(BENCH_DIR)/src.hash: FORCE
+	$(call content_stamp,$@,$(BENCH_SOURCES) $(BENCH_PATCH),)
+
+$(BENCH_DESIGN): $(BENCH_DIR)/src.hash
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r design.json rtl tb model $(BENCH_SRC)
+	patch -d $(BENCH_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(BENCH_PATCH) > $(BENCH_DIR)/patch.log 2>&1; \
+	  status=$$?; cat $(BENCH_DIR)/patch.log; \
+	  [ $$status -eq 0 ] && ! grep -qiE 'fuzz|reject|FAILED' $(BENCH_DIR)/patch.log
+	$(PYTHON) scripts/bench_design.py design.json $(BENCH_SRC) > $@.new
+	mv $@.new $@
+
+# the patch with its first context line altered, as after an edit of the frozen bench
+bench_src_bad:
+	@mkdir -p $(BENCH_DIR)/bad
+	sed '0,/^ /s/^ \(.\)/ \1 stale/' $(BENCH_PATCH) > $(BENCH_DIR)/bad/bench.patch
+	! cmp -s $(BENCH_PATCH) $(BENCH_DIR)/bad/bench.patch
+	! $(MAKE) --no-print-directory bench_src BENCH_DIR=$(BENCH_DIR)/bad/copy BENCH_PATCH=$(BENCH_DIR)/bad/bench.patch \
+	  > $(BENCH_DIR)/bad/make.log 2>&1
+	cat $(BENCH_DIR)/bad/make.log
+	grep -q 'FAILED' $(BENCH_DIR)/bad/make.log && test ! -e $(BENCH_DIR)/bad/copy/design.json
+
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/dft.mk
 -include flow/flow.mk
--include eco/eco.mk
 
 synth: $(RESULTS_DIR)/synth.v
 
 # early sign-off of the constraints, on the placed layout once there is one
 EARLY_INPUT ?= $(firstword $(wildcard $(RESULTS_DIR)/3_place.def) $(RESULTS_DIR)/synth.v)
 
-early: $(EARLY_INPUT)
+early: $(EARLY_INPUT) $(BENCH_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT)
 
 # whole sign-off, outside CI
-signoff: $(RESULTS_DIR)/7_eco.gds
+signoff: $(RESULTS_DIR)/7_eco.gds $(BENCH_DESIGN)
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
@@ -67,12 +104,14 @@ MUTANT_DIR ?= build/signoff/$(LEVEL)/mutants
 CAUGHT_MUTANT = $(shell awk -F, '$$3 == "caught" { print $$1; exit }' $(MUTANT_DIR)/mutants.csv)
 SIGNOFF_CHECKS += mutant_ports
 
-mutant_ports:
-	$(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --report $(MUTANT_DIR)/../report.json --out build/mutant_ports
+mutant_ports: $(BENCH_DESIGN)
+	$(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --report $(MUTANT_DIR)/../report.json \
+	  --design $(BENCH_DESIGN) --out build/mutant_ports
 
-mutant_ports_bad:
+mutant_ports_bad: $(BENCH_DESIGN)
 	test -n "$(CAUGHT_MUTANT)"
-	! $(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --numbers $(CAUGHT_MUTANT) --out build/mutant_ports_bad
+	! $(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --numbers $(CAUGHT_MUTANT) \
+	  --design $(BENCH_DESIGN) --out build/mutant_ports_bad
 
 # port traces of the working tree against a base commit on every bench run
 # The base bench is built once for each base commit. The new bench is built from a copy of the
@@ -133,14 +172,13 @@ CI_BENCH_JOBS ?= 7
 ci:
 	$(MAKE) -j 2 --output-sync=line --no-print-directory ci_bench ci_layout
 
-ci_bench:
+ci_bench: $(BENCH_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 	$(MAKE) mutant_ports mutant_ports_bad MUTANT_DIR=build/signoff/$(LEVEL)-bench/mutants
 
 ci_layout:
 	$(MAKE) synth
 	$(MAKE) floorplan place
-	$(MAKE) eco_ci
 	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
 	$(MAKE) early EARLY_INPUT=$(RESULTS_DIR)/3_place.def
 	$(MAKE) floorplan_check
