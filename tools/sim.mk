@@ -3,14 +3,16 @@ SIM_MODELS := tb/models/fakeram7_2048x39.sv tb/models/ICGx1_ASAP7_75t_R.sv
 SIM_PERIOD := +period_ns=1.0
 SIM_THREADS := 4
 
-# design.json gives the sources, the bench top and its runs (one line each: name, seed, plusargs)
-SIM_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); exec(sys.argv[1])'
+# the bench copy's design.json gives the sources, the bench top and its runs (one line each: name,
+# seed, plusargs)
+SIM_DESIGN ?= $(BENCH_DESIGN)
+SIM_JSON = python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN)")); exec(sys.argv[1])'
 BENCH_TOP = $(shell $(SIM_JSON) 'print(d["bench"]["top"])')
 BENCH_RUNS = $(SIM_JSON) 'import re; [print(",".join(a.replace("+", "").split()), (re.findall(r"\+seed=(\d+)", a) or ["1"])[0], a) for a in d["bench"]["plusargs"]]'
 
 .PHONY: bench bench-verilator bench-lanes tput-mixed sim-files
 
-sim-files:
+sim-files: $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)
 	@$(SIM_JSON) 'print("\n".join(d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/design.f
 	@(for f in $(SIM_MODELS); do echo $$f; done; cat $(SIM_DIR)/design.f) > $(SIM_DIR)/bench.f
