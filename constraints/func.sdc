@@ -60,9 +60,9 @@ set_input_delay {*}$bus_edge -min 0 $bus_in
 set_output_delay {*}$bus_edge -max 2500 $bus_out
 set_output_delay {*}$bus_edge -min 0 $bus_out
 
-# presetn is asserted and released on pclk. It gets 2000 ps, not the bus budget, because it also
-# gates pready at the port, and 2500 ps in and 2500 ps out would leave that gate no time.
-set_input_delay {*}$bus_edge -max 2000 [get_ports presetn]
+# presetn is asserted and released on pclk and takes the bus budget. It reaches only the first
+# flop of its synchronizer.
+set_input_delay {*}$bus_edge -max 2500 [get_ports presetn]
 set_input_delay {*}$bus_edge -min 0 [get_ports presetn]
 
 # scan chain ports

@@ -367,7 +367,7 @@ specification, section "Resets".
      - 20 ``clk`` cycles
    * - ``presetn``
      - ``pclk``
-     - 0 to 2.0 ns
+     - 0 to 2.5 ns
      - 4 ``pclk`` cycles
 
 Both resets must be low from power-up until their clock runs and their minimum length has
@@ -405,7 +405,8 @@ interface, section "Resets".
        edges after ``rst_n`` falls, every transfer completes with ``pslverr`` = 1,
        ``prdata`` = 0 and no effect.
      - A transfer that starts after the fourth ``pclk`` edge after E3 is served normally.
-     - ``pready`` = 0
+     - ``pready`` = 0 from the second ``pclk`` edge that samples ``presetn`` low. The first such
+       edge clears it, and at power-up it is unknown up to that edge.
      - ``pready`` = 0 up to P2. A held transfer completes normally, at P3 at the earliest.
    * - registers
      - return to their reset values, configuration included

@@ -136,7 +136,7 @@ are in this order.
      - 1
      - pclk
      - north
-     - transfer complete, ANDed with the raw ``presetn``
+     - transfer complete, cleared by the first ``pclk`` edge that samples ``presetn`` low
    * - ``pslverr``
      - out
      - 1
@@ -353,7 +353,7 @@ Resets
 ------
 
 Both resets must be asserted and released synchronously to their own clock, within their input
-delays (400 ps for ``rst_n`` and 2.0 ns for ``presetn``). ``rst_n`` must stay low for at least 20
+delays (400 ps for ``rst_n`` and 2.5 ns for ``presetn``). ``rst_n`` must stay low for at least 20
 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. Both must be low from power-up until
 their clock runs and the minimum length has passed.
 
@@ -398,11 +398,13 @@ APB reset
 ~~~~~~~~~
 
 Let P1 be the first rising edge of ``pclk`` at which ``presetn`` is sampled 1, and P2 the next.
-``pready`` is 0 in every cycle in which ``presetn`` is 0 and up to P2, so a transfer can complete
-at P3 at the earliest. A transfer whose setup or access phase lies in that time is held and
-completes normally afterwards. The APB reset clears
-only the bridge, so the stream ports, the registers and any read or result in progress are not
-affected.
+``pready`` is 0 from the second edge that samples ``presetn`` low up to P2, so a transfer can
+complete at P3 at the earliest. A transfer whose setup or access phase lies in that time is held
+and completes normally afterwards. The first edge that samples ``presetn`` low clears ``pready``,
+so at that edge ``pready`` still shows the bridge's state, and a transfer that the bridge has
+already answered completes there. At power-up ``pready`` is unknown up to that edge. The APB
+reset clears only the bridge, so the stream ports, the registers and any read or result in
+progress are not affected.
 
 Where requests meet
 -------------------

@@ -818,20 +818,19 @@ left inside the block is the period less the outside delay and the setup uncerta
      - 2.5 ns
      - 2.47 ns
    * - ``presetn``
-     - 2.0 ns
+     - 2.5 ns
      -
-     - see below
+     - 2.47 ns
    * - every port in ``shift``
      - 2.0 ns
      - 2.0 ns
      - 7.97 ns
 
-The handshake outputs are gated by their raw reset at the port, and these gates are ordinary
-single-cycle paths. From ``rst_n`` to ``s_axis_tready`` the path has 1000 - 400 - 400 - 30 = 170 ps,
+The stream handshake outputs are gated by the raw ``rst_n`` at the port, and these gates are
+ordinary single-cycle paths. From ``rst_n`` to ``s_axis_tready`` the path has 1000 - 400 - 400 - 30 = 170 ps,
 and to ``m_axis_tvalid`` on the far edge 1000 - 400 - 450 - 30 = 120 ps, which covers the 84 um
-crossing and one gate. ``presetn`` gets 2.0 ns rather than the bus budget, because with 2.5 ns on
-both sides the path to ``pready`` would have no time at all. It leaves 5000 - 2000 - 2500 - 30 =
-470 ps.
+crossing and one gate. ``presetn`` reaches only the first flop of its synchronizer and the clear
+of the ``pready`` register, so it takes the bus budget like the other APB inputs.
 
 The add-compare-select loop closes in one cycle without any exception. Its path at SS is
 estimated as follows, which leaves about 400 ps of slack. A project script reports the worst
@@ -885,9 +884,10 @@ The synchronized core reset ``rst_sync_n`` is distributed through one reset regi
 unit, ``unit_rst``, clocked by the ungated ``clk``, so that no single 1 ns path carries the
 reset across the strip. Every clock gate is held open while its unit's reset register is set,
 since a synchronous reset needs a clock edge. The handshake outputs ``s_axis_tready`` and
-``m_axis_tvalid`` are ANDed with the raw ``rst_n`` at the port, and ``pready`` with the raw
-``presetn``, so nothing is accepted or offered in any cycle in which the reset is low,
-including at power-up.
+``m_axis_tvalid`` are ANDed with the raw ``rst_n`` at the port, so nothing is accepted or offered
+in any cycle in which the core reset is low, including at power-up. The ``pready`` register is
+cleared by the first ``pclk`` edge that samples ``presetn`` low, ahead of the synchronizer. A
+gate at the port would leave no time between the 2.5 ns input and output budgets.
 
 A core reset alone abandons the read and the sector, sends no partial result, returns every
 register to its default (configuration included), and makes the next read a first read. The
@@ -903,8 +903,8 @@ flight at either reset may or may not take effect.
 
 Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``rst_sync_n``
 rises after E2 and ``unit_rst`` falls after E3. ``s_axis_tready`` is high in the cycle after E3,
-so the first beat can be accepted at E4. For ``presetn``, ``pready`` stays low until the second
-rising edge of ``pclk`` at which ``presetn`` is high. The cycles seen at each port are listed in
+so the first beat can be accepted at E4. For ``presetn``, ``pready`` is low from the second edge that
+samples ``presetn`` low until the second rising edge of ``pclk`` at which ``presetn`` is high. The cycles seen at each port are listed in
 the Lilacwood-PRD interface document, section Resets.
 
 Each minimum length covers every flop, gated edge and handshake that the reset must clear.

@@ -98,6 +98,12 @@ module prd_apb (
         end
       endcase
     end
+
+    // pready clears at the first edge that samples presetn low, ahead of the synchronizer, so
+    // that presetn reaches no output through logic
+    if (!presetn) begin
+      pready <= 1'b0;
+    end
   end
 
   // held stable while req is high

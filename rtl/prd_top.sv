@@ -85,10 +85,10 @@ module prd_top #(
 
   logic             out_tvalid;
 
-  // handshakes are held low by the raw reset pins
+  // stream handshakes are held low by the raw core reset pin
   assign s_axis_tready = in_tready && rst_n;
   assign m_axis_tvalid = out_tvalid && rst_n;
-  assign pready = apb_pready && presetn;
+  assign pready = apb_pready;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
