@@ -403,7 +403,8 @@ interface, section "Resets".
    * - ``pready``, ``pslverr``, ``prdata``
      - Once the bridge sees the core reset, three ``clk`` edges and up to three ``pclk``
        edges after ``rst_n`` falls, every transfer completes with ``pslverr`` = 1,
-       ``prdata`` = 0 and no effect.
+       ``prdata`` = 0 and no effect. A transfer that completes at the fourth ``pclk`` edge after
+       the ``clk`` edge that sets the reset register, or later, ends with ``pslverr`` = 1.
      - A transfer that starts after the fourth ``pclk`` edge after E3 is served normally.
      - ``pready`` = 0 from the second ``pclk`` edge that samples ``presetn`` low. The first such
        edge clears it, and at power-up it is unknown up to that edge.
@@ -428,7 +429,9 @@ In shift, ``scan_en`` is 1 and both clocks run at 100 MHz. The ports of a chain 
 against its clock with 2.0 ns of input and output delay, which is the tester's budget.
 ``scan_en`` is also the test enable of the clock gates, which keeps the gated clocks running
 during shift, and it has a buffer tree of its own. Capture runs at the shift rate with
-``scan_en`` at 0, and its setup is covered by the functional constraints. In functional
+``scan_en`` at 0, and its setup is covered by the functional constraints. Hold between ``clk``
+and ``pclk`` is timed in no mode, so the two clocks are pulsed in separate capture cycles, or the
+registers that receive a crossing are masked. In functional
 operation ``scan_en`` must be held at 0.
 
 A chain that inverts gives at ``scan_out`` the complement of the bit shifted in.

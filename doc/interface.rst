@@ -234,9 +234,9 @@ sector length. A framing error is any of the following:
 * no ``tlast`` on the counted last beat,
 * ``tuser`` on a beat other than the read's first.
 
-A framing error abandons the read and the sector. No result is sent, STATUS.READS becomes 0,
-STATUS.FRAME_ERR is set, and the next read must be a first read. The erroneous beat decides
-how the input recovers:
+A framing error abandons the read and the sector. No result is sent, STATUS.READS becomes 0, or
+1 where the erroneous beat starts a new sector's read, STATUS.FRAME_ERR is set, and the next read
+must be a first read. The erroneous beat decides how the input recovers:
 
 * A beat with ``tuser`` after the first beat of a read is taken at once as the first beat of a
   new sector's first read, and is not checked again, so a ``tlast`` on it is ignored.
@@ -275,7 +275,8 @@ The slave follows APB with wait states and error response, without ``pprot`` and
 write is a whole word. Each access is passed to the register file in the ``clk`` domain by a
 four-phase request and acknowledge. ``pready`` therefore comes after a number of wait states
 that depends on the phase of the two clocks. With the core out of reset, a transfer completes
-within 12 ``pclk`` cycles of its setup phase. ``prdata`` and ``pslverr`` are valid in the cycle in
+within 12 ``pclk`` cycles of its setup phase, counted from the ``pclk`` edge that samples the setup
+phase to the edge that samples ``pready``. ``prdata`` and ``pslverr`` are valid in the cycle in
 which ``pready`` is high, and ``prdata`` is 0 on writes.
 
 A transfer ends with ``pslverr`` high in exactly two cases, and then has no effect and returns
@@ -284,7 +285,8 @@ A transfer ends with ``pslverr`` high in exactly two cases, and then has no effe
 * its address is unmapped (any word address above 0x018),
 * the bridge sees the core in reset (see Resets below).
 
-A write to a read-only register or field is ignored with ``pslverr`` low.
+A write to a read-only register or field is ignored with ``pslverr`` low. ``pclk`` may be
+stopped between transfers.
 
 Registers
 ~~~~~~~~~
@@ -339,11 +341,13 @@ Unused bits read 0 and ignore writes.
 The threshold defaults are T(n) = n, and the tap defaults are h0 = 4, h1 = 8, h2 = 4, h3 = 0
 and h4 = 0.
 
-FRAME_ERR is set by a framing error. OVERFLOW is set by a read that arrives when 15 reads have
-already been voted. Writing 1 to either bit clears it, and writing 0 leaves it. READS is the
-number of reads voted in the current sector (0 to 15), and a read counts once its last beat has
-been accepted. BUSY is 1 from the acceptance of a read's first beat until the last beat of its
-result is accepted.
+FRAME_ERR is set by a framing error. OVERFLOW is set when the first beat of a read is accepted
+while 15 reads have been voted, and stays set if the read is then abandoned. A first beat that
+carries ``tlast`` is a framing error and sets only FRAME_ERR. Writing 1 to either bit clears it,
+and writing 0 leaves it. READS is the number of reads voted in the current sector (0 to 15),
+counting a read from the acceptance of its first beat. BUSY is 1 from the acceptance of a read's
+first beat until the last beat of its result is accepted, or until a framing error abandons the
+read.
 
 The thresholds, the taps and the sector length are sampled when the first beat of a read is
 accepted, the sector length only on the first read of a sector. A write therefore never
@@ -355,7 +359,8 @@ Resets
 Both resets must be asserted and released synchronously to their own clock, within their input
 delays (400 ps for ``rst_n`` and 2.5 ns for ``presetn``). ``rst_n`` must stay low for at least 20
 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. Both must be low from power-up until
-their clock runs and the minimum length has passed.
+their clock runs and the minimum length has passed. An APB transfer must not start before
+``clk`` has run three edges with ``rst_n`` low. An earlier one can wait until then.
 
 Core reset
 ~~~~~~~~~~
@@ -388,9 +393,11 @@ reset value, including the configuration.
 
 The bridge learns of the core reset through a synchronizer. The register file's reset register
 is set at the third ``clk`` edge at which ``rst_n`` is 0 and clears at E3, and the bridge follows
-it within three ``pclk`` edges each way. While the bridge sees the core in reset, every transfer
-completes with ``pready`` = 1, ``pslverr`` = 1, ``prdata`` = 0 and no effect, and a transfer that was
-waiting for the core is completed the same way. A transfer in the first ``pclk`` cycles after
+it within three ``pclk`` edges each way. A transfer that completes at the fourth ``pclk`` edge
+after the ``clk`` edge that sets the reset register, or later, ends with ``pslverr`` = 1 until the
+bridge sees the reset end. While the bridge sees the core in reset, every transfer completes
+with ``pready`` = 1, ``pslverr`` = 1, ``prdata`` = 0 and no effect, and a transfer that was waiting
+for the core is completed the same way. A transfer in the first ``pclk`` cycles after
 ``rst_n`` rises may therefore end either way, and both outcomes are correct. Every transfer that
 starts after the fourth ``pclk`` edge after E3 is served normally.
 
@@ -421,9 +428,13 @@ Where requests meet
        whose setup phase starts after it is not. Between the two the order is free.
    * - W1C clear of FRAME_ERR or OVERFLOW in the cycle in which the flag is set
      - The flag stays set.
-   * - APB transfer in flight at a core reset or an APB reset
+   * - APB transfer in flight at a core reset
      - It may or may not take effect. A write that took effect before a core reset is undone by
        the reset in any case.
+   * - APB transfer in flight at an APB reset
+     - A transfer that the master holds completes normally after P2 and takes effect, a write that
+       had already taken effect being written again. One that the master abandons may or may not
+       take effect.
    * - input beat in flight at a core reset
      - not accepted (``s_axis_tready`` is 0 while ``rst_n`` is 0)
    * - output beat in flight at a core reset

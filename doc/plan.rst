@@ -732,7 +732,7 @@ model and held to the stepped-position model.
      - 13 spans of 512 and 300 of one position, pinned from row 540 to the end
      - corrected model only
    * - clean start after a pinned tail (from release 1.3)
-     - 256 rows; 8 spans in rows 0 to 4 and one in row 2,040, three reads
+     - 256 units (2,048 rows); 7 spans in rows 0 to 4 and one in row 2,040, three reads
      - corrected model
 
 Lengths are uniform over the given ranges and a sector starts with a pinned run. In the
@@ -747,7 +747,7 @@ The mixed sector shares the four-position run and prints its own figure after th
 Its spans are in random order, and its last span ends at P-1.
 
 The two pinned-end sectors close the pinned-head run, after its other sectors, so that those
-draw the same values as before (see Throughput). A short sector follows them, whose first read
+draw the same values as before (see Throughput). A sector of 256 units follows them, whose first read
 pins every position and whose second ends the scan at a pinned tail of seven rows while scan
 reads beyond its last span are still on their way. Its third read has spans in rows 0 to 4, which
 a rerun that kept the scan's row store would decode from the earlier rows. Its values come from
@@ -777,7 +777,9 @@ by case analysis. ``scan_in`` and ``scan_out`` carry no functional data there, s
 excluded, with that reason written beside the exception. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` is held at 1, and every port has 2.0 ns each way, which is the tester's budget.
 Capture at the shift rate needs no mode of its own, because its setup is covered by ``func`` and
-its hold does not depend on the period. The constraints that the layout flow reads leave
+its hold does not depend on the period. Hold between ``clk`` and ``pclk`` is timed in no mode, so
+the two clocks are pulsed in separate capture cycles, or the registers that receive a crossing
+are masked. The constraints that the layout flow reads leave
 ``scan_en`` without case analysis, so that hold repair also sees the shift paths.
 
 The only timing exceptions in ``func`` are the crossings between the two clocks and the scan
@@ -899,7 +901,9 @@ the request low.
 
 An APB reset alone clears only the bridge. The core keeps running and keeps its registers, and
 the bridge raises a new request only when the synchronized acknowledge is low. A transfer in
-flight at either reset may or may not take effect.
+flight at a core reset may or may not take effect. At an APB reset, a transfer that the master
+holds completes once the bridge leaves its reset and takes effect, and one that the master
+abandons may or may not.
 
 Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``rst_sync_n``
 rises after E2 and ``unit_rst`` falls after E3. ``s_axis_tready`` is high in the cycle after E3,
@@ -1343,7 +1347,7 @@ folder, and a patch that no longer applies stops the build:
 
 ``eco/bench.patch``
    the two pinned-end sectors at the end of the pinned-head run, each with its own figure, the
-   short sector after them that starts a rerun behind a scan ended at a pinned tail, and the
+   sector after them that starts a rerun behind a scan ended at a pinned tail, and the
    corrected model on every sector
 
 The ECO stage starts from release 1.2's routed database after its timing ECO round. An
