@@ -226,7 +226,8 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
-# the next flop or the scan output behind a net, through buffers and inverters that repair added
+# the next flop or the scan output behind a net, through buffers and inverters that repair added,
+# clock inverters among them
 proc chain_step {net out_net} {
   if {$net eq $out_net} {
     return [list out ""]
@@ -240,7 +241,7 @@ proc chain_step {net out_net} {
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop $inst]
     }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [chain_step [$output getNet] $out_net]
