@@ -70,6 +70,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/dft.mk
 -include flow/flow.mk
+-include tools/probe.mk
 
 synth: $(RESULTS_DIR)/synth.v
 
@@ -113,39 +114,46 @@ mutant_ports_bad: $(BENCH_DESIGN)
 	! $(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --numbers $(CAUGHT_MUTANT) \
 	  --design $(BENCH_DESIGN) --out build/mutant_ports_bad
 
-# port traces of the working tree against a base commit on every bench run
-# The base bench is built once for each base commit. The new bench is built from a copy of the
-# working tree taken when the target starts, so that edits made during the build are left for
-# the next run.
-TRACE_BASE ?= fb3a06d
+# port traces of the bench copy against a base commit on every bench run
+# The base bench is built once for each base commit, from its design.json, rtl, tb and model with
+# the patches named (paths in the base commit) applied. The new bench is built from a copy of the
+# bench copy taken when the target starts, so that edits made during the build are left for the
+# next run. The default base is release 1.3, release 1.2's sources with its two ECO patches.
+TRACE_BASE ?= 7f42c40
+TRACE_BASE_PATCHES ?= eco/rtl.patch eco/bench.patch
 TRACE_DIR := build/traces
 TRACE_THREADS := 4
-TRACE_FLAGS ?=
+TRACE_FLAGS ?= --appended-mark 'appended sectors from cycle'
 
-# $(call trace_bench,DIR)
+# $(call trace_bench,DIR), from the design.json of DIR/src
+TRACE_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); exec(sys.argv[1])'
+
 define trace_bench
 	cd $(1)/src && (for f in $(SIM_MODELS); do echo $$f; done; \
-	  $(SIM_JSON) 'print("\n".join(d["files"] + d["bench"]["files"]))') > ../bench.f
+	  $(TRACE_JSON) 'print("\n".join(d["files"] + d["bench"]["files"]))') > ../bench.f
 	cd $(1)/src && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TRACE_THREADS) --build-jobs $(TRACE_THREADS) \
-	  --top-module $$($(SIM_JSON) 'print(d["bench"]["top"])') -f ../bench.f --Mdir ../obj -o bench \
+	  --top-module $$($(TRACE_JSON) 'print(d["bench"]["top"])') -f ../bench.f --Mdir ../obj -o bench \
 	  > ../build.log 2>&1 || (tail -n 20 ../build.log; exit 1)
 endef
 
 $(TRACE_DIR)/base/commit: FORCE
 	@mkdir -p $(dir $@)
-	@git rev-parse --verify '$(TRACE_BASE)^{commit}' > $@.new
+	@{ git rev-parse --verify '$(TRACE_BASE)^{commit}'; echo '$(TRACE_BASE_PATCHES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TRACE_DIR)/base/obj/bench: $(TRACE_DIR)/base/commit
 	rm -rf $(TRACE_DIR)/base/src $(TRACE_DIR)/base/obj
 	mkdir -p $(TRACE_DIR)/base/src
-	git archive $$(cat $<) design.json rtl tb model | tar -x -C $(TRACE_DIR)/base/src
+	git archive $$(head -n 1 $<) design.json rtl tb model $(TRACE_BASE_PATCHES) | tar -x -C $(TRACE_DIR)/base/src
+	for patch in $(TRACE_BASE_PATCHES); do \
+	  patch -d $(TRACE_DIR)/base/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(TRACE_DIR)/base/src/$$patch || exit 1; \
+	done
 	$(call trace_bench,$(TRACE_DIR)/base)
 
-port_traces: $(TRACE_DIR)/base/obj/bench
+port_traces: $(TRACE_DIR)/base/obj/bench $(BENCH_DESIGN)
 	rm -rf $(TRACE_DIR)/new/src
 	mkdir -p $(TRACE_DIR)/new/src
-	cp -r design.json rtl tb model $(TRACE_DIR)/new/src
+	cp -r $(BENCH_SRC)/design.json $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_SRC)/model $(TRACE_DIR)/new/src
 	$(call trace_bench,$(TRACE_DIR)/new)
 	$(PYTHON) scripts/port_traces.py --base-bench $< --bench $(TRACE_DIR)/new/obj/bench \
 	  --design $(TRACE_DIR)/new/src/design.json --out $(TRACE_DIR)/compare --jobs $(TRACE_THREADS) $(TRACE_FLAGS)
