@@ -105,9 +105,12 @@ MUTANT_DIR ?= build/signoff/$(LEVEL)/mutants
 CAUGHT_MUTANT = $(shell awk -F, '$$3 == "caught" { print $$1; exit }' $(MUTANT_DIR)/mutants.csv)
 SIGNOFF_CHECKS += mutant_ports
 
+# survivors that change a transfer and are listed as misses in signoff/pending (rows mutant_ports_N)
+MUTANT_LISTED = $(shell sed -n 's/^mutant_ports_\([0-9][0-9]*\) .*/\1/p' signoff/pending)
+
 mutant_ports: $(BENCH_DESIGN)
 	$(PYTHON) scripts/mutant_ports.py --mutants $(MUTANT_DIR) --report $(MUTANT_DIR)/../report.json \
-	  --design $(BENCH_DESIGN) --out build/mutant_ports
+	  --design $(BENCH_DESIGN) --out build/mutant_ports --listed $(MUTANT_LISTED)
 
 mutant_ports_bad: $(BENCH_DESIGN)
 	test -n "$(CAUGHT_MUTANT)"

@@ -15,6 +15,8 @@ parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", required=True)
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=300)
+parser.add_argument("--listed", nargs="*", type=int, default=[],
+                    help="mutants listed as misses, whose change at the ports is reported and must still be seen")
 args = parser.parse_args()
 
 
@@ -152,9 +154,17 @@ for number in numbers:
     timing = sum(1 for row in rows if row[0] == number and row[3].startswith("same transfers"))
     print(f"mutant {number}: ports same on {same} of {len(plusargs)} runs, same transfers in other cycles on {timing}")
 print(f"details in {summary}")
-if changed:
-    print(f"MUTANT PORTS FAIL: mutants {sorted(changed)} change what the ports transfer")
+listed = set(args.listed)
+if changed - listed:
+    print(f"MUTANT PORTS FAIL: mutants {sorted(changed - listed)} change what the ports transfer")
+    sys.exit(1)
+if listed - changed:
+    print(f"MUTANT PORTS FAIL: listed mutants {sorted(listed - changed)} no longer change a transfer or were not run")
     sys.exit(1)
 if timing_only:
     print(f"mutants {sorted(timing_only)} move transfers to other cycles")
+if listed:
+    print(f"MUTANT PORTS OPEN: listed mutants {sorted(listed)} change what the ports transfer, and the other "
+          f"{len(numbers) - len(listed)} change no transfer on {len(plusargs)} runs")
+    sys.exit(0)
 print(f"MUTANT PORTS PASS: {len(numbers)} mutants change no transfer at the ports on {len(plusargs)} runs")
