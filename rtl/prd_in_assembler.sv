@@ -82,7 +82,8 @@ module prd_in_assembler (
           error = s_tlast;
         end
         READ: begin
-          begin_first = s_tuser && !s_tlast;
+          // a tuser beat starts the new sector's first read whatever its tlast
+          begin_first = s_tuser;
           error = s_tuser || (s_tlast != at_last);
           take_beat = !error;
           take_last = !error && at_last;
