@@ -84,3 +84,29 @@ sim_run = poppy sim -f $(1) $(addprefix --top ,$(2)) --seed $(3) --threads $(SIM
 
 # last line of a run's log, without the simulator's own notes
 sim_last_line = grep -v '^poppy: ' $(1) | tail -n 1
+
+# mixed sector span orders
+MIXED_LANES := 2 3 4
+MIXED_ORDERS := long_first long_last random,seed=1 random,seed=2 random,seed=3 random,seed=4 random,seed=5 random,seed=6
+MIXED_DIR := $(SIM_DIR)/mixed_orders
+
+.PHONY: bench-mixed-orders
+
+bench-mixed-orders: sim-files
+	@mkdir -p $(MIXED_DIR)
+	@status=0; \
+	for lanes in $(MIXED_LANES); do \
+	  printf 'module prd_tb_lanes;\n  defparam %s.dut.LANES = %s;\nendmodule\n' $(BENCH_TOP) $$lanes > $(MIXED_DIR)/lanes$$lanes.sv; \
+	  for order in $(MIXED_ORDERS); do \
+	    case $$order in \
+	      random,seed=*) seed=$${order#random,seed=}; args="+seed=$$seed" ;; \
+	      *) seed=1; args="+mixed_order=$$order" ;; \
+	    esac; \
+	    log=$(MIXED_DIR)/lanes$$lanes,$$order.log; \
+	    $(call sim_run,$(SIM_DIR)/bench.f $(MIXED_DIR)/lanes$$lanes.sv,$(BENCH_TOP) prd_tb_lanes,$$seed,+test=mixed_spans $$args,$$log); rc=$$?; \
+	    last=$$($(call sim_last_line,$$log)); \
+	    if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then result=FAIL; status=1; else result=PASS; fi; \
+	    printf 'lanes %s  %-14s %s  %s\n' $$lanes $$order $$result "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  done; \
+	done; \
+	exit $$status
