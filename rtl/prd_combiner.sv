@@ -95,7 +95,6 @@ module prd_combiner
   assign eligible = piece_valid & ~piece_grant;
   assign room = (job_count + JOB_COUNT_BITS'(cap_valid)) < JOB_COUNT_BITS'(JOBS);
   assign take = pick_valid & room;
-  assign incoming = piece[pick];
 
   always_comb begin
     pick = '0;
@@ -105,6 +104,48 @@ module prd_combiner
         pick = LANE_BITS'((int'(turn) + k) % LANES);
         pick_valid = 1'b1;
       end
+    end
+  end
+
+  // With four lanes the pieces of the lowest row on offer are taken from every lane in one
+  // cycle, as one piece, because the short spans of a row come from several lanes and one piece
+  // a cycle would bound them. The pieces own disjoint columns and carry the same pins.
+  logic [LANES-1:0] taken;
+  logic [LANES-1:0] taken_last;
+
+  if (LANES > 3) begin : g_gather
+    // the lowest row goes first, so that the later pieces of a row can gather behind it
+    always_comb begin
+      for (int p = 0; p < LANES; p++) begin
+        taken[p] = eligible[p];
+        for (int j = 0; j < LANES; j++) begin
+          if (eligible[j] & (piece[j].row < piece[p].row)) begin
+            taken[p] = 1'b0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      incoming = '0;
+      taken_last = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (taken[j]) begin
+          incoming.row = incoming.row | piece[j].row;
+          incoming.flag = incoming.flag | piece[j].flag;
+          incoming.own = incoming.own | piece[j].own;
+          incoming.value = incoming.value | (piece[j].value & (piece[j].own | piece[j].flag));
+          incoming.last = incoming.last | piece[j].last;
+          taken_last[j] = piece[j].last;
+        end
+      end
+    end
+  end else begin : g_single
+    always_comb begin
+      taken = '0;
+      taken[pick] = 1'b1;
+      taken_last = '0;
+      incoming = piece[pick];
     end
   end
 
@@ -126,7 +167,7 @@ module prd_combiner
       piece_grant <= '0;
       cap_valid <= take;
       if (take) begin
-        piece_grant[pick] <= 1'b1;
+        piece_grant <= taken;
         turn <= (int'(pick) == LANES - 1) ? '0 : pick + 1'b1;
       end
     end
@@ -282,6 +323,43 @@ module prd_combiner
     row_open <= open;
   end
 
+  // lanes whose span ends with the job, one lane unless pieces were taken together
+  logic [LANES-1:0] head_done;
+
+  if (LANES > 3) begin : g_done
+    logic [LANES-1:0] cap_done;
+    logic [LANES-1:0] job_done [JOBS];
+
+    always_ff @(posedge cap_clk) begin
+      cap_done <= taken_last;
+    end
+
+    for (genvar j = 0; j < JOBS; j++) begin : g_slot
+      logic             slot_clk;
+      logic [LANES-1:0] done;
+
+      prd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clock_on & job_push & (job_wr == JOB_BITS'(j))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        done <= cap_done;
+      end
+
+      assign job_done[j] = done;
+    end
+
+    assign head_done = job_done[job_rd];
+  end else begin : g_lane_done
+    always_comb begin
+      head_done = '0;
+      head_done[job_head.lane] = 1'b1;
+    end
+  end
+
   // writes leave in order, and a span is done once its last piece has left
   assign job_head = job_mem[job_rd];
   assign mask_req = (job_count != '0) & job_head.write;
@@ -314,7 +392,7 @@ module prd_combiner
       job_count <= job_count + JOB_COUNT_BITS'(job_push) - JOB_COUNT_BITS'(job_pop);
       span_done <= '0;
       if (job_pop & job_head.last) begin
-        span_done[job_head.lane] <= 1'b1;
+        span_done <= head_done;
       end
     end
   end

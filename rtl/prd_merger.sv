@@ -1,4 +1,6 @@
-module prd_merger (
+module prd_merger #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
@@ -8,10 +10,14 @@ module prd_merger (
   input  logic        row_open,
   output logic [11:0] read_next,
   output logic        mask_req,
+  output logic        behind,
   output logic [10:0] mask_row,
   input  logic        mask_grant,
   input  logic        mask_rvalid,
   input  logic [35:0] mask_rdata,
+  input  logic        write_grant,
+  input  logic [10:0] write_row,
+  input  logic [35:0] write_data,
   output logic [31:0] m_tdata,
   output logic        m_tvalid,
   output logic        m_tlast,
@@ -63,6 +69,11 @@ module prd_merger (
   logic        push;
   logic        below;
   logic [11:0] read_ahead;
+  logic        fill;
+  logic [35:0] fill_word;
+  logic        slot_free;
+  logic        kept_hit;
+  logic        kept_go;
 
   // Rows below an earlier bound stay finished, so the window may lag it by a cycle. A read is
   // also held back while the combiner has an open row up to the row after read_next, which it
@@ -70,10 +81,93 @@ module prd_merger (
   logic        settled_all;
 
   assign settled_all = bound_row >= rows_q;
-  assign mask_req = running & below & ((reads_held < 3'd4) | (settled_all & ((reads_held < 3'(BUFFERED)) | push)));
+  assign slot_free = (reads_held < 3'd4) | (settled_all & ((reads_held < 3'(BUFFERED)) | push));
+  assign mask_req = running & below & slot_free & ~kept_hit;
   assign mask_row = read_row[10:0];
   assign read_go = mask_req & mask_grant;
-  assign read_ahead = read_go ? read_next : read_row;
+  assign read_ahead = (read_go | kept_go) ? read_next : read_row;
+
+  // written rows
+  // With four lanes the mask port is short of turns on rows of short spans, which take a scan
+  // read, a write and a merger read each. A row written within eight rows of the next one to
+  // read is therefore kept from the write, and taken from there instead of the port, once no
+  // read of the port is still on its way. Every row is written at most once in a rerun, so a
+  // kept row is final.
+  if (LANES > 3) begin : g_kept
+    localparam int KEPT = 8;
+
+    logic [KEPT-1:0] kept_valid;
+    logic [10:0]     kept_row  [KEPT];
+    logic [35:0]     kept_word [KEPT];
+    logic [11:0]     write_ahead;
+    logic            keep;
+    logic [2:0]      read_slot;
+    logic [2:0]      write_slot;
+
+    assign write_ahead = {1'b0, write_row} - read_row;
+    assign keep = running & write_grant & ({1'b0, write_row} >= read_row) & (write_ahead < 12'(KEPT));
+    assign read_slot = read_row[2:0];
+    assign write_slot = write_row[2:0];
+    assign kept_hit = kept_valid[read_slot] & (kept_row[read_slot] == read_row[10:0]);
+    assign kept_go = running & below & slot_free & kept_hit & (reads_held == fifo_count);
+    assign fill = mask_rvalid | kept_go;
+    assign fill_word = kept_go ? kept_word[read_slot] : mask_rdata;
+
+    always_ff @(posedge gated_clk) begin
+      if (unit_rst) begin
+        kept_valid <= '0;
+      end else if (start) begin
+        kept_valid <= '0;
+      end else begin
+        for (int k = 0; k < KEPT; k++) begin
+          if (keep & (write_slot == 3'(k))) begin
+            kept_valid[k] <= 1'b1;
+          end else if (kept_go & (read_slot == 3'(k))) begin
+            kept_valid[k] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    for (genvar k = 0; k < KEPT; k++) begin : g_slot
+      logic        kept_clk;
+      logic [10:0] row;
+      logic [35:0] word;
+
+      prd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clock_on & keep & (write_slot == 3'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (kept_clk)
+      );
+
+      always_ff @(posedge kept_clk) begin
+        row <= write_row;
+        word <= write_data;
+      end
+
+      assign kept_row[k] = row;
+      assign kept_word[k] = word;
+    end
+
+    // Far behind the bound, the merger would miss every write it could keep, so it asks the
+    // port to serve it ahead of the scan until it is close again.
+    always_ff @(posedge gated_clk) begin
+      if (unit_rst) begin
+        behind <= 1'b0;
+      end else if (start) begin
+        behind <= 1'b0;
+      end else begin
+        behind <= bound_row > read_ahead + 12'(KEPT / 2);
+      end
+    end
+  end else begin : g_read
+    assign behind = 1'b0;
+    assign kept_hit = 1'b0;
+    assign kept_go = 1'b0;
+    assign fill = mask_rvalid;
+    assign fill_word = mask_rdata;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
@@ -94,17 +188,17 @@ module prd_merger (
       if (done) begin
         running <= 1'b0;
       end
-      if (read_go) begin
+      if (read_go | kept_go) begin
         read_row <= read_next;
       end
-      reads_held <= reads_held + 3'(read_go) - 3'(push);
-      if (mask_rvalid) begin
+      reads_held <= reads_held + 3'(read_go | kept_go) - 3'(push);
+      if (fill) begin
         fifo_wr <= slot_after(fifo_wr);
       end
       if (push) begin
         fifo_rd <= slot_after(fifo_rd);
       end
-      fifo_count <= fifo_count + 3'(mask_rvalid) - 3'(push);
+      fifo_count <= fifo_count + 3'(fill) - 3'(push);
     end
   end
 
@@ -128,13 +222,13 @@ module prd_merger (
 
     prd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clock_on & mask_rvalid & (fifo_wr == 3'(b))),
+      .enable      (clock_on & fill & (fifo_wr == 3'(b))),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
 
     always_ff @(posedge buffer_clk) begin
-      word <= mask_rdata;
+      word <= fill_word;
     end
 
     assign row_fifo[b] = word;

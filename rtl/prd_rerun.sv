@@ -6,7 +6,7 @@ module prd_rerun
   parameter int SPANS = 10,
   parameter int TASKS = 6,
   parameter int PIECES = 6,
-  parameter int SAMPLE_ROWS = 3,
+  parameter int SAMPLE_ROWS = (LANES > 3) ? 4 : 3,
   parameter int ENTRIES = 10 * LANES + 1
 ) (
   input  logic             clk,
@@ -42,6 +42,9 @@ module prd_rerun
   logic             look_rvalid;
   logic [LANES-1:0] span_valid;
   span_t            span;
+  span_t            span_second;
+  logic [LANES-1:0] span_which;
+  logic             long_clear;
   logic [LANES-1:0] place_done;
   logic [LANES-1:0] span_done;
   logic [10:0]      lane_oldest [LANES];
@@ -72,6 +75,9 @@ module prd_rerun
     .look_rvalid  (look_rvalid),
     .span_valid   (span_valid),
     .span         (span),
+    .span_second  (span_second),
+    .span_which   (span_which),
+    .long_clear   (long_clear),
     .place_done   (place_done),
     .span_done    (span_done),
     .lane_oldest  (lane_oldest),
@@ -111,6 +117,14 @@ module prd_rerun
     logic [15:0]       flush_pos;
     logic [50:0]       flush_bits;
     logic              spans_held;
+    span_t             lane_span;
+
+    // with four lanes a span can come on either of the scheduler's two buses
+    if (LANES > 3) begin : g_bus
+      assign lane_span = span_which[i] ? span_second : span;
+    end else begin : g_one_bus
+      assign lane_span = span;
+    end
 
     prd_fetch #(
       .PLACES      (PLACES),
@@ -127,7 +141,7 @@ module prd_rerun
       .reads            (reads),
       .threshold        (threshold),
       .span_valid       (span_valid[i]),
-      .span             (span),
+      .span             (lane_span),
       .span_done        (span_done[i]),
       .place_done       (place_done[i]),
       .oldest_row       (lane_oldest[i]),
@@ -244,11 +258,14 @@ module prd_rerun
 
   // output merger
   logic        merge_req;
+  logic        merge_behind;
   logic [10:0] merge_row;
   logic        merge_grant;
   logic        merge_rvalid;
 
-  prd_merger u_merger (
+  prd_merger #(
+    .LANES (LANES)
+  ) u_merger (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
     .scan_en     (scan_en),
@@ -258,10 +275,14 @@ module prd_rerun
     .row_open    (row_open),
     .read_next   (merge_next),
     .mask_req    (merge_req),
+    .behind      (merge_behind),
     .mask_row    (merge_row),
     .mask_grant  (merge_grant),
     .mask_rvalid (merge_rvalid),
     .mask_rdata  (mem_rdata[2][35:0]),
+    .write_grant (write_grant),
+    .write_row   (write_row),
+    .write_data  (write_data),
     .m_tdata     (m_tdata),
     .m_tvalid    (m_tvalid),
     .m_tlast     (m_tlast),
@@ -276,7 +297,9 @@ module prd_rerun
   logic [10:0] mask_addr;
   logic [38:0] mask_wdata;
 
-  prd_rerun_mask_arbiter u_mask_arbiter (
+  prd_rerun_mask_arbiter #(
+    .LANES (LANES)
+  ) u_mask_arbiter (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
     .scan_en      (scan_en),
@@ -292,6 +315,8 @@ module prd_rerun
     .write_data   (write_data),
     .write_grant  (write_grant),
     .merge_req    (merge_req),
+    .merge_behind (merge_behind),
+    .long_clear   (long_clear),
     .merge_row    (merge_row),
     .merge_grant  (merge_grant),
     .merge_rvalid (merge_rvalid),

@@ -1,4 +1,6 @@
-module prd_rerun_mask_arbiter (
+module prd_rerun_mask_arbiter #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
@@ -14,6 +16,8 @@ module prd_rerun_mask_arbiter (
   input  logic [35:0] write_data,
   output logic        write_grant,
   input  logic        merge_req,
+  input  logic        merge_behind,
+  input  logic        long_clear,
   input  logic [10:0] merge_row,
   output logic        merge_grant,
   output logic        merge_rvalid,
@@ -64,14 +68,33 @@ module prd_rerun_mask_arbiter (
   assign borrow = spans_listed & (lent != 5'(LENT_MAX)) & turn & request[0] & request[2];
   assign repay = grant[2] & ~request[0] & (lent != '0);
 
-  always_comb begin
-    grant = '0;
-    if (request[1]) begin
-      grant = 3'b010;
-    end else if (request[0] & (~turn | ~request[2] | borrow)) begin
-      grant = 3'b001;
-    end else if (request[2]) begin
-      grant = 3'b100;
+  // On a long run of short spans with four lanes the port is short of turns, and the merger
+  // can save its reads only while it keeps close to the bound (prd_merger). A merger far behind
+  // therefore goes ahead of the scan once no lane has held a long span for a while. A long span
+  // would hold the bound and throw it back again, and catching up costs the scan its turns.
+  if (LANES > 3) begin : g_behind
+    always_comb begin
+      grant = '0;
+      if (request[1]) begin
+        grant = 3'b010;
+      end else if (request[2] & merge_behind & long_clear) begin
+        grant = 3'b100;
+      end else if (request[0] & (~turn | ~request[2] | borrow)) begin
+        grant = 3'b001;
+      end else if (request[2]) begin
+        grant = 3'b100;
+      end
+    end
+  end else begin : g_turns
+    always_comb begin
+      grant = '0;
+      if (request[1]) begin
+        grant = 3'b010;
+      end else if (request[0] & (~turn | ~request[2] | borrow)) begin
+        grant = 3'b001;
+      end else if (request[2]) begin
+        grant = 3'b100;
+      end
     end
   end
 

@@ -50,6 +50,40 @@ module prd_rerun_row_arbiter #(
     end
   end
 
+  // With four lanes the lowest row asked for is read first, for every lane that asks for it.
+  // The lanes' short spans share rows, and one lane a read would bound them.
+  logic [LANES-1:0] taken;
+  logic [10:0]      taken_row;
+
+  if (LANES > 3) begin : g_share
+    always_comb begin
+      for (int p = 0; p < LANES; p++) begin
+        taken[p] = eligible[p];
+        for (int j = 0; j < LANES; j++) begin
+          if (eligible[j] & (req_row[j] < req_row[p])) begin
+            taken[p] = 1'b0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      taken_row = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (taken[j]) begin
+          taken_row = taken_row | req_row[j];
+        end
+      end
+    end
+  end else begin : g_single
+    always_comb begin
+      taken = '0;
+      taken[pick] = pick_valid;
+    end
+
+    assign taken_row = req_row[pick];
+  end
+
   // read data reaches the lanes three cycles after the grant is seen
   logic [LANES-1:0] pipe [3];
 
@@ -76,10 +110,9 @@ module prd_rerun_row_arbiter #(
       if (finish) begin
         running <= 1'b0;
       end
-      grant <= '0;
       row_ce <= pick_valid;
+      grant <= taken;
       if (pick_valid) begin
-        grant[pick] <= 1'b1;
         turn <= (int'(pick) == LANES - 1) ? '0 : pick + 1'b1;
       end
       pipe[0] <= grant;
@@ -89,7 +122,7 @@ module prd_rerun_row_arbiter #(
   end
 
   always_ff @(posedge gated_clk) begin
-    row_addr <= req_row[pick];
+    row_addr <= taken_row;
   end
 
 endmodule

@@ -23,6 +23,9 @@ module prd_scheduler
   input  logic             look_rvalid,
   output logic [LANES-1:0] span_valid,
   output span_t            span,
+  output span_t            span_second,
+  output logic [LANES-1:0] span_which,
+  output logic             long_clear,
   input  logic [LANES-1:0] place_done,
   input  logic [LANES-1:0] span_done,
   input  logic [10:0]      lane_oldest [LANES],
@@ -169,6 +172,14 @@ module prd_scheduler
   logic        restart_hit;
   logic [4:0]  restart_col;
   logic [3:0]  restart_window;
+  logic [17:0] end_rest;
+  logic [4:0]  end_second_col;
+  logic        end_third;
+  logic [17:0] after_second;
+  logic [17:0] restart_second_live;
+  logic        restart_second_hit;
+  logic [4:0]  restart_second_col;
+  logic [3:0]  restart_second_window;
 
   assign head = (fifo_rd == 3'd4) ? row_fifo[4] : row_fifo[{1'b0, fifo_rd[1:0]}];
   assign head_valid = fifo_count != 3'd0;
@@ -207,12 +218,22 @@ module prd_scheduler
   assign window = ext_value[start_col +: 4];
 
   // a start after the last end of the row opens the next span in the same cycle
-  assign end_more = |(end_live & (end_live - 18'd1));
+  assign end_rest = end_live & (end_live - 18'd1);
+  assign end_more = |end_rest;
   assign after_mask = 18'h3fffe << end_col;
   assign restart_live = start_event & after_mask;
   assign restart_hit = |restart_live;
   assign restart_col = lowest(restart_live);
   assign restart_window = ext_value[restart_col +: 4];
+
+  // the second end of the row and the start after it, for two spans in one cycle
+  assign end_second_col = lowest(end_rest);
+  assign end_third = |(end_rest & (end_rest - 18'd1));
+  assign after_second = 18'h3fffe << end_second_col;
+  assign restart_second_live = start_event & after_second;
+  assign restart_second_hit = |restart_second_live;
+  assign restart_second_col = lowest(restart_second_live);
+  assign restart_second_window = ext_value[restart_second_col +: 4];
 
   // scan state
   logic [11:0] scan_row;
@@ -225,12 +246,21 @@ module prd_scheduler
   span_t       new_span;
   span_t       restart_span;
   span_t       close_span;
+  span_t       final_span;
+  span_t       second_span;
+  span_t       after_span;
+  span_t       open_next;
+  logic        open_next_hit;
+  logic [4:0]  scan_next_col;
   logic        scan_rows_left;
   logic        scan_step;
   logic        emit;
+  logic        emit_second;
   logic        drop;
   logic        final_step;
   logic        hand;
+  logic        hand_second;
+  logic        queue_room;
   logic        open_after;
 
   always_comb begin
@@ -260,19 +290,65 @@ module prd_scheduler
     close_span.sector_end = (scan_row == rows_q - 12'd1) & (end_col == 5'd17);
   end
 
+  always_comb begin
+    final_span = open_span;
+    final_span.last_row = 11'(rows_q - 12'd1);
+    final_span.last_col = 5'd17;
+    final_span.sector_end = 1'b1;
+  end
+
+  always_comb begin
+    second_span = restart_span;
+    second_span.last_row = scan_row[10:0];
+    second_span.last_col = end_second_col;
+    second_span.sector_end = (scan_row == rows_q - 12'd1) & (end_second_col == 5'd17);
+  end
+
+  always_comb begin
+    after_span = open_span;
+    after_span.first_row = scan_row[10:0];
+    after_span.first_col = restart_second_col;
+    after_span.first_pos = base_pos + 16'(restart_second_col);
+    after_span.start_state = {restart_second_window[0], restart_second_window[1], restart_second_window[2],
+                              restart_second_window[3]};
+    after_span.all_valid = 1'b0;
+    after_span.sector_end = 1'b0;
+  end
+
   // the first span opens at position 0 and is dropped if positions 0 to 3 are all pinned
   assign drop = (scan_row == 12'd0) & (end_col == 5'd3);
   assign scan_rows_left = scan_row != rows_q;
 
-  // a span can close in the cycle that the pending one is handed, and the row is left with its
-  // last span end
-  assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & pend_valid & ~hand);
-  assign emit = scan_step & end_hit & ~drop;
-  assign pop = scan_step & ~end_more;
-  assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & pend_valid);
+  // With four lanes the scan closes up to two spans a cycle into a queue of found spans. It
+  // goes on while the queue holds two or fewer, so it does not wait for this cycle's hand-off.
+  if (LANES > 3) begin : g_scan_two
+    logic take_two;
+
+    assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & ~queue_room);
+    assign take_two = scan_step & end_hit & ~drop & end_more;
+    assign emit = scan_step & end_hit & ~drop;
+    assign emit_second = take_two;
+    assign pop = scan_step & (take_two ? ~end_third : ~end_more);
+    assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & ~queue_room);
+    assign scan_next_col = (take_two ? end_second_col : end_col) + 5'd1;
+    assign open_next_hit = take_two ? restart_second_hit : (end_hit ? restart_hit : start_hit);
+    assign open_next = take_two ? after_span : (end_hit ? restart_span : new_span);
+    assign open_after = take_two ? restart_second_hit : (end_hit ? restart_hit : (open_valid | start_hit));
+  end else begin : g_scan_one
+    // a span can close in the cycle that the pending one is handed, and the row is left with its
+    // last span end
+    assign scan_step = running & ~scan_done & scan_rows_left & head_valid & ~(end_hit & ~drop & pend_valid & ~hand);
+    assign emit = scan_step & end_hit & ~drop;
+    assign emit_second = 1'b0;
+    assign pop = scan_step & ~end_more;
+    assign final_step = running & ~scan_done & ~scan_rows_left & ~(open_valid & pend_valid);
+    assign scan_next_col = end_col + 5'd1;
+    assign open_next_hit = end_hit ? restart_hit : start_hit;
+    assign open_next = end_hit ? restart_span : new_span;
+    assign open_after = end_hit ? restart_hit : (open_valid | start_hit);
+  end
 
   // Once the rows left are known to be wholly pinned and no span is open, the scan ends at once.
-  assign open_after = end_hit ? restart_hit : (open_valid | start_hit);
   assign tail_skip = pop & ~open_after & (scan_row + 12'd1 >= tail_first);
 
   always_ff @(posedge gated_clk) begin
@@ -281,37 +357,26 @@ module prd_scheduler
       scan_col <= '0;
       scan_done <= 1'b0;
       open_valid <= 1'b0;
-      pend_valid <= 1'b0;
     end else if (start) begin
       scan_row <= '0;
       scan_col <= '0;
       scan_done <= 1'b0;
       open_valid <= 1'b1;
-      pend_valid <= 1'b0;
     end else begin
-      if (hand) begin
-        pend_valid <= 1'b0;
-      end
       if (scan_step & end_hit) begin
         open_valid <= 1'b0;
-        scan_col <= end_col + 5'd1;
-      end
-      if (emit) begin
-        pend_valid <= 1'b1;
+        scan_col <= scan_next_col;
       end
       if (pop) begin
         scan_row <= tail_skip ? rows_q : scan_row + 12'd1;
         scan_col <= '0;
       end
-      if (pop & (end_hit ? restart_hit : start_hit)) begin
+      if (pop & open_next_hit) begin
         open_valid <= 1'b1;
       end
       if (final_step) begin
         scan_done <= 1'b1;
         open_valid <= 1'b0;
-      end
-      if (final_step & open_valid) begin
-        pend_valid <= 1'b1;
       end
     end
   end
@@ -364,8 +429,7 @@ module prd_scheduler
   logic open_load;
   logic pend_load;
 
-  assign open_load = pop & (end_hit ? restart_hit : start_hit);
-  assign pend_load = emit | (final_step & open_valid);
+  assign open_load = pop & open_next_hit;
 
   prd_clock_gate u_row_gate (
     .clk         (clk),
@@ -404,22 +468,118 @@ module prd_scheduler
     if (start) begin
       open_span <= '0;
       open_span.all_valid <= 1'b1;
-    end else if (end_hit) begin
-      open_span <= restart_span;
     end else begin
-      open_span <= new_span;
+      open_span <= open_next;
     end
   end
 
-  always_ff @(posedge pend_clk) begin
-    if (final_step & open_valid) begin
-      pend_span <= open_span;
-      pend_span.last_row <= 11'(rows_q - 12'd1);
-      pend_span.last_col <= 5'd17;
-      pend_span.sector_end <= 1'b1;
-    end else begin
-      pend_span <= close_span;
+  // found spans
+  // The oldest found span that is not yet handed is pend_span. With four lanes it heads a queue
+  // of four, from which up to two spans are handed a cycle.
+  logic             second_valid;
+  span_t            pend_second;
+  logic [LANES-1:0] choice_second;
+  logic             free_second;
+
+  if (LANES > 3) begin : g_queue
+    localparam int QUEUE = 4;
+
+    span_t      queue [QUEUE];
+    span_t      queue_next [QUEUE];
+    span_t      stored [1:QUEUE-1];
+    span_t      found;
+    logic [2:0] queue_count;
+    logic [2:0] kept;
+    logic [1:0] pops;
+    logic [1:0] pushes;
+    logic       final_push;
+
+    assign final_push = final_step & open_valid;
+    assign pops = 2'(hand) + 2'(hand_second);
+    assign pushes = 2'(emit) + 2'(emit_second) + 2'(final_push);
+    assign kept = queue_count - 3'(pops);
+    assign found = final_push ? final_span : close_span;
+
+    // the spans left move down by the number handed, and new ones follow them
+    always_comb begin
+      for (int i = 0; i < QUEUE; i++) begin
+        queue_next[i] = queue[i];
+        if ((3'(i) < kept) & (pops == 2'd1)) begin
+          queue_next[i] = queue[(i + 1) % QUEUE];
+        end else if ((3'(i) < kept) & (pops == 2'd2)) begin
+          queue_next[i] = queue[(i + 2) % QUEUE];
+        end else if (3'(i) < kept) begin
+          queue_next[i] = queue[i];
+        end else if (3'(i) == kept) begin
+          queue_next[i] = found;
+        end else if (3'(i) == kept + 3'd1) begin
+          queue_next[i] = second_span;
+        end
+      end
     end
+
+    always_ff @(posedge gated_clk) begin
+      if (unit_rst) begin
+        queue_count <= '0;
+      end else if (start) begin
+        queue_count <= '0;
+      end else begin
+        queue_count <= kept + 3'(pushes);
+      end
+    end
+
+    assign pend_load = hand | emit | final_push;
+
+    always_ff @(posedge pend_clk) begin
+      pend_span <= queue_next[0];
+      for (int i = 1; i < QUEUE; i++) begin
+        stored[i] <= queue_next[i];
+      end
+    end
+
+    always_comb begin
+      queue[0] = pend_span;
+      for (int i = 1; i < QUEUE; i++) begin
+        queue[i] = stored[i];
+      end
+    end
+
+    assign pend_valid = queue_count != '0;
+    assign second_valid = queue_count > 3'd1;
+    assign pend_second = queue[1];
+    assign queue_room = queue_count < 3'd3;
+  end else begin : g_pending
+    assign pend_load = emit | (final_step & open_valid);
+
+    always_ff @(posedge gated_clk) begin
+      if (unit_rst) begin
+        pend_valid <= 1'b0;
+      end else if (start) begin
+        pend_valid <= 1'b0;
+      end else begin
+        if (hand) begin
+          pend_valid <= 1'b0;
+        end
+        if (emit) begin
+          pend_valid <= 1'b1;
+        end
+        if (final_step & open_valid) begin
+          pend_valid <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge pend_clk) begin
+      if (final_step & open_valid) begin
+        pend_span <= final_span;
+      end else begin
+        pend_span <= close_span;
+      end
+    end
+
+    assign second_valid = 1'b0;
+    assign pend_second = '0;
+    assign queue_room = 1'b0;
   end
 
   // hand-off, least loaded lane first, counting a place or list entry that frees in this cycle as free
@@ -465,6 +625,27 @@ module prd_scheduler
         lane_free = 1'b1;
       end
     end
+  end
+
+  // cycles since a lane last held a long span, for the mask port's turns
+  if (LANES > 3) begin : g_long_clear
+    localparam int CLEAR_CYCLES = 512;
+
+    logic [9:0] clear_count;
+
+    always_ff @(posedge gated_clk) begin
+      if (unit_rst) begin
+        clear_count <= '0;
+      end else if (start | (|lane_long)) begin
+        clear_count <= '0;
+      end else if (clear_count != 10'(CLEAR_CYCLES)) begin
+        clear_count <= clear_count + 10'd1;
+      end
+    end
+
+    assign long_clear = clear_count == 10'(CLEAR_CYCLES);
+  end else begin : g_long_held
+    assign long_clear = 1'b0;
   end
 
   // places to be released until the lane's last long span has left its place
@@ -516,6 +697,81 @@ module prd_scheduler
   assign room = reserve_left + (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) <= RESERVE_BITS'(ENTRIES - 1);
   assign hand = pend_valid & lane_free & room;
 
+  // second hand-off
+  // With four lanes the next found span goes out in the same cycle to the least loaded of the
+  // other lanes, when neither span is long and the reserve holds both.
+  logic [LANES-1:0]        given;
+  logic [RESERVE_BITS-1:0] reserve_added;
+
+  if (LANES > 3) begin : g_hand_two
+    logic [10:0] second_built;
+    logic        second_two;
+    logic        second_long;
+    logic        room_second;
+
+    assign second_long = (pend_second.last_row - pend_second.first_row) >= 11'(LONG_ROWS);
+    assign second_built = (~pend_second.sector_end & (pend_second.last_col < 5'd4)) ? pend_second.last_row - 11'd1
+                                                                                    : pend_second.last_row;
+    assign second_two = second_built != pend_second.first_row;
+    assign room_second = reserve_left + (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1))
+                         + (second_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) <= RESERVE_BITS'(ENTRIES - 1);
+
+    always_comb begin
+      logic [COUNT_BITS:0] least;
+      logic [COUNT_BITS:0] load;
+      choice_second = '0;
+      free_second = 1'b0;
+      least = {1'b1, COUNT_BITS'(PLACES)};
+      for (int i = 0; i < LANES; i++) begin
+        load = {lane_long[i], lane_count[i] - COUNT_BITS'(place_done[i])};
+        if ((load < least) & ~choice[i]
+            & (lane_count[i] - COUNT_BITS'(place_done[i]) < COUNT_BITS'(PLACES))
+            & (list_count[i] - LIST_COUNT_BITS'(span_done[i]) < LIST_COUNT_BITS'(SPANS))) begin
+          least = load;
+          choice_second = '0;
+          choice_second[i] = 1'b1;
+          free_second = 1'b1;
+        end
+      end
+    end
+
+    assign hand_second = hand & second_valid & ~pend_long & ~second_long & free_second & room_second;
+    assign given = (hand ? choice : '0) | (hand_second ? choice_second : '0);
+    assign reserve_added = (hand ? (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) : '0)
+                           + (hand_second ? (second_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) : '0);
+
+    logic second_clk;
+
+    prd_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (clock_on & hand_second),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      span_second <= pend_second;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (unit_rst) begin
+        span_which <= '0;
+      end else if (start) begin
+        span_which <= '0;
+      end else begin
+        span_which <= hand_second ? choice_second : '0;
+      end
+    end
+  end else begin : g_hand_one
+    assign choice_second = '0;
+    assign free_second = 1'b0;
+    assign hand_second = 1'b0;
+    assign given = hand ? choice : '0;
+    assign reserve_added = hand ? (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) : '0;
+    assign span_second = '0;
+    assign span_which = '0;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (unit_rst) begin
       span_valid <= '0;
@@ -532,11 +788,11 @@ module prd_scheduler
         list_count[i] <= '0;
       end
     end else begin
-      span_valid <= hand ? choice : '0;
-      reserved <= reserve_left + (hand ? (pend_two ? RESERVE_BITS'(2) : RESERVE_BITS'(1)) : '0);
+      span_valid <= given;
+      reserved <= reserve_left + reserve_added;
       for (int i = 0; i < LANES; i++) begin
-        lane_count[i] <= lane_count[i] + COUNT_BITS'(hand & choice[i]) - COUNT_BITS'(place_done[i]);
-        list_count[i] <= list_count[i] + LIST_COUNT_BITS'(hand & choice[i]) - LIST_COUNT_BITS'(span_done[i]);
+        lane_count[i] <= lane_count[i] + COUNT_BITS'(given[i]) - COUNT_BITS'(place_done[i]);
+        list_count[i] <= list_count[i] + LIST_COUNT_BITS'(given[i]) - LIST_COUNT_BITS'(span_done[i]);
       end
     end
   end
