@@ -391,8 +391,8 @@ as in the testbench.
        sends in order.
      - high
      - The specification adds a serial term for the output behind each span, derived from the
-       sector's shape, holds every sector to the corrected model and shows what the term adds
-       on each judged sector. The requirement's 30,000 / N is unchanged.
+       sector's shape, holds every sector of the testbench to the corrected model and shows what
+       the term adds on each judged sector. The requirement's 30,000 / N is unchanged.
      - ``pinned_head`` (the sector of spans of 512, held to its corrected limit), every sector
        of every run against the corrected model
    * - E2

@@ -118,14 +118,30 @@ The mask port serves the combiner's writes first, because every write frees piec
 entries in the lanes. The scheduler and the merger take turns in the other cycles. While a lane
 holds a span, the scheduler may borrow up to 31 of the merger's turns, so that its scan is not
 held up by reads that the output does not need yet, and the merger takes them back in cycles
-that the scheduler leaves free. A rerun without spans keeps strict turns. With four lanes the
-scan sets the rate on the mixed sector, because a span is handed only once its end has been
-read, and the sector ends about 600 cycles after the scan reaches its last long span.
+that the scheduler leaves free. A rerun without spans keeps strict turns.
+
+Four lanes
+   One span a cycle would bound four lanes on short spans. A lane steps a one-position span
+   about every third cycle, so four lanes can take 1.3 spans a cycle, and the scan, the
+   hand-off, the combiner and the count and sample port each took one. With LANES above three
+   the scan therefore decodes the first two span ends of its row in one cycle into a queue of
+   four found spans, and goes on while the queue holds two or fewer. The oldest found span is
+   handed as above, and the next one in the same cycle, on a second span bus with a lane select,
+   to the least loaded of the other lanes, when neither span is long and the combiner reserve
+   holds both. Spans still leave in sector order, and a lane takes one a cycle at most. The
+   count and sample arbiter reads the lowest row asked for once for every lane that asks for
+   it, and the combiner takes the pieces of one row from every lane as one piece (below). On a
+   run of short rows the mask port then runs short of turns, since each row takes a scan read,
+   a write and a merger read, so the merger keeps recent rows (below), and a merger far behind
+   its bound goes ahead of the scan once no lane has held a long span for 512 cycles. The
+   queue, the second bus, the counter, the combiner's lane masks, the merger's rows and a
+   fourth sample row in each lane add about 1,150 registers and 17 clock gates at four lanes
+   (86,209 synthesized cells against 81,150). Two and three lanes have none of this.
 
 The scan holds one pending span, so it stops while no lane can take that span. On a sector whose
 spans end well before the sector end, it then reaches the pinned rows behind the last span only
 as the lanes drain, and every one of those rows would cost a scan read and a merger read after
-the last step. From release 1.3 the scheduler also looks ahead for the pinned tail, the wholly
+the last step. The scheduler also looks ahead for the pinned tail, the wholly
 pinned rows that reach row R-1:
 
 - In cycles in which neither the combiner, the scan nor the merger asks for the mask port, the
@@ -236,7 +252,7 @@ release").
      - 6
      - one row of one span, from its request until the stepper leaves it
    * - sample rows
-     - 3
+     - 3, 4 with four lanes
      - the samples and pins of one read, until the stepper has left every task of that row
    * - pieces
      - 6
@@ -273,8 +289,10 @@ Write combiner
 ~~~~~~~~~~~~~~
 
 Decisions reach the mask through ``prd_combiner``, which writes every row at most once. It takes
-one piece a cycle from the row builders in turn. The mask
-word is always written whole. Pinned columns take their flag and value from the pin rule, and
+one piece a cycle from the row builders in turn. With four lanes it takes the lowest row on offer
+first, with the pieces of that row from every lane in one cycle, as one piece, because the short
+spans of a row come from several lanes. The job then marks every lane whose span ends with it. The
+mask word is always written whole. Pinned columns take their flag and value from the pin rule, and
 disputed columns take the lane decision.
 
 A row whose disputed positions all belong to one span is assembled by that lane's row builder
@@ -317,7 +335,7 @@ with a mean reserve of 11.3 entries, and 15 entries would cost about 850 cycles.
 
 With the combiner, the mask port carries at most three accesses for every row in a rerun (the
 scheduler read, one write and the merger read), which is 6,144 for a full sector whatever the
-spans look like. The look-ahead of release 1.3 reads more rows, some of them twice, but only in
+spans look like. The look-ahead reads more rows, some of them twice, but only in
 cycles that none of the three asks for, so it adds nothing to that budget.
 
 Output merger
@@ -347,14 +365,18 @@ once the last beat of the result has been sent.
 
 Once the scan has ended at a pinned tail, the settled row is the sector end and only the list
 heads bound the merger, which reads each row of the tail once as soon as the last span has left
-its list. To keep up with the output there, the merger buffers five rows from release 1.3. While
-any row is still to be settled it holds at most four rows from grant to gearbox, as release 1.2
-did, so that it takes no more turns from the scan than before. Once the bound has reached the
+its list. To keep up with the output there, the merger buffers five rows. While
+any row is still to be settled it holds at most four rows from grant to gearbox, so that it
+takes no more turns from the scan. Once the bound has reached the
 sector end it holds five, and a row that moves into the gearbox frees its slot for a read in the
 same cycle. A slot is then held five cycles from its grant, so the merger can read a row every
 cycle and the output sends a beat every cycle, nine beats for each eight rows. With four rows,
 freed a cycle later, the merger read two rows in three cycles behind the last span. The fifth
 row adds 36 registers and a clock gate, and the two slot pointers a bit each.
+
+With four lanes the merger also keeps every row written within eight rows of its next read, as
+the write is granted, and takes it from there instead of from the mask port once no read of the
+port is still on its way. Every row is written at most once in a rerun, so a kept row is final.
 
 Trellis
 -------
@@ -555,7 +577,7 @@ end of the sector and the merger's tail come on top. The mask port needs at most
 of the budget, so it limits no lane count.
 
 Every judged sector is held to this model as the block's performance requirement, at every lane
-count, and from release 1.3 every sector is held to its correction below as well.
+count, and every sector of the testbench's runs is held to its correction below as well.
 Let R = P / 18 be the rows of the sector, M the steps of the longest span, and R_w the rows that
 the spans touch, trailing positions included. The rerun time, less the cycles in which an
 output beat waited for the decoder, must not exceed
@@ -576,7 +598,7 @@ costs the output nine eighths of a cycle, since eight rows give nine beats and o
 cycle. On a sector whose long spans end well before the sector end, this serial part exceeds
 both terms, and no design that sends in order meets the stepped-position model there.
 
-From release 1.3 the specification adds a serial term. Take the spans in sector order, and for
+The specification adds a serial term. Take the spans in sector order, and for
 span i let W_i be the stepped positions of spans 1 to i, M_i the longest of them and l_i the last
 row that span i touches with its trailing positions. The model assumes that span i has been
 stepped once the lanes have done the work of spans 1 to i with one span of imbalance, (W_i +
@@ -668,6 +690,72 @@ A probe of release 1.2, outside the bench, had measured 7,446 and 5,759 cycles o
 these two shapes. The bench's sectors are built from the shapes alone and take longer on release
 1.2, since its scan reaches the last span later on them; release 1.3 is below both figures.
 
+The corrected model bounds the testbench's sectors, but not every sector. A probe outside the
+bench (``make probe-model-outside``) builds six shapes, each a 256-unit sector whose mask is that
+of the second of two reads (T(2) = 2), with random samples and the output always ready. The first
+four exceed the model at some lane count, because it has no term for what binds them:
+
+- Pinned head (positions 0 to 19,799 pinned, then spans of 100 after runs of six). While no lane
+  holds a span, the scheduler and the merger keep strict turns, so the head costs two port
+  cycles a row before any lane starts.
+- Pinned stretch short of the end (spans of 115 after runs of four through row 300, then all
+  pinned but position 36,334). The stretch does not reach row R-1, so the look-ahead does not
+  skip it, and its rows cost a scan read and a merger read each after the lanes drain.
+- Long spans, then sparse one-position spans (17 spans of 408 after runs of four, then single
+  disputed positions after runs of 4 + (13 i mod 35), up to 40 positions before the end). The
+  scan stops behind its pending span while every lane holds a long span.
+- Short spans, then long spans last (1,000 spans of one to three positions, then 30 spans rising
+  from 256 to 503, pinned runs of 4 to 32). The lanes end more than one span apart.
+
+The last two shapes are dense one-position spans (a disputed position every sixth position from
+position 4; and eight spans of 480 after runs of four, then a disputed position every fifth). With
+one span handed a cycle they took 7,208 and 7,679 cycles at four lanes against 6,544 and 6,793 (the
+same probe at commit f7966eb). The four-lane scheduler hands two spans a cycle, and they are now
+within the model, as are the second, third and fourth shapes at four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape
+     - W / S / M / R_w
+     - two lanes
+     - three lanes
+     - four lanes
+   * - pinned head
+     - 16,100 / 161 / 100 / 948
+     - 10,364 / 8,711
+     - 7,672 / 5,974
+     - 6,360 / 5,444
+   * - pinned stretch short of the end
+     - 5,291 / 47 / 115 / 306
+     - 5,849 / 5,166
+     - 5,010 / 4,802
+     - 4,546 / 4,802
+   * - long, then sparse
+     - 8,291 / 1,372 / 408 / 1,733
+     - 8,018 / 6,328
+     - 6,877 / 6,229
+     - 5,757 / 6,229
+   * - short, then long last
+     - 13,377 / 1,030 / 503 / 1,636
+     - 9,255 / 8,929
+     - 7,426 / 6,356
+     - 6,102 / 6,132
+   * - every sixth position
+     - 6,145 / 6,144 / 2 / 2,048
+     - 9,263 / 9,618
+     - 6,455 / 6,546
+     - 4,550 / 6,544
+   * - eight spans of 480, then every fifth
+     - 10,440 / 6,606 / 480 / 2,048
+     - 11,915 / 12,706
+     - 7,940 / 8,764
+     - 5,585 / 6,793
+
+Each cell gives the rerun cycles and the corrected limit (``make probe-model-outside`` at commit
+ceaa578, on the simulator). None of the six is a judged sector, and the requirement's bound is
+read on sectors whose spans hold half the positions (see below).
+
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
 half its positions has at most 4,609 spans, and 4,608 unless a span starts at position 0
 and another ends at P-1. With 4,608 spans the model's lane term takes its largest value,
@@ -687,6 +775,17 @@ with a whole long span of imbalance at the end. A lane must therefore start a on
 about every third cycle, sustained, and its loop must step whenever a span is ready. The mixed sector
 is the limiting case for the places, the span list and the fetch, and the four-position and
 one-to-seven sectors for the loop.
+
+The requirement holds the mixed sector in random order, so every order of its spans must meet
+the bound. The model's lane term at four lanes, (18,432 + 9,216) / 4 + 512 + 400 = 7,824 cycles,
+lies above 30,000 / 4 = 7,500, and the order decides where the sector ends between them. With
+one span found and handed a cycle, a sector whose 4,580 short spans come first handed its first
+long span at cycle 4,630, and a lane that stepped seven spans of 512 after it ended at 8,406
+cycles. The four-lane scheduler (see Scheduler) takes short spans at about 1.5 a cycle there, and
+the lanes' own fetch of one row a span sets the rate. ``make bench-mixed-orders`` runs the sector
+with its long spans first, last and in six random orders at two, three and four lanes, each held
+to rerun_cycles x LANES <= 30,000. The figures are in the Lilacwood-PRD integration notes,
+section "Rerun throughput".
 
 Test sectors
 ~~~~~~~~~~~~
@@ -905,11 +1004,11 @@ flight at a core reset may or may not take effect. At an APB reset, a transfer t
 holds completes once the bridge leaves its reset and takes effect, and one that the master
 abandons may or may not.
 
-Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``rst_sync_n``
-rises after E2 and ``unit_rst`` falls after E3. ``s_axis_tready`` is high in the cycle after E3,
-so the first beat can be accepted at E4. For ``presetn``, ``pready`` is low from the second edge that
-samples ``presetn`` low until the second rising edge of ``pclk`` at which ``presetn`` is high. The cycles seen at each port are listed in
-the Lilacwood-PRD interface document, section Resets.
+Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``rst_sync_n`` rises
+after E2 and ``unit_rst`` falls after E3. ``s_axis_tready`` is high in the cycle after E3, so the
+first beat can be accepted at E4. For ``presetn``, ``pready`` is low from the second edge that
+samples ``presetn`` low until the second rising edge of ``pclk`` at which ``presetn`` is high. The
+cycles seen at each port are listed in the Lilacwood-PRD interface document, section Resets.
 
 Each minimum length covers every flop, gated edge and handshake that the reset must clear.
 
@@ -1330,41 +1429,20 @@ The signed-off bench runs the chosen lane count with spans that finish out of or
 boundary rows. A separate make target, outside sign-off, runs the same bench with ``LANES`` set
 to 2, 3 and 4 from the simulator's command line.
 
-Functional ECO
---------------
+Bench patch
+-----------
 
-Release 1.3 mends the pinned tail of release 1.2 (see Scheduler and Throughput) as a functional
-ECO on release 1.2's signed-off layout, commit f407e77. The RTL, the bench and model, the design
-description, the constraints, the flow and the base sign-off configuration stay as release 1.2
-has them, so the build still makes release 1.2's database exactly and its release still passes.
+The testbench and its model are frozen. The tests added since release 1.2 form a patch,
+``tb/bench.patch``, which make applies with no fuzz to a copy of the sources in the build folder
+(``make bench_src``), and a patch that no longer applies exactly stops the build. The sign-off
+configuration, the simulator runs and the probes read that copy. The patch adds:
 
-The change is two patches in ``eco/``, which make applies to a copy of the sources in the build
-folder, and a patch that no longer applies stops the build:
-
-``eco/rtl.patch``
-   the look-ahead in ``prd_scheduler``, its requester in ``prd_rerun_mask_arbiter``, their
-   wiring in ``prd_rerun``, and the five-row buffer of ``prd_merger``
-
-``eco/bench.patch``
-   the two pinned-end sectors at the end of the pinned-head run, each with its own figure, the
-   sector after them that starts a rerun behind a scan ended at a pinned tail, and the
-   corrected model on every sector
-
-The ECO stage starts from release 1.2's routed database after its timing ECO round. An
-equivalence run between release 1.2's synthesis and the synthesis of the patched RTL names the
-compare points that differ: registers, which keep their names, outputs, and the enable of every
-clock gate. A gate's enable is a point of its own, because a change can reach registers through
-the gate while their D cones stay the same. For each point the stage replaces the cone (for a
-gate, the enable's cone only, and the gate cell stays) with a copy from the patched synthesis,
-whose cells and nets take the prefix ``eco_``, and removes base cells left driving nothing.
-Every other cell keeps its place and its wires. New cells go into free sites near their fan-in
-and are legalized with the other cells locked. Added flops become scan flops and join the
-nearest chains by location, keeping the chains of a clock within one flop of each other, and a
-chain is joined again around a removed flop. Incremental global and detailed routing, fill, the
-supply connection and the GDS follow.
-
-The final netlist is proved equal to the patched RTL with scan held off, and sign-off compares it
-with the patched synthesis. A sign-off configuration of its own applies the same limits to the
-ECO layout, with a frozen check against release 1.2's DEF that keeps the pins, their order, the
-outline, the placement and the clock tree, and lists each exception with its reason.
-
+- the corrected model on every sector of every run,
+- the two pinned-end sectors at the end of the pinned-head run, each with its own figure, and the
+  sector after them that starts a rerun behind a scan ended at a pinned tail,
+- 70 framing cases at the end of the framing run: a one-unit read cut at beat 1 to 35 by a beat
+  with ``tuser`` and ``tlast``, once as a sector's first read and once as a later read, each
+  followed by the new sector's read and a later read of it,
+- the order of the mixed sector's spans in the mixed-span test (``+mixed_order=long_first`` or
+  ``long_last``, random otherwise),
+- the check of ``pready`` from the second ``pclk`` edge that samples ``presetn`` low.
