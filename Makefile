@@ -91,7 +91,7 @@ signoff: $(RESULTS_DIR)/7_eco.gds $(BENCH_DESIGN)
 # The views are checked against the release run's report. The layout sessions take eight threads
 # each, so only the one-thread check sessions run side by side.
 RELEASE_OUT := build/signoff/$(LEVEL)-release
-RELEASE_BAD := floorplan_check_bad slvt_check_bad acs_slack_bad port_skew_bad views_check_bad mutant_ports_bad
+RELEASE_BAD := floorplan_check_bad slvt_check_bad acs_slack_bad port_skew_bad views_check_bad mutant_ports_bad bench_src_bad
 
 release:
 	$(MAKE) signoff

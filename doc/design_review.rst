@@ -443,10 +443,10 @@ as in the testbench.
      - Every rerun start restarts the look-ahead at row R-1 of the sampled length with the tail's
        first row at R; a core reset clears it with its return flags. Stated in the specification
        (Scheduler); the RTL restarts them on the start pulse.
-     - a probe outside the judged bench, ``make eco_probe_tail_unpinned``: three reads of one
+     - a probe outside the judged bench, ``make probe-tail-unpinned``: three reads of one
        sector, the third unpinning position 5 of row 1,500 inside the tail that the second
        rerun skipped; every beat bit-exact, 5,566 cycles against the corrected 6,118. On a copy
-       whose start does not reset the tail's first row (``make eco_probe_tail_unpinned_bad``) the
+       whose start does not reset the tail's first row (``make probe-tail-unpinned-bad``) the
        probe's third result differs at beat 1,687 (row 1,500), and the judged ``random`` run
        fails too
    * - E7
@@ -480,7 +480,7 @@ as in the testbench.
      - The sector of long and one-position spans is held to its stepped-position limit (7,190) and
        to the corrected one, the sector of spans of 512 to the corrected one only; each prints its
        own figure. The bench of release 1.3 on release 1.2's RTL fails both: 7,017 cycles against
-       the corrected 6,399, and 7,896 against 7,190 (``make eco_bench_before``).
+       the corrected 6,399, and 7,896 against 7,190 (``make eco_bench_before`` at 7f42c40).
      - ``pinned_head`` on both RTLs
    * - E11
      - One disputed position in the last row ends the look-ahead at its first return, so a sector
@@ -493,7 +493,7 @@ as in the testbench.
        cycles against the stepped-position 7,191 and the corrected 8,357; the second 6,690
        against the stepped-position 7,317 and the corrected 8,466 (serial term 8,066), so the
        lanes beat the model there.
-     - ``make eco_probe`` and ``make eco_probe_four_half``, not in the judged bench
+     - ``make probe-short-tail`` and ``make probe-four-half``, not in the judged bench
    * - E12
      - Figures of the draft: R_w of the mixed pinned-end sector is 1,010, its corrected limit 8,357
        (integer division), and the release 1.2 figures named no run.

@@ -3,28 +3,26 @@ Lilacwood-PRD integration
 
 Lilacwood-PRD is the pinned-bit retry detector of the read channel. It is a flat ASAP7 block with
 the top module ``prd_top``, built with two trellis lanes (CONFIG.LANES reads 2), each with a
-pipelined tail, five span places and a list of ten spans, and six ``fakeram7_2048x39`` SRAMs. It takes the AXI4-Stream
-of the primary detector on ``clk``, sends one to the LDPC decoder on the same clock, and is
+pipelined tail, five span places and a list of ten spans, and six ``fakeram7_2048x39`` SRAMs. It
+takes the AXI4-Stream of the primary detector on ``clk``, sends one to the LDPC decoder on the
+same clock, and is
 configured over APB on ``pclk``. What the block computes is defined in the Lilacwood-PRD
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-The block handed off is release 1.3: a functional ECO on the routed layout of release 1.2
-(commit f407e77) that mends the rerun of sectors pinned to their end (specification, section
-"Functional ECO"). Pins, their order, the outline, the placement of every unchanged cell and the
-clock tree are those of release 1.2, so the floorplan, supply and pin tables below hold for both.
-The ECO's sign-off run and release run ended in SIGNOFF PASS on the ECO configuration. One
-sector still misses the requirement's literal rerun bound (see Known limits). Every table names
-the run that its figures come from, and the runs are listed under Sources.
+The block handed off is release 1.4, a full layout of the RTL from synthesis to the routed
+database. Its sign-off run and release run ended in SIGNOFF PASS. One sector still misses the
+requirement's literal rerun bound (see Known limits). Every table names the run that its figures
+come from, and the runs are listed under Sources.
 
 Outline and orientation
 -----------------------
 
-.. figure:: layout-eco.png
+.. figure:: layout.png
    :width: 96px
    :align: right
 
-   The ECO layout of release 1.3, north up.
+   The layout of release 1.4, north up.
 
 The block is a strip in the read-channel row, with the primary detector to its west and the LDPC
 decoder to its east. Its outline is 7:1 with the long axis north to south, and it is placed
@@ -45,11 +43,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 54,708
+     - 53,307, tap, fill and decap cells aside
    * - standard-cell area
-     - 8,443 um2
+     - 8,207 um2, tap cells aside (172 um2)
    * - utilization, cells and SRAMs over the core
-     - 56.4% (52.9% at the start)
+     - 55.9%, or 56.3% with the tap cells (52.8% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -122,7 +120,7 @@ Figures from the routed layout.
      - ``clk``, ``rst_n``, ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser``, ``s_axis_tready``
      - M6
-     - y 280.080 to 284.688, ``s_axis_tdata[15]`` at 317.968, ``clk`` at 283.024
+     - y 280.080 to 284.688, ``s_axis_tdata[15]`` at 317.968, ``clk`` at 282.000
      - 0.069 x 0.032
    * - east
      - output stream
@@ -147,18 +145,18 @@ Figures from the routed layout.
      - scan outputs
      - ``scan_out[16:0]``
      - M5, M7
-     - x 40.764 to 42.768
+     - x 31.980 to 33.420
      - see below
    * - north
      - APB, bus clock and reset, scan enable
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:2]``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``, ``scan_en``
      - M5, M7
-     - x 45.712 to 63.660, ``pclk`` at 55.164
+     - x 34.192 to 47.504, ``pclk`` at 39.824
      - see below
 
-North pins are on M5 (0.024 um by 0.084 um) or M7 (0.032 um by 0.069 um). ``pclk`` is on M5,
-and ``presetn`` and ``scan_en`` are on M7. The block has 192 signal pins and the two supply
+North pins are on M5 (0.024 um by 0.084 um) or M7 (0.032 um by 0.069 um). ``pclk``,
+``presetn`` and ``scan_en`` are on M7. The block has 192 signal pins and the two supply
 pins.
 
 Power
@@ -249,15 +247,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.97% (6.77 mV)
+     - 0.86% (6.01 mV)
      - 2%
-     - 24.3, 417.69
+     - 24.57, 376.11
    * - VSS
-     - 0.96% (6.72 mV)
+     - 0.90% (6.29 mV)
      - 2%
-     - 24.3, 417.96
+     - 24.33, 376.38
    * - power, workload, TT
-     - 53.3 mW
+     - 52.9 mW
      -
      -
 
@@ -290,7 +288,7 @@ figures count from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that 
 place on each clock port. The column "mean from the pin" leaves that driver out. Port registers
 are those that face a port, and their column gives the one farthest from the mean.
 
-Figures from ``make clock_arrivals`` on the ECO layout, which times every register and SRAM
+Figures from ``make clock_arrivals`` on the routed layout, which times every register and SRAM
 clock pin at each corner on the router's extraction (10,327 pins on ``clk``).
 
 .. list-table::
@@ -307,36 +305,36 @@ clock pin at each corner on the router's extraction (10,327 pins on ``clk``).
      - mean from the pin (ps)
    * - ``clk``
      - SS
-     - 289.3
-     - 307.9
-     - 334.7
-     - 45.4
-     - 18.4
-     - 292.9
+     - 301.3
+     - 319.0
+     - 354.3
+     - 53.1
+     - 19.9
+     - 305.2
    * - ``clk``
      - FF
-     - 159.8
-     - 169.9
-     - 191.1
-     - 31.3
-     - 9.5
-     - 162.1
+     - 165.5
+     - 176.8
+     - 197.4
+     - 31.9
+     - 7.6
+     - 169.5
    * - ``pclk``
      - SS
      - 71.6
-     - 72.3
-     - 72.8
-     - 1.3
-     - 0.8
-     - 67.2
+     - 72.5
+     - 73.1
+     - 1.6
+     - 0.9
+     - 67.5
    * - ``pclk``
      - FF
      - 38.2
-     - 38.8
-     - 39.3
-     - 1.1
-     - 0.6
-     - 36.1
+     - 39.0
+     - 39.6
+     - 1.4
+     - 0.8
+     - 36.3
 
 The port budgets of the specification (section "Timing budgets") count from the mean arrival at
 the block's registers. The SoC must balance ``clk`` so that the registers of the primary detector
@@ -436,8 +434,7 @@ operation ``scan_en`` must be held at 0.
 
 A chain that inverts gives at ``scan_out`` the complement of the bit shifted in.
 
-Figures from the chain trace of the ECO netlist. The ECO's 68 added flops joined the nearest
-chains, which now hold 645 or 646 flops.
+Figures from the chain trace of the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +469,9 @@ coverage are delivered with the block.
 Hand-off views
 --------------
 
-``make eco_views`` writes the views from the ECO layout, into ``build/prd-eco/handoff/views/``,
-by the same rules as ``make views`` for release 1.2's layout (``build/prd/views/``). The GDS is
-written by ``make eco_layout`` and copied into the views. Each view below is of the layout
-named under Sources.
+``make views`` writes the views from the routed layout into ``build/prd/views/``. The GDS is
+written by ``make layout`` and copied into the views. Each view below is of the layout named
+under Sources.
 
 .. list-table::
    :header-rows: 1
@@ -545,10 +541,10 @@ The views check passes on the abstract, both SPEF files, the LVS section and the
 and on the Liberty comparison, which allows 3 ps on each arc of the stream ports. The router
 times the inputs of a gate that share one net as switching together unless told otherwise,
 where static timing in the SoC takes each input alone, and the models are written with each
-input timed alone so that they agree with it. Every arc lies within 0.7 ps of static timing of
-the routed layout with the SPEF, at both corners, in the views check of the ECO release
-(worst 0.61 ps, the slow corner's minimum clock-to-output arc of ``m_axis_tuser``). The LVS section of the check takes over the result of the LVS check of the
-release run, which passed.
+input timed alone so that they agree with it. Every arc lies within 0.71 ps of static timing of
+the routed layout with the SPEF, at both corners, in the views check of release 1.4. The worst is
+the slow corner's maximum clock-to-output arc of ``m_axis_tdata[10]``. The LVS section of the
+check takes over the result of the LVS check of the release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
 numbering. The fast corner therefore has the same RC as the slow one. The sign-off timing uses
@@ -576,75 +572,126 @@ with a 10% derate (0.90 early, 1.10 late). The figures that rest on it are estim
 
 The workload power also comes from activity without cell delays and leaves out glitch power.
 
-Known limits
-------------
+Rerun throughput
+----------------
 
 The rerun requirement bounds a sector with half its positions disputed, in spans of up to 512
 positions, at 30,000 / LANES cycles, which is 15,000 with two lanes. It is read as a sector whose
 spans hold half its positions, with short pinned runs inside the spans counted with them
-(specification, section "Throughput"). The long-span sector is half disputed in spans of up to
-512, yet its spans hold 36,576 positions. No design that steps one position a cycle can meet the
-bound on it, and it is held to the stepped-position model instead.
+(specification, section "Throughput"). Where the table gives a model, the sector is held to the
+specification's stepped-position model or to its corrected model instead.
+
+Figures from the sign-off run, two lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 34 24
+   :widths: 30 34 36
 
    * - sector
-     - bound, two lanes
-     - measured rerun cycles
-     - run
+     - bound
+     - rerun cycles
    * - workload
      - 15,000
      - 9,858
-     - sign-off run
    * - short spans
      - 15,000
      - 9,504
-     - sign-off run
    * - four-position
      - 15,000
      - 9,266
-     - sign-off run
    * - mixed
      - 15,000, model 14,736
      - 13,120
-     - sign-off run
    * - one to seven
      - 15,000
      - 10,096
-     - sign-off run
    * - tail decisions
      - 15,000
      - 9,355
-     - sign-off run
+   * - lane choice at a rerun start
+     - model, 897
+     - 646
    * - long spans
      - model, 19,268
      - 18,456, a miss against 15,000
-     - sign-off run
    * - pinned end, long and one-position spans
      - model, 7,190
      - 6,997
-     - sign-off run
    * - pinned end, spans of 512
      - corrected model, 6,399
      - 5,630
-     - sign-off run
 
-The long-span sector meets its model bound and is listed as a miss against the requirement's
-literal bound of 15,000 cycles. The mixed sector holds 4,580 spans of one position, one of 28
-and 27 of 512, each after four pinned positions, and is the limiting case for the cost of a
-span. Release 1.1 frees a span's place after its last loop step and reads each row once for
-the spans of a lane, which takes that sector from 18,072 to 13,120 cycles with two lanes. At
-three and four lanes every judged run also passes in the simulator (``make bench-lanes``), the
-mixed sector in 9,096 and 7,365 cycles.
+The mixed sector holds 4,580 spans of one position, one of 28 and 27 of 512, each after four
+pinned positions, and is the limiting case for the cost of a span. Every order of its spans must
+meet the bound. Its figures at two, three and four lanes are given below, each against
+30,000 / LANES. The simulator's random sequence differs from the sign-off's, so its two-lane
+figures differ from the sign-off run's.
 
-On sectors with a busy start and a pinned stretch to the sector's end, release 1.2 exceeds the
-specification's model: 7,896 cycles against 7,190 and 7,017 against the corrected 6,399 on the
-two pinned-end sectors of the bench of release 1.3. The ECO layout takes 6,997 and 5,630 cycles
-on them. A pinned stretch that ends one row before the sector end is not skipped, and takes
-7,876 cycles against the stepped-position limit of 7,191 and within the corrected 8,357 (a
-probe outside the judged bench, on the simulator).
+Figures from the mixed-order runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - order of the spans
+     - two lanes
+     - three lanes
+     - four lanes
+   * - bound
+     - 15,000
+     - 10,000
+     - 7,500
+   * - long spans first
+     - 13,822
+     - 9,303
+     - 6,843
+   * - long spans last
+     - 14,170
+     - 9,399
+     - 6,726
+   * - random, seed 1
+     - 13,501
+     - 9,056
+     - 7,052
+   * - random, seed 2
+     - 13,396
+     - 9,030
+     - 7,017
+   * - random, seed 3
+     - 13,425
+     - 9,219
+     - 7,299
+   * - random, seed 4
+     - 13,222
+     - 8,985
+     - 7,088
+   * - random, seed 5
+     - 13,088
+     - 9,084
+     - 7,057
+   * - random, seed 6
+     - 13,844
+     - 9,247
+     - 7,368
+
+At three lanes the mixed sector takes 8,985 to 9,399 cycles over these orders, and at four lanes
+6,726 to 7,368.
+
+Known limits
+------------
+
+The long-span sector is half disputed in spans of up to 512, yet its spans hold 36,576
+positions. No design that steps one position a cycle can meet the requirement's literal bound
+on it, so it is held to the stepped-position model instead. It meets that model (18,456
+cycles against 19,268) and is listed as a miss against 15,000 cycles.
+
+The corrected rerun model bounds the testbench's sectors but not every sector. The
+specification (section "Throughput") gives shapes that exceed it at two or three lanes, and one
+that also exceeds it at four, with their figures.
+
+A pinned stretch that ends one row before the sector end is not skipped. It takes 7,876 cycles
+against the stepped-position limit of 7,191 and stays within the corrected limit of 8,357
+(``make probe-short-tail``, a probe outside the judged bench, on the simulator).
 
 The sign-off checks also have these limits:
 
@@ -656,6 +703,8 @@ The sign-off checks also have these limits:
 Sources
 -------
 
+The runs of the routed layout were made on commit ceaa578.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
@@ -663,20 +712,21 @@ Sources
    * - name
      - run
    * - sign-off run
-     - The sign-off run of the ECO configuration in ``make eco_release``, in a clean checkout of
-       commit 6b11ff0 whose build folder was empty before ``make release`` of release 1.2
-       (same RTL and flow as f407e77) rebuilt release 1.2's layout; it ended in
-       SIGNOFF PASS with the recorded figures compared.
+     - The sign-off run of ``make release`` on configuration ``signoff/prd.toml``, which ended in
+       SIGNOFF PASS (29 checks passed, the recorded figures compared).
+   * - release run
+     - The sign-off command's release run (``--release``) of the same ``make release``, which
+       ended in SIGNOFF PASS (29 checks passed).
    * - routed layout
-     - The ECO layout (``build/prd-eco/8_eco.*``) that the sign-off run judged: release 1.2's
-       database after its ECO round, with the ECO stage applied.
+     - The full layout of the RTL (``build/prd/7_eco.*``) that the sign-off run judged: the
+       routed database after the flow's timing repair on the extracted wires.
    * - views
-     - ``make eco_views`` and the views check of ``make eco_release`` on the ECO layout.
+     - ``make views`` and the views check of ``make release`` on the routed layout.
    * - chain trace
-     - The chain trace of the scan shift check, on the netlist of the ECO layout.
+     - The chain trace of the scan shift check, on the netlist of the routed layout.
    * - clock arrivals
      - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
        pin at both corners on the router's extraction.
-   * - lane runs
-     - ``make bench-lanes`` at commit 185c290 (and the same figures at fb3a06d), on the simulator, whose random sequence differs
-       from the sign-off's.
+   * - mixed-order runs
+     - ``make bench-mixed-orders`` at commit 88a4181, on the simulator, whose random sequence
+       differs from the sign-off's.

@@ -234,6 +234,17 @@ standard-cell area reported at placement.
      - 0 router, 0 judged
      - ECO stage 8,615 (56.7%)
      - Functional ECO
+   * - release 1.4, full layout, make signoff with --record
+     - 88a4181
+     - ECO round, sign-off PASS (record written), project checks pass but the mutant port
+       comparison, open on listed survivor 104
+     - placed -15.8, route -7.3, ECO -1.0, sign-off +22.2
+     - placed -58
+     - route +0.4, ECO +5.4, sign-off +12.7
+     - 2 tracks on 2 edges after global route
+     - 0 router, 0 judged
+     - 7,784 (55.1%)
+     - Release 1.4
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.
@@ -243,3 +254,6 @@ survivors.
 
 Release 1.3, the functional ECO on release 1.2's layout for the pinned tail, is recorded under
 Functional ECO.
+
+Release 1.4, the full layout with framing recovery, the four-lane hand-off and the presetn
+budget, is recorded under Release 1.4.
