@@ -18,7 +18,8 @@ is a full layout run of RTL that holds release 1.3's pinned-tail change and thre
 - a beat with `tuser` and `tlast` after the first beat of a read now starts the new sector's
   read, as the interface's framing rules say, where it used to drop that sector;
 - with four lanes the scheduler finds and hands two spans a cycle, so the mixed sector reruns
-  within 30,000 / 4 cycles in every order of its spans (two and three lanes are unchanged);
+  within 30,000 / 4 cycles in every order of its spans that was run, at most 7,368 (two and three
+  lanes are unchanged);
 - `presetn` takes the APB budget of 2.5 ns, since `pready` is no longer gated by it at the port.
 
 The tests added since release 1.2 are a patch to the frozen testbench and model,
