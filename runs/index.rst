@@ -245,6 +245,27 @@ standard-cell area reported at placement.
      - 0 router, 0 judged
      - 7,784 (55.1%)
      - Release 1.4
+   * - release 1.4, make release
+     - ceaa578
+     - ECO round, sign-off PASS, release run PASS, views and bad-input checks pass, mutant port
+       comparison open on listed survivor 104
+     - sign-off +22.2
+     - 0
+     - sign-off +12.7
+     - 2 tracks on 2 edges after global route
+     - 0 router, 0 judged
+     - 7,784 (55.1%)
+     - Release 1.4
+   * - clean checkout, make release
+     - cc4b1be
+     - the same, with the same routed DEF
+     - sign-off +22.2
+     - 0
+     - sign-off +12.7
+     - 2 tracks on 2 edges after global route
+     - 0 router, 0 judged
+     - 7,784 (55.1%)
+     - Release 1.4
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

@@ -176,3 +176,9 @@ in the first half (``make probe-four-half``), 5,566 on a third read that unpins 
 earlier pinned tail (``make probe-tail-unpinned``), whose copy with a look-ahead that does not
 restart fails at beat 1,687 of its third result. ``make result-beats`` shows the pinned-end
 results at one beat a cycle from cycles 3,784 and 5,804, as in release 1.3.
+
+A clean checkout of cc4b1be beside the working tree, with an empty build folder, eight layout
+threads and eight sign-off jobs, passed ``make release`` in 2,745 s: SIGNOFF PASS prd with 29
+passed in the sign-off and release runs, the views check and every bad-input check (the bench
+copy's among them), and the same routed DEF (SHA-256 8035e149...). ``.ci/run`` in a fresh clone
+of the same commit, with an empty HOME under ``env -i``, passed in 403 s.
