@@ -20,6 +20,7 @@ module prd_fetch
   output logic               place_done,
   output logic [10:0]        oldest_row,
   output logic               oldest_two,
+  output logic               rows_asked,
   output logic               spans_held,
   output logic               row_req,
   output logic [10:0]        row_req_row,
@@ -298,6 +299,9 @@ module prd_fetch
 
   // the newest sample row is kept until a later one is read, so the next task can share it
   assign gen_share = last_valid & (gen_cur == last_row);
+
+  // every row of the held spans has been asked for
+  assign rows_asked = gen_idle;
   assign alloc = running & (~gen_idle | span_valid) & (tasks_held < TASK_COUNT_BITS'(TASKS))
                & (gen_share | ((~row_req | row_grant) & (rows_held < SAMPLE_COUNT_BITS'(SAMPLE_ROWS))));
   assign alloc_read = alloc & ~gen_share;

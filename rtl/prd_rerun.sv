@@ -49,8 +49,10 @@ module prd_rerun
   logic [LANES-1:0] span_done;
   logic [10:0]      lane_oldest [LANES];
   logic [LANES-1:0] oldest_two;
+  logic [LANES-1:0] rows_asked;
   logic [11:0]      bound_row;
   logic             spans_listed;
+  logic             scan_first;
 
   prd_scheduler #(
     .LANES   (LANES),
@@ -82,8 +84,10 @@ module prd_rerun
     .span_done    (span_done),
     .lane_oldest  (lane_oldest),
     .oldest_two   (oldest_two),
+    .rows_asked   (rows_asked),
     .bound_row    (bound_row),
     .spans_listed (spans_listed),
+    .scan_first   (scan_first),
     .busy         (busy)
   );
 
@@ -146,6 +150,7 @@ module prd_rerun
       .place_done       (place_done[i]),
       .oldest_row       (lane_oldest[i]),
       .oldest_two       (oldest_two[i]),
+      .rows_asked       (rows_asked[i]),
       .spans_held       (spans_held),
       .row_req          (row_req[i]),
       .row_req_row      (row_req_row[i]),
@@ -306,6 +311,7 @@ module prd_rerun
     .start        (start),
     .finish       (done),
     .spans_listed (spans_listed),
+    .scan_first   (scan_first),
     .scan_req     (scan_req),
     .scan_row     (scan_row),
     .scan_grant   (scan_grant),

@@ -7,6 +7,7 @@ module prd_rerun_mask_arbiter #(
   input  logic        start,
   input  logic        finish,
   input  logic        spans_listed,
+  input  logic        scan_first,
   input  logic        scan_req,
   input  logic [10:0] scan_row,
   output logic        scan_grant,
@@ -58,7 +59,8 @@ module prd_rerun_mask_arbiter #(
   // so that its scan is not held up by reads that the output does not need yet. The merger
   // takes them back in cycles that the scheduler leaves free, as it does while the lanes are
   // full. The limit keeps the merger's lag at the sector end short, and an empty sector keeps
-  // strict turns.
+  // strict turns. While a lane has no span and the scan has a span open, the scan goes first,
+  // because a span is handed only once its end has been read.
   localparam int LENT_MAX = 31;
 
   logic [4:0] lent;
@@ -72,14 +74,15 @@ module prd_rerun_mask_arbiter #(
   // can save its reads only while it keeps close to the bound (prd_merger). A merger far behind
   // therefore goes ahead of the scan once no lane has held a long span for a while. A long span
   // would hold the bound and throw it back again, and catching up costs the scan its turns.
+  // It does not go ahead while the scan goes first.
   if (LANES > 3) begin : g_behind
     always_comb begin
       grant = '0;
       if (request[1]) begin
         grant = 3'b010;
-      end else if (request[2] & merge_behind & long_clear) begin
+      end else if (request[2] & merge_behind & long_clear & ~scan_first) begin
         grant = 3'b100;
-      end else if (request[0] & (~turn | ~request[2] | borrow)) begin
+      end else if (request[0] & (~turn | ~request[2] | borrow | scan_first)) begin
         grant = 3'b001;
       end else if (request[2]) begin
         grant = 3'b100;
@@ -90,7 +93,7 @@ module prd_rerun_mask_arbiter #(
       grant = '0;
       if (request[1]) begin
         grant = 3'b010;
-      end else if (request[0] & (~turn | ~request[2] | borrow)) begin
+      end else if (request[0] & (~turn | ~request[2] | borrow | scan_first)) begin
         grant = 3'b001;
       end else if (request[2]) begin
         grant = 3'b100;

@@ -30,8 +30,10 @@ module prd_scheduler
   input  logic [LANES-1:0] span_done,
   input  logic [10:0]      lane_oldest [LANES],
   input  logic [LANES-1:0] oldest_two,
+  input  logic [LANES-1:0] rows_asked,
   output logic [11:0]      bound_row,
   output logic             spans_listed,
+  output logic             scan_first,
   output logic             busy
 );
 
@@ -57,9 +59,10 @@ module prd_scheduler
   assign busy = running;
 
   // mask row reads
-  // Five rows are buffered. A row's slot is held for at least six cycles from the grant to
-  // the pop, so four would let the scan leave at most two rows in three inside a long span.
-  localparam int BUFFERED = 5;
+  // Six rows are buffered. A row's slot is held for at least six cycles from the grant to
+  // the pop, so six let the scan leave a row every cycle inside a long span, which no lane can
+  // take before its end is read.
+  localparam int BUFFERED = 6;
 
   logic [11:0] read_row;
   logic [2:0]  reads_held;
@@ -181,7 +184,7 @@ module prd_scheduler
   logic [4:0]  restart_second_col;
   logic [3:0]  restart_second_window;
 
-  assign head = (fifo_rd == 3'd4) ? row_fifo[4] : row_fifo[{1'b0, fifo_rd[1:0]}];
+  assign head = row_fifo[fifo_rd];
   assign head_valid = fifo_count != 3'd0;
 
   for (genvar c = 0; c < 18; c++) begin : g_col
@@ -594,8 +597,9 @@ module prd_scheduler
 
   // long spans
   // A lane steps its spans in order, so a span handed behind a long span waits for all of its
-  // steps. Lanes with a long span still in a place are taken last, and a long span waits for
-  // a lane without one unless every lane holds one, to avoid stepping two long spans in turn.
+  // steps. A lane with a long span in a place takes a short span only once it has asked for
+  // every row of the long one, which leaves at most TASKS rows to step, and lanes without a long
+  // span come first. A long span waits for a lane without one.
   localparam int LONG_ROWS = 8;
 
   logic [COUNT_BITS-1:0] long_releases [LANES];
@@ -616,7 +620,7 @@ module prd_scheduler
     least = {1'b1, COUNT_BITS'(PLACES)};
     for (int i = 0; i < LANES; i++) begin
       load = {lane_long[i], lane_count[i] - COUNT_BITS'(place_done[i])};
-      if ((load < least) & ~(pend_long & lane_long[i] & ~(&lane_long))
+      if ((~lane_long[i] | (rows_asked[i] & ~pend_long)) & (load < least)
           & (lane_count[i] - COUNT_BITS'(place_done[i]) < COUNT_BITS'(PLACES))
           & (list_count[i] - LIST_COUNT_BITS'(span_done[i]) < LIST_COUNT_BITS'(SPANS))) begin
         least = load;
@@ -724,7 +728,7 @@ module prd_scheduler
       least = {1'b1, COUNT_BITS'(PLACES)};
       for (int i = 0; i < LANES; i++) begin
         load = {lane_long[i], lane_count[i] - COUNT_BITS'(place_done[i])};
-        if ((load < least) & ~choice[i]
+        if (~choice[i] & (~lane_long[i] | rows_asked[i]) & (load < least)
             & (lane_count[i] - COUNT_BITS'(place_done[i]) < COUNT_BITS'(PLACES))
             & (list_count[i] - LIST_COUNT_BITS'(span_done[i]) < LIST_COUNT_BITS'(SPANS))) begin
           least = load;
@@ -808,6 +812,14 @@ module prd_scheduler
 
   always_ff @(posedge span_clk) begin
     span <= pend_span;
+  end
+
+  // a lane without a span waits for the span that the scan has open, so the scan goes first
+  always_comb begin
+    scan_first = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      scan_first |= open_valid & (lane_count[i] == '0);
+    end
   end
 
   always_comb begin
