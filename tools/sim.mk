@@ -110,3 +110,45 @@ bench-mixed-orders: sim-files
 	  done; \
 	done; \
 	exit $$status
+
+# mixed sector with its spans of 512 in clusters
+# Every order runs at each lane count, the named ones first and then CLUSTER_SEEDS random clustered
+# orders, 6,030 runs in about 11 minutes. poppy keeps an output thread busy beside its one
+# simulation thread, so a run takes about two cores and only six run at once. Each run leaves its
+# exit status beside its log, and the results are read back in list order once all are done.
+CLUSTER_ORDERS := A B C long_first long_last even,3 even,6 even,7 even,8 even,9
+CLUSTER_SEEDS ?= 2000
+CLUSTER_JOBS := 6
+CLUSTER_DIR := $(SIM_DIR)/mixed_clusters
+
+.PHONY: bench-mixed-clusters
+
+bench-mixed-clusters: SIM_THREADS = 1
+bench-mixed-clusters: sim-files
+	@rm -rf $(CLUSTER_DIR)
+	@mkdir -p $(CLUSTER_DIR)
+	@for lanes in $(MIXED_LANES); do \
+	  printf 'module prd_tb_lanes;\n  defparam %s.dut.LANES = %s;\nendmodule\n' $(BENCH_TOP) $$lanes > $(CLUSTER_DIR)/lanes$$lanes.sv; \
+	  for order in $(CLUSTER_ORDERS) $$(seq -f 'clusters,seed=%g' 1 $(CLUSTER_SEEDS)); do echo $$lanes $$order; done; \
+	done > $(CLUSTER_DIR)/runs.txt
+	@start=$$(date +%s); \
+	xargs -P $(CLUSTER_JOBS) -L 1 sh -c 'lanes=$$1; order=$$2; \
+	  case $$order in \
+	    clusters,seed=*) seed=$${order#clusters,seed=}; args="+mixed_order=clusters +seed=$$seed" ;; \
+	    *) seed=1; args="+mixed_order=$$order" ;; \
+	  esac; \
+	  log=$(CLUSTER_DIR)/lanes$$lanes,$$order.log; \
+	  $(call sim_run,$(SIM_DIR)/bench.f $(CLUSTER_DIR)/lanes$$lanes.sv,$(BENCH_TOP) prd_tb_lanes,$$seed,+test=mixed_spans $$args,$$log); \
+	  echo $$? > $$log.rc' cluster < $(CLUSTER_DIR)/runs.txt; \
+	status=0; runs=0; failed=0; \
+	while read -r lanes order; do \
+	  log=$(CLUSTER_DIR)/lanes$$lanes,$$order.log; \
+	  rc=$$(cat $$log.rc 2>/dev/null || echo none); \
+	  last=$$($(call sim_last_line,$$log)); \
+	  if [ "$$rc" != 0 ] || [ "$$last" != "BENCH PASS" ]; then result=FAIL; status=1; failed=$$((failed + 1)); else result=PASS; fi; \
+	  runs=$$((runs + 1)); \
+	  printf 'lanes %s  %-18s %s  %s %s\n' $$lanes $$order $$result "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')" \
+	    "$$(sed -n 's/^mixed_span_rerun_cycles: \(model limit [0-9]*\).*, \([0-9]*\) lane cycles.*/\1, \2 lane cycles/p' $$log)"; \
+	done < $(CLUSTER_DIR)/runs.txt; \
+	echo "$$runs runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	exit $$status
