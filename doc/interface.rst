@@ -432,9 +432,10 @@ Where requests meet
      - It may or may not take effect. A write that took effect before a core reset is undone by
        the reset in any case.
    * - APB transfer in flight at an APB reset
-     - A transfer that the master holds completes normally after P2 and takes effect, a write that
-       had already taken effect being written again. One that the master abandons may or may not
-       take effect.
+     - A transfer that the master holds completes normally and takes effect: at the first
+       ``pclk`` edge that samples ``presetn`` low if the bridge has already answered it, otherwise
+       after P2, a write that had already taken effect being written again. One that the master
+       abandons may or may not take effect.
    * - input beat in flight at a core reset
      - not accepted (``s_axis_tready`` is 0 while ``rst_n`` is 0)
    * - output beat in flight at a core reset

@@ -1001,14 +1001,16 @@ the request low.
 An APB reset alone clears only the bridge. The core keeps running and keeps its registers, and
 the bridge raises a new request only when the synchronized acknowledge is low. A transfer in
 flight at a core reset may or may not take effect. At an APB reset, a transfer that the master
-holds completes once the bridge leaves its reset and takes effect, and one that the master
-abandons may or may not.
+holds completes normally and takes effect: at the first ``pclk`` edge that samples ``presetn``
+low if the bridge has already answered it, otherwise after P2, a write that had already taken
+effect being written again. One that the master abandons may or may not take effect.
 
 Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. ``rst_sync_n`` rises
 after E2 and ``unit_rst`` falls after E3. ``s_axis_tready`` is high in the cycle after E3, so the
 first beat can be accepted at E4. For ``presetn``, ``pready`` is low from the second edge that
-samples ``presetn`` low until the second rising edge of ``pclk`` at which ``presetn`` is high. The
-cycles seen at each port are listed in the Lilacwood-PRD interface document, section Resets.
+samples ``presetn`` low until the second rising edge of ``pclk`` at which ``presetn`` is high
+(P2). The cycles seen at each port are listed in the Lilacwood-PRD interface document, section
+Resets.
 
 Each minimum length covers every flop, gated edge and handshake that the reset must clear.
 
