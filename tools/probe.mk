@@ -120,7 +120,8 @@ probe-tail-unpinned: $(BENCH_DESIGN)
 	@$(call probe_runs,$(PROBE_DIR)/tail_unpinned,$(PROBE_TAIL_LINES))
 
 # The same probe with a look-ahead that keeps the tail's first row from the rerun before. The
-# pinned-head run must fail on a beat of the probe's third result (other runs may fail too).
+# pinned-head run must fail on an output beat (other runs may fail too). With the scan of release
+# 1.5 the copy fails from the run's second result on, ahead of the probe's third.
 PROBE_TAIL_BAD := $(PROBE_DIR)/tail_unpinned_bad
 
 probe-tail-unpinned-bad: $(BENCH_DESIGN)
@@ -129,7 +130,7 @@ probe-tail-unpinned-bad: $(BENCH_DESIGN)
 	($(call probe_runs,$(PROBE_TAIL_BAD),$(PROBE_TAIL_LINES))) > $(PROBE_TAIL_BAD)/runs.log 2>&1 || status=$$?; \
 	cat $(PROBE_TAIL_BAD)/runs.log; \
 	test $$status -ne 0 && grep -q '^test=pinned_head  *FAIL' $(PROBE_TAIL_BAD)/runs.log && \
-	  grep '^ERROR .*result 30 beat' $(PROBE_TAIL_BAD)/sim/test=pinned_head.log
+	  grep -m 1 '^ERROR .*result [0-9]* beat' $(PROBE_TAIL_BAD)/sim/test=pinned_head.log
 
 # output beats of the two pinned-end sectors in the port trace of the pinned-head run
 # The trace is taken under Verilator, whose build of the bench takes about 13 minutes, so the build
