@@ -2,30 +2,30 @@ name,figure,value
 prd,bench_four_span_rerun_cycles,9266
 prd,bench_lane_choice_rerun_cycles,646
 prd,bench_lanes,2
-prd,bench_long_span_rerun_cycles,18456
-prd,bench_mixed_span_rerun_cycles,13120
+prd,bench_long_span_rerun_cycles,18684
+prd,bench_mixed_span_rerun_cycles,13080
 prd,bench_one_to_seven_rerun_cycles,10096
-prd,bench_pinned_end_512_rerun_cycles,5630
-prd,bench_pinned_end_mixed_rerun_cycles,6997
-prd,bench_rerun_cycles,9858
-prd,bench_short_span_rerun_cycles,9504
-prd,bench_tail_span_rerun_cycles,9355
-prd,cell_area_um2,8206.88
+prd,bench_pinned_end_512_rerun_cycles,5658
+prd,bench_pinned_end_mixed_rerun_cycles,6978
+prd,bench_rerun_cycles,10009
+prd,bench_short_span_rerun_cycles,9442
+prd,bench_tail_span_rerun_cycles,9340
+prd,cell_area_um2,8239.04
 prd,core_area_um2,51002.6
 prd,die_area_um2,52482.8
 prd,excepted_endpoints,714
 prd,exceptions,24
-prd,hold_slack_ns,0.012719
+prd,hold_slack_ns,0.011832
 prd,max_delays_ns,1
 prd,period_ns,1
-prd,power_mw,52.91
-prd,rerun_lane_cycles,19716
-prd,rerun_mixed_lane_cycles,26240
+prd,power_mw,52.7766
+prd,rerun_lane_cycles,20018
+prd,rerun_mixed_lane_cycles,26160
 prd,rerun_worst_lane_cycles,18532
-prd,setup_slack_ns,0.022153
-prd,synth_cells,43528
-prd,timed_endpoints,42568
-prd,wire_length_um,395072
+prd,setup_slack_ns,0.025712
+prd,synth_cells,44359
+prd,timed_endpoints,42714
+prd,wire_length_um,398933
 prd-eco,bench_four_span_rerun_cycles,9266
 prd-eco,bench_lane_choice_rerun_cycles,646
 prd-eco,bench_lanes,2
