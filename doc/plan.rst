@@ -691,7 +691,7 @@ these two shapes. The bench's sectors are built from the shapes alone and take l
 1.2, since its scan reaches the last span later on them; release 1.3 is below both figures.
 
 The corrected model bounds the testbench's sectors, but not every sector. A probe outside the
-bench (``make probe-model-outside``) builds six shapes, each a 256-unit sector whose mask is that
+bench (``make probe-model-outside``) builds seven shapes, each a 256-unit sector whose mask is that
 of the second of two reads (T(2) = 2), with random samples and the output always ready. The first
 four exceed the model at some lane count, because it has no term for what binds them:
 
@@ -705,13 +705,17 @@ four exceed the model at some lane count, because it has no term for what binds 
   disputed positions after runs of 4 + (13 i mod 35), up to 40 positions before the end). The
   scan stops behind its pending span while every lane holds a long span.
 - Short spans, then long spans last (1,000 spans of one to three positions, then 30 spans rising
-  from 256 to 503, pinned runs of 4 to 32). The lanes end more than one span apart.
+  from 256 to 503, pinned runs of 4 to 32). The lanes end more than one span apart. The probe
+  builds it in two layouts with equal W, S, M and R_w: lengths 1 + (i mod 3) and 256 +
+  (247 (i - 1,000) + 7) / 29 after runs of 4 + ((5 i + 14) mod 29), and lengths 1 + 3 i / 1,000
+  and 256 + 256 (i - 1,000) / 30 after runs of 4 + (13 i mod 29), pinned from position 31,912.
 
 The last two shapes are dense one-position spans (a disputed position every sixth position from
 position 4; and eight spans of 480 after runs of four, then a disputed position every fifth). With
 one span handed a cycle they took 7,208 and 7,679 cycles at four lanes against 6,544 and 6,793 (the
 same probe at commit f7966eb). The four-lane scheduler hands two spans a cycle, and they are now
-within the model, as are the second, third and fourth shapes at four lanes.
+within the model, as are the second and third shapes at four lanes. The fourth shape exceeds it at
+four lanes as well, in both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -723,37 +727,42 @@ within the model, as are the second, third and fourth shapes at four lanes.
      - four lanes
    * - pinned head
      - 16,100 / 161 / 100 / 948
-     - 10,364 / 8,711
-     - 7,672 / 5,974
-     - 6,360 / 5,444
+     - 10,360 / 8,711
+     - 7,666 / 5,974
+     - 6,356 / 5,444
    * - pinned stretch short of the end
      - 5,291 / 47 / 115 / 306
-     - 5,849 / 5,166
-     - 5,010 / 4,802
-     - 4,546 / 4,802
+     - 5,813 / 5,166
+     - 4,978 / 4,802
+     - 4,524 / 4,802
    * - long, then sparse
      - 8,291 / 1,372 / 408 / 1,733
-     - 8,018 / 6,328
-     - 6,877 / 6,229
-     - 5,757 / 6,229
+     - 8,069 / 6,328
+     - 6,886 / 6,229
+     - 6,040 / 6,229
    * - short, then long last
      - 13,377 / 1,030 / 503 / 1,636
-     - 9,255 / 8,929
-     - 7,426 / 6,356
-     - 6,102 / 6,132
+     - 9,279 / 8,929
+     - 7,279 / 6,356
+     - 6,303 / 6,132
+   * - short, then long last, second layout
+     - 13,377 / 1,030 / 503 / 1,636
+     - 9,300 / 8,929
+     - 7,281 / 6,356
+     - 6,234 / 6,132
    * - every sixth position
      - 6,145 / 6,144 / 2 / 2,048
      - 9,263 / 9,618
      - 6,455 / 6,546
-     - 4,550 / 6,544
+     - 4,545 / 6,544
    * - eight spans of 480, then every fifth
      - 10,440 / 6,606 / 480 / 2,048
-     - 11,915 / 12,706
-     - 7,940 / 8,764
-     - 5,585 / 6,793
+     - 11,929 / 12,706
+     - 7,938 / 8,764
+     - 5,607 / 6,793
 
 Each cell gives the rerun cycles and the corrected limit (``make probe-model-outside`` at commit
-ceaa578, on the simulator). None of the six is a judged sector, and the requirement's bound is
+80748b1, on the simulator). None of the seven is a judged sector, and the requirement's bound is
 read on sectors whose spans hold half the positions (see below).
 
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
