@@ -105,20 +105,27 @@ Scheduler
 ``prd_scheduler`` reads one mask word in each cycle that the mask port gives it, decodes 18 flags
 at a time and skips pinned runs. It hands spans in sector order, one a cycle at most, to the lane
 with the fewest spans in its places among the lanes that have both a free place and a free entry
-in their span lists (below), and waits only while no lane has both. A place freed in the same
-cycle counts as free. A lane takes its next spans while the current one is still running and
-fetches ahead. A lane steps its spans in order, so a span handed behind a span of eight rows or
-more waits for all of its steps. Lanes that hold such a long span in a place are therefore
-chosen last, and a long span waits for a lane without one unless every lane holds one. The
-scheduler keeps up to five mask rows that it has requested and not yet decoded, since a row's
-slot is held at least six cycles from its grant, and four would let the scan take only two
-rows in three inside a long span.
+in their span lists (below). A place freed in the same cycle counts as free. A lane takes its
+next spans while the current one is still running and fetches ahead.
+
+A lane steps its spans in order, so a span handed behind a long span (eight rows or more) waits
+for all of its steps. A lane that holds a long span in a place therefore takes no long span, and
+takes a short one only once its fetch has asked for every row of the long span, which leaves at
+most six rows to step. Lanes without a long span are chosen first. When more long spans arrive
+together than there are lanes, the next one waits until a lane has stepped its long span, and
+the spans behind it wait with it, while every lane steps a long span.
+
+The scheduler keeps up to six mask rows that it has requested and not yet decoded. A row's slot
+is held at least six cycles from its grant, so six rows let the scan read a row every cycle
+inside a long span. A span is handed only once the scan has read its end, and a lane that has
+no span waits for that.
 
 The mask port serves the combiner's writes first, because every write frees pieces and list
 entries in the lanes. The scheduler and the merger take turns in the other cycles. While a lane
 holds a span, the scheduler may borrow up to 31 of the merger's turns, so that its scan is not
 held up by reads that the output does not need yet, and the merger takes them back in cycles
-that the scheduler leaves free. A rerun without spans keeps strict turns.
+that the scheduler leaves free. While some lane has no span and the scan has a span open, the
+scan goes before the merger. A rerun without spans keeps strict turns.
 
 Four lanes
    One span a cycle would bound four lanes on short spans. A lane steps a one-position span
@@ -133,10 +140,11 @@ Four lanes
    it, and the combiner takes the pieces of one row from every lane as one piece (below). On a
    run of short rows the mask port then runs short of turns, since each row takes a scan read,
    a write and a merger read, so the merger keeps recent rows (below), and a merger far behind
-   its bound goes ahead of the scan once no lane has held a long span for 512 cycles. The
-   queue, the second bus, the counter, the combiner's lane masks, the merger's rows and a
-   fourth sample row in each lane add about 1,150 registers and 17 clock gates at four lanes
-   (86,209 synthesized cells against 81,150). Two and three lanes have none of this.
+   its bound goes ahead of the scan once no lane has held a long span for 512 cycles, unless the
+   scan goes first (above). The queue, the second bus, the counter, the combiner's lane masks,
+   the merger's rows and a fourth sample row in each lane add about 1,150 registers and 17 clock
+   gates at four lanes, where synthesis gives 86,128 cells. Two and three lanes have none of
+   this.
 
 The scan holds one pending span, so it stops while no lane can take that span. On a sector whose
 spans end well before the sector end, it then reaches the pinned rows behind the last span only
@@ -787,13 +795,18 @@ one-to-seven sectors for the loop.
 
 The requirement holds the mixed sector in random order, so every order of its spans must meet
 the bound. The model's lane term at four lanes, (18,432 + 9,216) / 4 + 512 + 400 = 7,824 cycles,
-lies above 30,000 / 4 = 7,500, and the order decides where the sector ends between them. With
-one span found and handed a cycle, a sector whose 4,580 short spans come first handed its first
-long span at cycle 4,630, and a lane that stepped seven spans of 512 after it ended at 8,406
-cycles. The four-lane scheduler (see Scheduler) takes short spans at about 1.5 a cycle there, and
-the lanes' own fetch of one row a span sets the rate. ``make bench-mixed-orders`` runs the sector
-with its long spans first, last and in six random orders at two, three and four lanes, each held
-to rerun_cycles x LANES <= 30,000. The figures are in the Lilacwood-PRD integration notes,
+lies above 30,000 / 4 = 7,500, and the order decides where the sector ends between them. The
+four-lane scheduler (see Scheduler) takes short spans at about 1.5 a cycle, and the lanes' own
+fetch of one row a span sets the rate. Long spans that come together cost more: a long span is
+handed only once the scan has read to its end, one row a cycle, so the lanes drain while the scan
+reads a cluster of them, and long spans near the sector end leave the other lanes idle after
+their own last steps. ``make bench-mixed-orders`` runs the sector with its long spans first, last
+and in six random orders at two, three and four lanes, and ``make bench-mixed-clusters`` with its
+long spans in clusters: three given orders (A, B and C, of nine, twelve and four clusters, see
+Bench patch), even clusters and 2,000 random clustered orders at each lane count. Each run is held to the
+stepped-position model and to rerun_cycles x LANES <= 30,000. Every run meets the model and,
+at two and three lanes, the bound. At four lanes order A and 144 of the 2,000 random clustered
+orders exceed 7,500 cycles, by up to 306. The figures are in the Lilacwood-PRD integration notes,
 section "Rerun throughput".
 
 Test sectors
@@ -1454,6 +1467,31 @@ configuration, the simulator runs and the probes read that copy. The patch adds:
 - 70 framing cases at the end of the framing run: a one-unit read cut at beat 1 to 35 by a beat
   with ``tuser`` and ``tlast``, once as a sector's first read and once as a later read, each
   followed by the new sector's read and a later read of it,
-- the order of the mixed sector's spans in the mixed-span test (``+mixed_order=long_first`` or
-  ``long_last``, random otherwise),
+- the order of the mixed sector's spans in the mixed-span test (``+mixed_order=long_first``,
+  ``long_last``, ``A``, ``B``, ``C``, ``even,N`` or ``clusters``, random otherwise). A, B and C
+  place the spans of 512 in the clusters of the table below, each cluster after the given count
+  of one-position spans, and the span of 28 at the given index of the 4,608 spans. ``even,N``
+  makes N clusters as equal as possible, the smaller first, cluster i after
+  4,580 (2i + 1) / 2N one-position spans, with the span of 28 last, so ``even,4`` is C.
+  ``clusters`` draws 1 to 14 clusters of random sizes at random places and the span of 28 at a
+  random index, and prints them. The test reads the clusters back from the built sector,
 - the check of ``pready`` from the second ``pclk`` edge that samples ``presetn`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - order
+     - clusters, size @ one-position spans before it
+     - span of 28 at index
+   * - A
+     - 4 @ 269, 3 @ 732, 4 @ 2,737, 1 @ 3,695, 2 @ 3,830, 2 @ 3,914, 2 @ 4,337, 5 @ 4,442,
+       4 @ 4,574
+     - 2,774
+   * - B
+     - 2 @ 10, 1 @ 48, 4 @ 265, 2 @ 634, 4 @ 906, 3 @ 1,462, 1 @ 1,795, 2 @ 1,838, 2 @ 3,634,
+       1 @ 4,200, 1 @ 4,321, 4 @ 4,357
+     - 4,135
+   * - C
+     - 6 @ 572, 7 @ 1,717, 7 @ 2,862, 7 @ 4,007
+     - 4,607 (last)
