@@ -10,7 +10,7 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-The block handed off is release 1.4, a full layout of the RTL from synthesis to the routed
+The block handed off is release 1.5, a full layout of the RTL from synthesis to the routed
 database. Its sign-off run and release run ended in SIGNOFF PASS. One sector still misses the
 requirement's literal rerun bound (see Known limits). Every table names the run that its figures
 come from, and the runs are listed under Sources.
@@ -22,7 +22,7 @@ Outline and orientation
    :width: 96px
    :align: right
 
-   The layout of release 1.4, north up.
+   The layout of release 1.5, north up.
 
 The block is a strip in the read-channel row, with the primary detector to its west and the LDPC
 decoder to its east. Its outline is 7:1 with the long axis north to south, and it is placed
@@ -43,11 +43,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 53,307, tap, fill and decap cells aside
+     - 53,855, tap, fill and decap cells aside
    * - standard-cell area
-     - 8,207 um2, tap cells aside (172 um2)
+     - 8,239 um2, tap cells aside (172 um2)
    * - utilization, cells and SRAMs over the core
-     - 55.9%, or 56.3% with the tap cells (52.8% at the start)
+     - 56.0%, or 56.3% with the tap cells (52.9% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -247,15 +247,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.86% (6.01 mV)
+     - 0.65% (4.55 mV)
      - 2%
-     - 24.57, 376.11
+     - 23.95, 311.31
    * - VSS
-     - 0.90% (6.29 mV)
+     - 0.64% (4.47 mV)
      - 2%
-     - 24.33, 376.38
+     - 23.95, 311.04
    * - power, workload, TT
-     - 52.9 mW
+     - 52.8 mW
      -
      -
 
@@ -289,7 +289,7 @@ place on each clock port. The column "mean from the pin" leaves that driver out.
 are those that face a port, and their column gives the one farthest from the mean.
 
 Figures from ``make clock_arrivals`` on the routed layout, which times every register and SRAM
-clock pin at each corner on the router's extraction (10,327 pins on ``clk``).
+clock pin at each corner on the router's extraction (10,363 pins on ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -305,36 +305,36 @@ clock pin at each corner on the router's extraction (10,327 pins on ``clk``).
      - mean from the pin (ps)
    * - ``clk``
      - SS
-     - 301.3
-     - 319.0
-     - 354.3
-     - 53.1
-     - 19.9
-     - 305.2
+     - 275.9
+     - 298.4
+     - 318.9
+     - 43.0
+     - 20.1
+     - 284.9
    * - ``clk``
      - FF
-     - 165.5
-     - 176.8
-     - 197.4
-     - 31.9
-     - 7.6
-     - 169.5
+     - 155.3
+     - 164.9
+     - 175.5
+     - 20.2
+     - 6.6
+     - 157.7
    * - ``pclk``
      - SS
-     - 71.6
-     - 72.5
-     - 73.1
-     - 1.6
-     - 0.9
-     - 67.5
+     - 67.9
+     - 68.5
+     - 69.1
+     - 1.2
+     - 0.6
+     - 63.2
    * - ``pclk``
      - FF
-     - 38.2
-     - 39.0
-     - 39.6
+     - 36.6
+     - 37.3
+     - 38.0
      - 1.4
-     - 0.8
-     - 36.3
+     - 0.7
+     - 34.5
 
 The port budgets of the specification (section "Timing budgets") count from the mean arrival at
 the block's registers. The SoC must balance ``clk`` so that the registers of the primary detector
@@ -405,7 +405,8 @@ interface, section "Resets".
        the ``clk`` edge that sets the reset register, or later, ends with ``pslverr`` = 1.
      - A transfer that starts after the fourth ``pclk`` edge after E3 is served normally.
      - ``pready`` = 0 from the second ``pclk`` edge that samples ``presetn`` low. The first such
-       edge clears it, and at power-up it is unknown up to that edge.
+       edge clears it, and a transfer that the bridge has already answered completes there. At
+       power-up ``pready`` is unknown up to that edge.
      - ``pready`` = 0 up to P2. A held transfer completes normally, at P3 at the earliest.
    * - registers
      - return to their reset values, configuration included
@@ -444,21 +445,21 @@ Figures from the chain trace of the routed netlist.
      - clock
      - flops
      - polarity
-   * - 0 to 14
+   * - 3, 6, 9, 12 and 15
      - ``clk``
-     - 645
-     - inverting
-   * - 15
-     - ``clk``
-     - 646
+     - 648
      - non-inverting
+   * - the other 11 of 0 to 15
+     - ``clk``
+     - 647
+     - inverting
    * - 16
      - ``pclk``
      - 86
      - non-inverting
    * - all
      -
-     - 10,407
+     - 10,443
      -
 
 In the netlist each ``scan_out`` is driven by the last flop of its chain. It therefore toggles
@@ -541,9 +542,9 @@ The views check passes on the abstract, both SPEF files, the LVS section and the
 and on the Liberty comparison, which allows 3 ps on each arc of the stream ports. The router
 times the inputs of a gate that share one net as switching together unless told otherwise,
 where static timing in the SoC takes each input alone, and the models are written with each
-input timed alone so that they agree with it. Every arc lies within 0.71 ps of static timing of
-the routed layout with the SPEF, at both corners, in the views check of release 1.4. The worst is
-the slow corner's maximum clock-to-output arc of ``m_axis_tdata[10]``. The LVS section of the
+input timed alone so that they agree with it. Every arc lies within 0.69 ps of static timing of
+the routed layout with the SPEF, at both corners, in the views check of release 1.5. The worst is
+the slow corner's maximum clock-to-output arc of ``m_axis_tdata[29]``. The LVS section of the
 check takes over the result of the LVS check of the release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
@@ -592,34 +593,34 @@ Figures from the sign-off run, two lanes.
      - rerun cycles
    * - workload
      - 15,000
-     - 9,858
+     - 10,009
    * - short spans
      - 15,000
-     - 9,504
+     - 9,442
    * - four-position
      - 15,000
      - 9,266
    * - mixed
      - 15,000, model 14,736
-     - 13,120
+     - 13,080
    * - one to seven
      - 15,000
      - 10,096
    * - tail decisions
      - 15,000
-     - 9,355
+     - 9,340
    * - lane choice at a rerun start
      - model, 897
      - 646
    * - long spans
      - model, 19,268
-     - 18,456, a miss against 15,000
+     - 18,684, a miss against 15,000
    * - pinned end, long and one-position spans
      - model, 7,190
-     - 6,997
+     - 6,978
    * - pinned end, spans of 512
      - corrected model, 6,399
-     - 5,630
+     - 5,658
 
 The mixed sector holds 4,580 spans of one position, one of 28 and 27 of 512, each after four
 pinned positions, and is the limiting case for the cost of a span. Every order of its spans must
@@ -627,7 +628,7 @@ meet the bound. Its figures at two, three and four lanes are given below, each a
 30,000 / LANES. The simulator's random sequence differs from the sign-off's, so its two-lane
 figures differ from the sign-off run's.
 
-Figures from the mixed-order runs.
+Figures from the mixed-order runs (``make bench-mixed-orders``).
 
 .. list-table::
    :header-rows: 1
@@ -642,54 +643,114 @@ Figures from the mixed-order runs.
      - 10,000
      - 7,500
    * - long spans first
-     - 13,822
-     - 9,303
-     - 6,843
+     - 13,875
+     - 9,350
+     - 6,901
    * - long spans last
-     - 14,170
-     - 9,399
-     - 6,726
+     - 14,240
+     - 9,446
+     - 6,777
    * - random, seed 1
-     - 13,501
-     - 9,056
-     - 7,052
+     - 13,422
+     - 8,999
+     - 6,967
    * - random, seed 2
-     - 13,396
-     - 9,030
-     - 7,017
+     - 13,316
+     - 8,921
+     - 6,918
    * - random, seed 3
-     - 13,425
-     - 9,219
-     - 7,299
+     - 13,370
+     - 9,166
+     - 7,169
    * - random, seed 4
-     - 13,222
-     - 8,985
-     - 7,088
+     - 13,151
+     - 8,917
+     - 6,946
    * - random, seed 5
-     - 13,088
-     - 9,084
-     - 7,057
+     - 13,044
+     - 8,977
+     - 6,935
    * - random, seed 6
-     - 13,844
-     - 9,247
-     - 7,368
+     - 13,841
+     - 9,148
+     - 7,079
 
-At three lanes the mixed sector takes 8,985 to 9,399 cycles over these orders, and at four lanes
-6,726 to 7,368.
+With its long spans in clusters the sector costs more, since a long span is handed only once the
+scan has read to its end, and the lanes drain while the scan reads a cluster. In the orders A and
+B the clusters follow the given counts of one-position spans (specification, section
+"Bench patch"), and even clusters lie in the middle of equal shares of them, the smaller first.
+
+Figures from the clustered runs (``make bench-mixed-clusters``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - clusters of the long spans
+     - two lanes
+     - three lanes
+     - four lanes
+   * - bound
+     - 15,000
+     - 10,000
+     - 7,500
+   * - A, nine clusters
+     - 14,030
+     - 9,574
+     - 7,619, above the bound
+   * - B, twelve clusters
+     - 13,825
+     - 9,318
+     - 7,492
+   * - C, four even clusters
+     - 13,794
+     - 9,330
+     - 7,421
+   * - three even clusters
+     - 13,763
+     - 9,472
+     - 7,286
+   * - six even clusters
+     - 13,855
+     - 9,226
+     - 7,413
+   * - seven even clusters
+     - 14,069
+     - 9,266
+     - 7,500
+   * - eight even clusters
+     - 13,735
+     - 9,638
+     - 7,247
+   * - nine even clusters
+     - 13,464
+     - 9,769
+     - 7,147
+
+Over 2,000 random clustered orders at each lane count, of 1 to 14 clusters placed at random, the
+sector takes 13,285 to 14,296 cycles at two lanes, 8,879 to 9,814 at three and 6,692 to 7,806 at
+four. Every run meets the stepped-position model (14,736, 10,128 and 7,824 cycles). At four lanes
+144 of the random orders and order A exceed 7,500 cycles, and they are listed as a known limit.
 
 Known limits
 ------------
 
 The long-span sector is half disputed in spans of up to 512, yet its spans hold 36,576
 positions. No design that steps one position a cycle can meet the requirement's literal bound
-on it, so it is held to the stepped-position model instead. It meets that model (18,456
+on it, so it is held to the stepped-position model instead. It meets that model (18,684
 cycles against 19,268) and is listed as a miss against 15,000 cycles.
 
 The corrected rerun model bounds the testbench's sectors but not every sector. The
-specification (section "Throughput") gives shapes that exceed it at two or three lanes, and one
-that also exceeds it at four, with their figures.
+specification (section "Throughput") gives shapes that exceed it at two or three lanes, and two
+that also exceed it at four, with their figures.
 
-A pinned stretch that ends one row before the sector end is not skipped. It takes 7,876 cycles
+With four lanes the mixed sector exceeds 7,500 cycles in some orders whose long spans come in
+clusters: order A takes 7,619 cycles and 144 of 2,000 random clustered orders 7,503 to 7,806, all
+within the stepped-position model of 7,824 (``make bench-mixed-clusters``, simulator). A long span
+is handed only once the scan has read to its end, one row a cycle, so the lanes drain while the
+scan reads a cluster, and long spans near the sector end leave the other lanes idle.
+
+A pinned stretch that ends one row before the sector end is not skipped. It takes 7,858 cycles
 against the stepped-position limit of 7,191 and stays within the corrected limit of 8,357
 (``make probe-short-tail``, a probe outside the judged bench, on the simulator).
 
@@ -703,7 +764,7 @@ The sign-off checks also have these limits:
 Sources
 -------
 
-The runs of the routed layout were made on commit ceaa578.
+The runs of the routed layout were made on commit d07b866.
 
 .. list-table::
    :header-rows: 1
@@ -728,5 +789,7 @@ The runs of the routed layout were made on commit ceaa578.
      - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
        pin at both corners on the router's extraction.
    * - mixed-order runs
-     - ``make bench-mixed-orders`` at commit 88a4181, on the simulator, whose random sequence
+     - ``make bench-mixed-orders`` at commit 80748b1, on the simulator, whose random sequence
        differs from the sign-off's.
+   * - clustered runs
+     - ``make bench-mixed-clusters`` at commit 3a64152, on the simulator.
