@@ -267,6 +267,27 @@ standard-cell area reported at placement.
      - 7,784 (55.1%)
      - Release 1.4
 
+   * - release 1.5, full layout, signoff run --record
+     - 80748b1
+     - ECO round, sign-off PASS (record written), project checks pass
+     - placed -69.3, route -0.8, ECO +4.1, sign-off +25.7
+     - placed -200
+     - route +5.2, ECO +4.1, sign-off +11.8
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,853 (55.2%)
+     - Release 1.5
+   * - release 1.5, make release
+     - d07b866
+     - ECO round, sign-off PASS, release run PASS, views, project and bad-input checks pass
+     - sign-off +25.7
+     - 0
+     - sign-off +11.8
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,853 (55.2%)
+     - Release 1.5
+
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.
 
@@ -278,3 +299,6 @@ Functional ECO.
 
 Release 1.4, the full layout with framing recovery, the four-lane hand-off and the presetn
 budget, is recorded under Release 1.4.
+
+Release 1.5, the rerun scheduler for clustered long spans and its full layout, is recorded under
+Release 1.5.

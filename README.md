@@ -5,107 +5,113 @@ fails a sector and firmware rereads it, the block counts the hard decisions of e
 the reads, pins the positions on which enough reads agree, and reruns a 16-state Viterbi detector
 over the disputed spans only, with the latest read's samples. It takes an AXI4-Stream from the
 primary detector, sends one to the LDPC decoder, and is configured over APB. It is a flat ASAP7
-block with two trellis lanes, about 43,500 synthesized cells and six `fakeram7_2048x39` SRAMs,
+block with two trellis lanes, about 44,400 synthesized cells and six `fakeram7_2048x39` SRAMs,
 closed at 1.0 GHz.
 
-<img src="doc/layout.png" alt="Layout of the block, release 1.4" width="96" align="right">
+<img src="doc/layout.png" alt="Layout of the block, release 1.5" width="96" align="right">
 
 ## Status
 
-Release 1.4 is the layout handed off (`build/prd/7_eco.*`, configuration `signoff/prd.toml`). It
-is a full layout run of RTL that holds release 1.3's pinned-tail change and three mends:
+Release 1.5 is the layout handed off (`build/prd/7_eco.*`, configuration `signoff/prd.toml`). It
+is a full layout run of release 1.4's RTL with a change to the rerun scheduler:
 
-- a beat with `tuser` and `tlast` after the first beat of a read now starts the new sector's
-  read, as the interface's framing rules say, where it used to drop that sector;
-- with four lanes the scheduler finds and hands two spans a cycle, so the mixed sector reruns
-  within 30,000 / 4 cycles in every order of its spans that was run, at most 7,368 (two and three
-  lanes are unchanged);
-- `presetn` takes the APB budget of 2.5 ns, since `pready` is no longer gated by it at the port.
+- a lane that holds a long span takes no further long span, and takes a short one only once it
+  has asked for every row of the long one, so spans that arrive together no longer wait behind
+  512 steps while another lane could take them;
+- the scan reads a row every cycle inside a long span, and goes before the merger while a lane
+  has no span.
+
+The mixed sector now meets 30,000 / LANES and the stepped-position model in every order of its
+spans that was run at two and three lanes, clustered orders included. At four lanes it meets the
+model in every order that was run, and 30,000 / 4 in all but order A and 144 of 2,000 random
+clustered orders (see Known limits).
 
 The tests added since release 1.2 are a patch to the frozen testbench and model,
 `tb/bench.patch`, which make applies to a copy in the build folder (specification, section
 "Bench patch"). Release 1.3's ECO scripts, patches and configuration stay in `eco/` and
-`signoff/prd-eco*.toml` and run at commit 7f42c40 (`make eco_release`), and release 1.2 runs at
-commit f407e77 (`make release`). Run record "Release 1.4" gives the faults and their runs.
+`signoff/prd-eco*.toml` and run at commit 7f42c40 (`make eco_release`), release 1.2 runs at
+commit f407e77 and release 1.4 at ceaa578 (`make release`). Run record "Release 1.5" gives the
+fault and its runs.
 
-In the release of `make release` on commit ceaa578 the sign-off run and the release run ended
+In the release of `make release` on commit d07b866 the sign-off run and the release run ended
 in SIGNOFF PASS prd (29 passed, the lock and the recorded figures compared), and the views
-check, every bad-input check and every project check passed, except the mutant port comparison,
-which is open on the listed survivor 104 (see Known limits). The routed layout is new, so its
-figures were recorded by a sign-off run of the same layout before the release. In a clean
-checkout of cc4b1be beside the working tree, with an empty build folder, `make release` passed
-again in 46 minutes with the same results, and its routed DEF has the same SHA-256 (8035e149…).
+check, every bad-input check and every project check passed, the mutant port comparison
+included. The routed layout is new, so its figures were recorded by a sign-off run of the same
+layout before the release.
 
 ## Targets and results
 
-Release 1.4's figures are from the release run of `make release` on commit ceaa578, and
-the project's own checks ran in the same target. Release 1.3's are from its release run in the
-clean checkout of 6183d47. Both are in `runs/signoff.csv`, as configurations `prd` and
-`prd-eco`. The SRAM has a typical-only view, so every figure that rests on it (SRAM paths, power,
-IR drop) is an estimate.
+Release 1.5's figures are from the release run of `make release` on commit d07b866, and the
+project's own checks ran in the same target. Release 1.4's are from its release run on commit
+ceaa578. Both are in `runs/signoff.csv` or its history. The SRAM has a typical-only view, so every
+figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 
-| target | specification | release 1.3, ECO (7f42c40) | release 1.4 (handed off) |
+| target | specification | release 1.4 (ceaa578) | release 1.5 (handed off) |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +44.9 ps | +22.2 ps |
-| hold, SS/TT/FF, 8 ps uncertainty | met | hold slack +11.9 ps (FF) | +12.7 ps (FF) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +22.2 ps | +25.7 ps |
+| hold, SS/TT/FF, 8 ps uncertainty | met | hold slack +12.7 ps (FF) | +11.8 ps (FF) |
 | APB clock | 200 MHz, asynchronous | met, crossings bounded to 1 ns | same |
-| port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner but `presetn`, which had 2.0 ns; port registers within 17.5 ps of the mean | met at every corner, `presetn` at 2.5 ns; port registers within 22.2 ps of the mean |
-| modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +345.5 ps | +334.3 ps |
-| clock tree | balanced tree from the west pin | 313.1 ps mean latency at the port registers (SS), 174.1 ps (FF), 30.9 ps clock skew, 51.7 ps worst slew against 60 | 322.7 ps (SS), 179.7 ps (FF), 48.3 ps skew, 48.2 ps worst slew |
-| scan | full scan, 16 chains on `clk`, 1 on `pclk` | 10,407 flops on 17 chains (645 to 646 on `clk`, 86 on `pclk`), shift simulation passes | same |
+| port budgets | 400 ps input stream, 450 ps output stream, 2.5 ns APB | met at every corner, `presetn` at 2.5 ns; port registers within 22.2 ps of the mean | met at every corner; port registers within 28.0 ps of the mean (project check, limit 30) |
+| modes | `func` and `shift` (100 MHz) | both timed; shift setup slack +334.3 ps | +272.1 ps |
+| clock tree | balanced tree from the west pin | 322.7 ps mean latency at the port registers (SS), 179.7 ps (FF), 48.3 ps clock skew, 48.2 ps worst slew against 60 | 301.4 ps (SS), 167.3 ps (FF), 41.3 ps skew, 37.3 ps worst slew |
+| scan | full scan, 16 chains on `clk`, 1 on `pclk` | 10,407 flops on 17 chains, shift simulation passes | 10,443 flops on 17 chains (647 to 648 on `clk`, 86 on `pclk`), shift simulation passes |
 | clock gating | gates behind `prd_clock_gate` | 109 gates | 109 gates |
-| add-compare-select loop and tail | one cycle, no exception | loop slack +141.0 ps, tail +102.8 ps | loop +133.7 ps, tail +25.4 ps |
-| SLVT share | at most 35% of cells | 16.2% | 5.6% |
-| outline and utilization | frozen at 87.48 x 599.94 um, 53% at the start | 52.91% at the start (6,665 um2 of cells), 56.7% after layout | 52.78% at the start (6,596 um2), 56.3% after layout |
+| add-compare-select loop and tail | one cycle, no exception | loop slack +133.7 ps, tail +25.4 ps | loop +90.3 ps, tail +19.2 ps |
+| SLVT share | at most 35% of cells | 5.6% | 5.8% |
+| outline and utilization | frozen at 87.48 x 599.94 um, 53% at the start | 52.78% at the start (6,596 um2 of cells), 56.3% after layout | 52.90% at the start (6,661 um2), 56.3% after layout |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | same |
-| static IR drop, 4 mW per SRAM | 2% per rail | 0.97% (estimate) | 0.90% (estimate) |
+| static IR drop, 4 mW per SRAM | 2% per rail | 0.90% (estimate) | 0.65% (estimate) |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers, router 0, LVS clean | same |
-| rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,858 cycles | 9,858 |
-| rerun, spans 1 to 64 | same bound | 9,504 | 9,504 |
+| rerun, workload sector (spans 1 to 512) | 30,000 / LANES, so 15,000 with two | 9,858 cycles | 10,009 |
+| rerun, spans 1 to 64 | same bound | 9,504 | 9,442 |
 | rerun, four-position spans | same bound | 9,266 | 9,266 |
-| rerun, mixed one-position and 512-position spans | same bound, model 14,736 | 13,120 (26,240 lane cycles) | 13,120 |
-| rerun, mixed sector in eight orders at four lanes (`make bench-mixed-orders`, simulator) | 7,500 | 7,413 to 8,406, six of eight above | 6,726 to 7,368 |
+| rerun, mixed one-position and 512-position spans | same bound, model 14,736 | 13,120 (26,240 lane cycles) | 13,080 (26,160 lane cycles) |
+| rerun, mixed sector in clustered orders (`make bench-mixed-clusters`, simulator, 6,030 runs) | 30,000 lane cycles and the stepped-position model at 2, 3 and 4 lanes | 538 runs fail (RTL of b51c6f8): at two lanes order A above the model (14,779 against 14,736) and one random order at 15,129, 31 runs at three lanes, 505 at four (up to 9,167) | 145 runs fail, all at four lanes and within the model: order A 7,619, random orders up to 7,806 against 7,500, **known limit** |
+| rerun, mixed sector in eight orders at four lanes (`make bench-mixed-orders`, simulator) | 7,500 | 6,726 to 7,368 | 6,777 to 7,169 |
 | rerun, spans 1 to 7 between pinned runs of four | same bound | 10,096 | 10,096 |
-| rerun, spans 45 to 60 | same bound | 9,355 | 9,355 |
+| rerun, spans 45 to 60 | same bound | 9,355 | 9,340 |
 | rerun, lane choice at a rerun start | stepped-position model, 897 | 646 | 646 |
-| rerun, long spans with single pinned positions | stepped-position model, 19,268 | 18,456, **above 15,000: known limit** | 18,456, **known limit** |
-| rerun, pinned end, long and one-position spans | stepped-position model, 7,190 | 6,997 | 6,997 |
-| rerun, pinned end, spans of 512 | corrected model, 6,399 | 5,630 | 5,630 |
-| framing, a beat with `tuser` and `tlast` after a read's first beat (70 cases of the framing run) | starts the new sector's read | the sector is dropped (bench of 1.4 on the RTL before the change) | every case passes |
-| size | about 50,000 cells, sign-off bar 100,000 | 44,089 synthesized, 54,708 placed | 43,528 synthesized, 53,307 placed |
-| power | | 53.3 mW on the workload (estimate) | 52.9 mW (estimate) |
-| coverage | 90% of lines and branches | 99.4%, 99.2% | 99.4% lines, 99.3% branches |
-| mutants | 85% overall, 70% in control | 26 of 30, 16 of 20; `make eco_mutant_ports` fails on survivor 103 | 26 of 30, 16 of 20; `make mutant_ports` open on the listed survivor 104, the same mutation |
+| rerun, long spans with single pinned positions | stepped-position model, 19,268 | 18,456, **known limit** | 18,684, **above 15,000: known limit** |
+| rerun, pinned end, long and one-position spans | stepped-position model, 7,190 | 6,997 | 6,978 |
+| rerun, pinned end, spans of 512 | corrected model, 6,399 | 5,630 | 5,658 |
+| size | about 50,000 cells, sign-off bar 100,000 | 43,528 synthesized, 53,307 placed | 44,359 synthesized, 53,855 placed |
+| power | | 52.9 mW on the workload (estimate) | 52.8 mW (estimate) |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches |
+| mutants | 85% overall, 70% in control | 26 of 30, 16 of 20; `make mutant_ports` open on the listed survivor 104 | 26 of 30, 16 of 20; `make mutant_ports` passes (no survivor changes a transfer) |
 
 ## Known limits and open items
 
+- With four lanes the mixed sector exceeds 30,000 / 4 = 7,500 cycles in order A (7,619) and in
+  144 of 2,000 random clustered orders (7,503 to 7,806), within the stepped-position model of
+  7,824 (`make bench-mixed-clusters`, which fails on these runs). A long span is handed only once
+  the scan has read to its end, one row a cycle, so the lanes drain while the scan reads a
+  cluster of long spans, and long spans near the sector end leave the other lanes idle. Two and
+  three lanes pass every run. Listed as `four_lane_clustered_orders`.
 - The requirement's rerun bound is read as a sector whose spans hold half its positions. A
   sector half disputed in spans of up to 512 but with single pinned positions inside them (the
-  long-span sector) needs 36,576 trellis steps, and at one step a cycle it takes 18,456 cycles
+  long-span sector) needs 36,576 trellis steps, and at one step a cycle it takes 18,684 cycles
   with two lanes against 15,000. No lane count meets the literal bound on it.
 - The corrected rerun model bounds the testbench's sectors but not every sector. Four shapes
-  outside the bench exceed it at two or three lanes and the pinned-head shape also at four
-  (specification, section "Throughput", `make probe-model-outside`). A pinned stretch that ends
-  one row before the sector end is not skipped: 7,876 cycles against the stepped-position limit
-  of 7,191, within the corrected 8,357 (`make probe-short-tail`).
-- The surviving mutant 104 holds the row arbiter's turn at lane 1, so lane 1 wins every tie on
-  the count and sample ports that the last grant does not settle. Its results are bit-exact and
-  move in time, and it sends one more beat, with the result's own data, before the core reset of
-  the resets run cuts that result. The specification fixes neither the order of two lanes' reads
-  in one cycle nor the beat at which a reset cuts a result, and no test shows it. It is listed as
-  `mutant_ports_104`, and `make mutant_ports` reports it as open. Mutants 18 and 92 move
-  transfers in time only, and no test shows them (run record "Mutant survivors").
+  outside the bench exceed it at two or three lanes, and the pinned-head and short-then-long
+  shapes also at four (specification, section "Throughput", `make probe-model-outside`). A pinned
+  stretch that ends one row before the sector end is not skipped: 7,858 cycles against the
+  stepped-position limit of 7,191, within the corrected 8,357 (`make probe-short-tail`).
+- Mutants 18, 92 and 104 survive and move transfers in time only: 104 holds the row arbiter's
+  turn at lane 1, 18 and 92 are described in run record "Mutant survivors". No test shows them,
+  since the specification fixes neither the order of two lanes' reads in one cycle nor the
+  cycles of a result's beats. `make mutant_ports` passes.
 - Design review E6 (a reread that unpins a position inside the earlier pinned tail) and the second
   case of E11 (four-position spans in the first half, a span at P-1) pass only as probes outside
-  the judged bench, at two lanes: every beat bit-exact, 5,566 cycles against the corrected 6,118
+  the judged bench, at two lanes: every beat bit-exact, 5,869 cycles against the corrected 6,118
   and 6,690 against 8,466 (`make probe-tail-unpinned`, `make probe-four-half`).
 - At an APB reset `pready` is cleared by the first `pclk` edge that samples `presetn` low, one
   edge later than the gate at the port used to clear it, and is unknown at power-up up to that
-  edge (interface, section "APB reset"). `make port_traces` against release 1.3 fails on that one
-  transfer of the resets run, which now completes at that edge; every other transfer of every run
-  is the same.
-- The four-lane configuration is simulated, not laid out. Its new paths have +25 and +30 ps in the
-  synthesis estimate only.
+  edge (interface, section "APB reset"). `make port_traces` against release 1.3 fails: the resets
+  run has that one more APB transfer, and one of its APB responses now comes before an output
+  beat that it used to follow. Every other run sends the same transfers, most in other cycles
+  since the rerun scheduler of release 1.5.
+- The four-lane configuration is simulated, not laid out. Its synthesis estimate puts the
+  scheduler's worst paths at +22.9 ps.
 - The row fetch of each lane is about 3,800 cells against the planned 1,000. A lane with its
   tail is about 11,500 cells against 12,000.
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
@@ -121,6 +127,7 @@ IR drop) is an estimate.
 | 1.2 | f407e77 | SIGNOFF PASS, release run PASS, every project check passes | area recovery, starting utilization 52.8% against 53%; `make release` passed again in clean checkouts of 4ce8645, 6b11ff0 and 6183d47 |
 | 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; its scripts run at 7f42c40 |
 | 1.4 | ceaa578 | SIGNOFF PASS, release run PASS; mutant port comparison open on listed survivor 104 | full layout with framing recovery, the four-lane hand-off and the presetn budget; `make release` passed again in a clean checkout of cc4b1be |
+| 1.5 | d07b866 | SIGNOFF PASS, release run PASS, every project check passes | full layout with the rerun scheduler for clustered long spans |
 
 ## Using the block
 
@@ -137,8 +144,9 @@ IR drop) is an estimate.
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make bench`, `make bench-lanes`, `make tput-mixed` | the testbench, the same at 2, 3 and 4 lanes, the mixed sector alone |
 | `make bench-mixed-orders` | the mixed sector at 2, 3 and 4 lanes with its long spans first, last and in six random orders |
-| `make probe-model-outside` | six sectors outside the bench against the corrected rerun model, at 2, 3 and 4 lanes |
-| `make probe-short-tail`, `make probe-four-half`, `make probe-tail-unpinned` | probes outside the bench: the pinned-end sector with a span in its last row; four-position spans in the first half and a span at P-1; a third read that unpins a position inside the earlier pinned tail (`make probe-tail-unpinned-bad` shows it failing on a look-ahead that does not restart) |
+| `make bench-mixed-clusters` | the mixed sector at 2, 3 and 4 lanes with its long spans in clusters: orders A, B and C, first, last, even clusters and 2,000 random clustered orders (6,030 runs, about 11 minutes) |
+| `make probe-model-outside` | seven sectors outside the bench against the corrected rerun model, at 2, 3 and 4 lanes |
+| `make probe-short-tail`, `make probe-four-half`, `make probe-tail-unpinned` | probes outside the bench: the pinned-end sector with a span in its last row; four-position spans in the first half and a span at P-1; a third read that unpins a position inside the earlier pinned tail (`make probe-tail-unpinned-bad` shows the pinned-head run failing on a look-ahead that does not restart) |
 | `make result-beats` | the pinned-end sectors' output beats in the port trace of the pinned-head run |
 | `make clock_arrivals` | clock arrivals at every register of the routed layout at both corners, for the integration notes |
 | `make stage_area` | standard-cell area and utilization of every saved layout stage |
