@@ -287,6 +287,16 @@ standard-cell area reported at placement.
      - 0 router, 0 judged
      - 7,853 (55.2%)
      - Release 1.5
+   * - clean checkout, make release
+     - a466e52
+     - the same, with the same routed DEF
+     - sign-off +25.7
+     - 0
+     - sign-off +11.8
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,853 (55.2%)
+     - Release 1.5
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

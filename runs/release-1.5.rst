@@ -138,8 +138,15 @@ arc within 0.69 ps of the layout's timing, and every bad-input check and project
 the mutant port comparison included (``MUTANT PORTS PASS: 8 mutants change no transfer at the
 ports on 12 runs``).
 
+``make result-beats`` shows the pinned-end results at one beat a cycle from cycles 3,811 and
+5,780 (3,784 and 5,804 in release 1.4).
+
+A clean checkout of a466e52 beside the working tree, with an empty build folder, passed ``make
+release`` in 4,383 s: SIGNOFF PASS prd with 29 passed in the sign-off and release runs, the views
+check, every project check and every bad-input check. Its routed DEF has the same SHA-256 as the
+working tree's (2ab02329…).
+
 Not run
 -------
 
-The four-lane configuration was synthesized (86,128 cells) and simulated, not laid out. ``make
-result-beats`` was not run on this release.
+The four-lane configuration was synthesized (86,128 cells) and simulated, not laid out.

@@ -37,7 +37,9 @@ In the release of `make release` on commit d07b866 the sign-off run and the rele
 in SIGNOFF PASS prd (29 passed, the lock and the recorded figures compared), and the views
 check, every bad-input check and every project check passed, the mutant port comparison
 included. The routed layout is new, so its figures were recorded by a sign-off run of the same
-layout before the release.
+layout before the release. In a clean checkout of a466e52 beside the working tree, with an empty
+build folder, `make release` passed again in 73 minutes with the same results, and its routed DEF
+has the same SHA-256 (2ab02329…).
 
 ## Targets and results
 
@@ -127,7 +129,7 @@ figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | 1.2 | f407e77 | SIGNOFF PASS, release run PASS, every project check passes | area recovery, starting utilization 52.8% against 53%; `make release` passed again in clean checkouts of 4ce8645, 6b11ff0 and 6183d47 |
 | 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; its scripts run at 7f42c40 |
 | 1.4 | ceaa578 | SIGNOFF PASS, release run PASS; mutant port comparison open on listed survivor 104 | full layout with framing recovery, the four-lane hand-off and the presetn budget; `make release` passed again in a clean checkout of cc4b1be |
-| 1.5 | d07b866 | SIGNOFF PASS, release run PASS, every project check passes | full layout with the rerun scheduler for clustered long spans |
+| 1.5 | d07b866 | SIGNOFF PASS, release run PASS, every project check passes | full layout with the rerun scheduler for clustered long spans; `make release` passed again in a clean checkout of a466e52 |
 
 ## Using the block
 
