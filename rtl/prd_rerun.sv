@@ -53,6 +53,7 @@ module prd_rerun
   logic [11:0]      bound_row;
   logic             spans_listed;
   logic             scan_first;
+  logic             lane_room;
 
   prd_scheduler #(
     .LANES   (LANES),
@@ -88,6 +89,7 @@ module prd_rerun
     .bound_row    (bound_row),
     .spans_listed (spans_listed),
     .scan_first   (scan_first),
+    .lane_room    (lane_room),
     .busy         (busy)
   );
 
@@ -312,6 +314,7 @@ module prd_rerun
     .finish       (done),
     .spans_listed (spans_listed),
     .scan_first   (scan_first),
+    .lane_room    (lane_room),
     .scan_req     (scan_req),
     .scan_row     (scan_row),
     .scan_grant   (scan_grant),

@@ -8,6 +8,7 @@ module prd_rerun_mask_arbiter #(
   input  logic        finish,
   input  logic        spans_listed,
   input  logic        scan_first,
+  input  logic        lane_room,
   input  logic        scan_req,
   input  logic [10:0] scan_row,
   output logic        scan_grant,
@@ -74,7 +75,10 @@ module prd_rerun_mask_arbiter #(
   // can save its reads only while it keeps close to the bound (prd_merger). A merger far behind
   // therefore goes ahead of the scan once no lane has held a long span for a while. A long span
   // would hold the bound and throw it back again, and catching up costs the scan its turns.
-  // It does not go ahead while the scan goes first.
+  // It does not go ahead while the scan goes first. While lanes have held long spans lately, the
+  // scan also takes the merger's turn whenever some lane without a long span has a free place
+  // (lane_room, from prd_scheduler): the port, not the lanes, then sets the rate, and the rows
+  // that the merger waits for can be read in the idle cycles of the next long spans.
   if (LANES > 3) begin : g_behind
     always_comb begin
       grant = '0;
@@ -82,7 +86,7 @@ module prd_rerun_mask_arbiter #(
         grant = 3'b010;
       end else if (request[2] & merge_behind & long_clear & ~scan_first) begin
         grant = 3'b100;
-      end else if (request[0] & (~turn | ~request[2] | borrow | scan_first)) begin
+      end else if (request[0] & (~turn | ~request[2] | borrow | scan_first | lane_room)) begin
         grant = 3'b001;
       end else if (request[2]) begin
         grant = 3'b100;

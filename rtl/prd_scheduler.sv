@@ -34,6 +34,7 @@ module prd_scheduler
   output logic [11:0]      bound_row,
   output logic             spans_listed,
   output logic             scan_first,
+  output logic             lane_room,
   output logic             busy
 );
 
@@ -632,24 +633,49 @@ module prd_scheduler
   end
 
   // cycles since a lane last held a long span, for the mask port's turns
+  // With four lanes the mask port binds on rows of short spans, where each row takes a scan
+  // read, a write and a merger read. While lanes have held long spans in the last LONG_CLEAR
+  // cycles, the scan goes before the merger as long as some lane without a long span has a free
+  // place (lane_room), because the rows that the merger is behind on can be read in the idle
+  // port cycles of the next long spans. After LONG_CLEAR cycles without one, or START_CLEAR
+  // cycles into a rerun that has had none, a merger far behind catches up first
+  // (prd_rerun_mask_arbiter).
   if (LANES > 3) begin : g_long_clear
-    localparam int CLEAR_CYCLES = 512;
+    localparam int START_CLEAR = 512;
+    localparam int LONG_CLEAR = 1023;
 
     logic [9:0] clear_count;
+    logic       long_seen;
 
     always_ff @(posedge gated_clk) begin
       if (unit_rst) begin
         clear_count <= '0;
-      end else if (start | (|lane_long)) begin
+        long_seen <= 1'b0;
+      end else if (start) begin
         clear_count <= '0;
-      end else if (clear_count != 10'(CLEAR_CYCLES)) begin
-        clear_count <= clear_count + 10'd1;
+        long_seen <= 1'b0;
+      end else begin
+        if (|lane_long) begin
+          clear_count <= '0;
+          long_seen <= 1'b1;
+        end else if (clear_count != 10'(LONG_CLEAR)) begin
+          clear_count <= clear_count + 10'd1;
+        end
       end
     end
 
-    assign long_clear = clear_count == 10'(CLEAR_CYCLES);
+    assign long_clear = long_seen ? (clear_count == 10'(LONG_CLEAR)) : (clear_count >= 10'(START_CLEAR));
+
+    always_comb begin
+      lane_room = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        lane_room |= (open_valid | spans_listed) & long_seen & ~long_clear & ~lane_long[i]
+                     & (lane_count[i] < COUNT_BITS'(PLACES));
+      end
+    end
   end else begin : g_long_held
     assign long_clear = 1'b0;
+    assign lane_room = 1'b0;
   end
 
   // places to be released until the lane's last long span has left its place
