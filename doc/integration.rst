@@ -645,7 +645,7 @@ Figures from the mixed-order runs (``make bench-mixed-orders``).
    * - long spans first
      - 13,875
      - 9,350
-     - 6,901
+     - 7,265
    * - long spans last
      - 14,240
      - 9,446
@@ -653,30 +653,32 @@ Figures from the mixed-order runs (``make bench-mixed-orders``).
    * - random, seed 1
      - 13,422
      - 8,999
-     - 6,967
+     - 6,971
    * - random, seed 2
      - 13,316
      - 8,921
-     - 6,918
+     - 6,913
    * - random, seed 3
      - 13,370
      - 9,166
-     - 7,169
+     - 7,159
    * - random, seed 4
      - 13,151
      - 8,917
-     - 6,946
+     - 6,939
    * - random, seed 5
      - 13,044
      - 8,977
-     - 6,935
+     - 6,931
    * - random, seed 6
      - 13,841
      - 9,148
-     - 7,079
+     - 7,003
 
 With its long spans in clusters the sector costs more, since a long span is handed only once the
-scan has read to its end, and the lanes drain while the scan reads a cluster. In the orders A and
+scan has read to its end, and the lanes drain while the scan reads a cluster. At four lanes the
+mask port binds too, since the merger falls behind while lanes step long spans (specification,
+section "Throughput"). In the orders A and
 B the clusters follow the given counts of one-position spans (specification, section
 "Bench patch"), and even clusters lie in the middle of equal shares of them, the smaller first.
 
@@ -697,40 +699,40 @@ Figures from the clustered runs (``make bench-mixed-clusters``).
    * - A, nine clusters
      - 14,030
      - 9,574
-     - 7,619, above the bound
+     - 7,017
    * - B, twelve clusters
      - 13,825
      - 9,318
-     - 7,492
+     - 7,139
    * - C, four even clusters
      - 13,794
      - 9,330
-     - 7,421
+     - 6,936
    * - three even clusters
      - 13,763
      - 9,472
-     - 7,286
+     - 6,864
    * - six even clusters
      - 13,855
      - 9,226
-     - 7,413
+     - 7,108
    * - seven even clusters
      - 14,069
      - 9,266
-     - 7,500
+     - 7,140
    * - eight even clusters
      - 13,735
      - 9,638
-     - 7,247
+     - 7,122
    * - nine even clusters
      - 13,464
      - 9,769
-     - 7,147
+     - 7,093
 
 Over 2,000 random clustered orders at each lane count, of 1 to 14 clusters placed at random, the
-sector takes 13,285 to 14,296 cycles at two lanes, 8,879 to 9,814 at three and 6,692 to 7,806 at
+sector takes 13,285 to 14,296 cycles at two lanes, 8,879 to 9,814 at three and 6,692 to 7,728 at
 four. Every run meets the stepped-position model (14,736, 10,128 and 7,824 cycles). At four lanes
-144 of the random orders and order A exceed 7,500 cycles, and they are listed as a known limit.
+24 of the random orders exceed 7,500 cycles, and they are listed as a known limit.
 
 Known limits
 ------------
@@ -744,11 +746,12 @@ The corrected rerun model bounds the testbench's sectors but not every sector. T
 specification (section "Throughput") gives shapes that exceed it at two or three lanes, and two
 that also exceed it at four, with their figures.
 
-With four lanes the mixed sector exceeds 7,500 cycles in some orders whose long spans come in
-clusters: order A takes 7,619 cycles and 144 of 2,000 random clustered orders 7,503 to 7,806, all
-within the stepped-position model of 7,824 (``make bench-mixed-clusters``, simulator). A long span
-is handed only once the scan has read to its end, one row a cycle, so the lanes drain while the
-scan reads a cluster, and long spans near the sector end leave the other lanes idle.
+With four lanes the mixed sector exceeds 7,500 cycles in 24 of 2,000 random clustered orders
+(7,512 to 7,728), all within the stepped-position model of 7,824 (``make bench-mixed-clusters``,
+simulator). Each of them has a stretch of at least 1,932 one-position spans between two
+clusters, which 230 orders that meet the bound have as well. The merger falls behind in that
+stretch while the scan takes its turns, and reads the rows back while the scan has about a
+quarter of the mask port, and a cluster late in the sector leaves the other lanes idle.
 
 A pinned stretch that ends one row before the sector end is not skipped. It takes 7,858 cycles
 against the stepped-position limit of 7,191 and stays within the corrected limit of 8,357
@@ -789,7 +792,7 @@ The runs of the routed layout were made on commit d07b866.
      - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
        pin at both corners on the router's extraction.
    * - mixed-order runs
-     - ``make bench-mixed-orders`` at commit 80748b1, on the simulator, whose random sequence
+     - ``make bench-mixed-orders`` at commit 5bfe5ed, on the simulator, whose random sequence
        differs from the sign-off's.
    * - clustered runs
-     - ``make bench-mixed-clusters`` at commit 3a64152, on the simulator.
+     - ``make bench-mixed-clusters`` at commit 5bfe5ed, on the simulator.

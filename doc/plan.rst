@@ -138,12 +138,16 @@ Four lanes
    holds both. Spans still leave in sector order, and a lane takes one a cycle at most. The
    count and sample arbiter reads the lowest row asked for once for every lane that asks for
    it, and the combiner takes the pieces of one row from every lane as one piece (below). On a
-   run of short rows the mask port then runs short of turns, since each row takes a scan read,
-   a write and a merger read, so the merger keeps recent rows (below), and a merger far behind
-   its bound goes ahead of the scan once no lane has held a long span for 512 cycles, unless the
-   scan goes first (above). The queue, the second bus, the counter, the combiner's lane masks,
+   run of short rows the mask port then sets the rate, since each row takes a scan read, a
+   write and a merger read, so the merger keeps recent rows (below). Behind long spans the
+   merger falls behind, and the rows that it must read back can wait for the idle port cycles
+   of the next long spans. While a lane has held a long span in the last 1,023 cycles, the scan
+   therefore also takes the merger's turn whenever some lane without a long span has a free
+   place. A merger far behind its bound goes ahead of the scan once no lane has held a long span
+   for 1,023 cycles, or from cycle 512 of a rerun in which none has, unless the scan goes first
+   (above). The queue, the second bus, the counter, the combiner's lane masks,
    the merger's rows and a fourth sample row in each lane add about 1,150 registers and 17 clock
-   gates at four lanes, where synthesis gives 86,128 cells. Two and three lanes have none of
+   gates at four lanes, where synthesis gives 87,199 cells. Two and three lanes have none of
    this.
 
 The scan holds one pending span, so it stops while no lane can take that span. On a sector whose
@@ -722,8 +726,11 @@ The last two shapes are dense one-position spans (a disputed position every sixt
 position 4; and eight spans of 480 after runs of four, then a disputed position every fifth). With
 one span handed a cycle they took 7,208 and 7,679 cycles at four lanes against 6,544 and 6,793 (the
 same probe at commit f7966eb). The four-lane scheduler hands two spans a cycle, and they are now
-within the model, as are the second and third shapes at four lanes. The fourth shape exceeds it at
-four lanes as well, in both layouts.
+within the model, as is the second shape at four lanes. The third and fourth shapes exceed it at
+four lanes as well, the fourth in both layouts. The third shape has its long spans first: at four
+lanes the scan takes the merger's turns for 1,023 cycles after them (see Scheduler), and the
+merger then reads back the rows that it fell behind on while the scan has fewer turns, which
+took it from 6,040 to 6,370 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +754,7 @@ four lanes as well, in both layouts.
      - 8,291 / 1,372 / 408 / 1,733
      - 8,069 / 6,328
      - 6,886 / 6,229
-     - 6,040 / 6,229
+     - 6,370 / 6,229
    * - short, then long last
      - 13,377 / 1,030 / 503 / 1,636
      - 9,279 / 8,929
@@ -767,10 +774,10 @@ four lanes as well, in both layouts.
      - 10,440 / 6,606 / 480 / 2,048
      - 11,929 / 12,706
      - 7,938 / 8,764
-     - 5,607 / 6,793
+     - 5,981 / 6,793
 
 Each cell gives the rerun cycles and the corrected limit (``make probe-model-outside`` at commit
-80748b1, on the simulator). None of the seven is a judged sector, and the requirement's bound is
+5bfe5ed, on the simulator). None of the seven is a judged sector, and the requirement's bound is
 read on sectors whose spans hold half the positions (see below).
 
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
@@ -797,16 +804,21 @@ The requirement holds the mixed sector in random order, so every order of its sp
 the bound. The model's lane term at four lanes, (18,432 + 9,216) / 4 + 512 + 400 = 7,824 cycles,
 lies above 30,000 / 4 = 7,500, and the order decides where the sector ends between them. The
 four-lane scheduler (see Scheduler) takes short spans at about 1.5 a cycle, and the lanes' own
-fetch of one row a span sets the rate. Long spans that come together cost more: a long span is
-handed only once the scan has read to its end, one row a cycle, so the lanes drain while the scan
-reads a cluster of them, and long spans near the sector end leave the other lanes idle after
-their own last steps. ``make bench-mixed-orders`` runs the sector with its long spans first, last
+fetch of one row a span sets the rate. At four lanes the mask port binds as well. A row of
+one-position spans takes a scan read, a write and, unless the merger keeps it, a merger read,
+and the merger falls behind while lanes step long spans. The scan therefore takes the merger's
+turns while lanes have room, and the merger reads its rows back in the idle port cycles of the
+next long spans, or catches up 1,023 cycles after the last one. The orders that still exceed
+7,500 cycles at four lanes have a stretch of at least 1,932 one-position spans between two
+clusters. In the slowest of them the merger falls 436 rows behind before its catch-up and
+reads them back while the scan has about a quarter of the port, and a cluster late in the
+sector leaves the other lanes idle after their own last steps. ``make bench-mixed-orders`` runs the sector with its long spans first, last
 and in six random orders at two, three and four lanes, and ``make bench-mixed-clusters`` with its
 long spans in clusters: three given orders (A, B and C, of nine, twelve and four clusters, see
 Bench patch), even clusters and 2,000 random clustered orders at each lane count. Each run is held to the
 stepped-position model and to rerun_cycles x LANES <= 30,000. Every run meets the model and,
-at two and three lanes, the bound. At four lanes order A and 144 of the 2,000 random clustered
-orders exceed 7,500 cycles, by up to 306. The figures are in the Lilacwood-PRD integration notes,
+at two and three lanes, the bound. At four lanes 24 of the 2,000 random clustered orders exceed
+7,500 cycles, by up to 228, and every named order meets it. The figures are in the Lilacwood-PRD integration notes,
 section "Rerun throughput".
 
 Test sectors
