@@ -727,10 +727,9 @@ position 4; and eight spans of 480 after runs of four, then a disputed position 
 one span handed a cycle they took 7,208 and 7,679 cycles at four lanes against 6,544 and 6,793 (the
 same probe at commit f7966eb). The four-lane scheduler hands two spans a cycle, and they are now
 within the model, as is the second shape at four lanes. The third and fourth shapes exceed it at
-four lanes as well, the fourth in both layouts. The third shape has its long spans first: at four
-lanes the scan takes the merger's turns for 1,023 cycles after them (see Scheduler), and the
-merger then reads back the rows that it fell behind on while the scan has fewer turns, which
-took it from 6,040 to 6,370 cycles.
+four lanes as well, the fourth in both layouts. The third shape has its long spans first. At
+four lanes the scan takes the merger's turns for 1,023 cycles after them (see Scheduler), and
+the merger then reads back the rows that it fell behind on while the scan has fewer turns.
 
 .. list-table::
    :header-rows: 1
@@ -812,14 +811,16 @@ next long spans, or catches up 1,023 cycles after the last one. The orders that 
 7,500 cycles at four lanes have a stretch of at least 1,932 one-position spans between two
 clusters. In the slowest of them the merger falls 436 rows behind before its catch-up and
 reads them back while the scan has about a quarter of the port, and a cluster late in the
-sector leaves the other lanes idle after their own last steps. ``make bench-mixed-orders`` runs the sector with its long spans first, last
-and in six random orders at two, three and four lanes, and ``make bench-mixed-clusters`` with its
-long spans in clusters: three given orders (A, B and C, of nine, twelve and four clusters, see
-Bench patch), even clusters and 2,000 random clustered orders at each lane count. Each run is held to the
-stepped-position model and to rerun_cycles x LANES <= 30,000. Every run meets the model and,
-at two and three lanes, the bound. At four lanes 24 of the 2,000 random clustered orders exceed
-7,500 cycles, by up to 228, and every named order meets it. The figures are in the Lilacwood-PRD integration notes,
-section "Rerun throughput".
+sector leaves the other lanes idle after their own last steps.
+
+``make bench-mixed-orders`` runs the sector with its long spans first, last and in six random
+orders at two, three and four lanes, and ``make bench-mixed-clusters`` with its long spans in
+clusters: three given orders (A, B and C, of nine, twelve and four clusters, see Bench patch),
+even clusters and 2,000 random clustered orders at each lane count. Each run is held to the
+stepped-position model and to rerun_cycles x LANES <= 30,000. Every run meets the model and, at
+two and three lanes, the bound. At four lanes 24 of the 2,000 random clustered orders exceed
+7,500 cycles, by up to 228, and every named order meets it. The figures are in the
+Lilacwood-PRD integration notes, section "Rerun throughput".
 
 Test sectors
 ~~~~~~~~~~~~

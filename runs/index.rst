@@ -297,6 +297,17 @@ standard-cell area reported at placement.
      - 0 router, 0 judged
      - 7,853 (55.2%)
      - Release 1.5
+   * - release 1.6, make release
+     - 6338e71
+     - the same netlist, so no layout stage ran; sign-off PASS, release run PASS, views, project
+       and bad-input checks pass, with the same routed DEF
+     - sign-off +25.7
+     - 0
+     - sign-off +11.8
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,853 (55.2%)
+     - Four-lane port turns
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.
@@ -312,3 +323,6 @@ budget, is recorded under Release 1.4.
 
 Release 1.5, the rerun scheduler for clustered long spans and its full layout, is recorded under
 Release 1.5.
+
+Release 1.6, the mask port's turns at four lanes with the two-lane netlist and layout of release
+1.5, is recorded under Four-lane port turns.

@@ -12,8 +12,10 @@ closed at 1.0 GHz.
 
 ## Status
 
-Release 1.5 is the layout handed off (`build/prd/7_eco.*`, configuration `signoff/prd.toml`). It
-is a full layout run of release 1.4's RTL with a change to the rerun scheduler:
+Release 1.6 changes the mask port's turns in the four-lane configuration only. Its two-lane
+synthesized netlist is the same file as release 1.5's, so the layout handed off
+(`build/prd/7_eco.*`, configuration `signoff/prd.toml`) is that of release 1.5, a full layout run
+of release 1.4's RTL with a change to the rerun scheduler:
 
 - a lane that holds a long span takes no further long span, and takes a short one only once it
   has asked for every row of the long one, so spans that arrive together no longer wait behind
@@ -21,17 +23,21 @@ is a full layout run of release 1.4's RTL with a change to the rerun scheduler:
 - the scan reads a row every cycle inside a long span, and goes before the merger while a lane
   has no span.
 
-The mixed sector now meets 30,000 / LANES and the stepped-position model in every order of its
+With four lanes the scan also takes the merger's turn while lanes have held a long span in the
+last 1,023 cycles and some lane without one has room, and a merger far behind catches up only
+after 1,023 cycles without a long span (run record "Four-lane port turns").
+
+The mixed sector meets 30,000 / LANES and the stepped-position model in every order of its
 spans that was run at two and three lanes, clustered orders included. At four lanes it meets the
-model in every order that was run, and 30,000 / 4 in all but order A and 144 of 2,000 random
-clustered orders (see Known limits).
+model in every order that was run, and 30,000 / 4 in all but 24 of 2,000 random clustered orders
+(see Known limits).
 
 The tests added since release 1.2 are a patch to the frozen testbench and model,
 `tb/bench.patch`, which make applies to a copy in the build folder (specification, section
 "Bench patch"). Release 1.3's ECO scripts, patches and configuration stay in `eco/` and
 `signoff/prd-eco*.toml` and run at commit 7f42c40 (`make eco_release`), release 1.2 runs at
-commit f407e77 and release 1.4 at ceaa578 (`make release`). Run record "Release 1.5" gives the
-fault and its runs.
+commit f407e77 and release 1.4 at ceaa578 (`make release`). Run records "Release 1.5" and
+"Four-lane port turns" give the faults and their runs.
 
 In the release of `make release` on commit d07b866 the sign-off run and the release run ended
 in SIGNOFF PASS prd (29 passed, the lock and the recorded figures compared), and the views
@@ -41,10 +47,16 @@ layout before the release. In a clean checkout of a466e52 beside the working tre
 build folder, `make release` passed again in 73 minutes with the same results, and its routed DEF
 has the same SHA-256 (2ab02329…).
 
+For release 1.6, `make release` on commit 6338e71 synthesized the same netlist, so no layout
+stage ran again. It ended in SIGNOFF PASS prd in the sign-off and release runs (29 passed, the
+recorded figures compared), and the views check, every bad-input check and every project check
+passed, in 70 minutes. The routed DEF is unchanged (2ab02329…).
+
 ## Targets and results
 
 Release 1.5's figures are from the release run of `make release` on commit d07b866, and the
-project's own checks ran in the same target. Release 1.4's are from its release run on commit
+project's own checks ran in the same target. Release 1.6 has the same layout and figures at two
+lanes, and its four-lane rows are marked 1.6. Release 1.4's are from its release run on commit
 ceaa578. Both are in `runs/signoff.csv` or its history. The SRAM has a typical-only view, so every
 figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 
@@ -68,8 +80,8 @@ figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | rerun, spans 1 to 64 | same bound | 9,504 | 9,442 |
 | rerun, four-position spans | same bound | 9,266 | 9,266 |
 | rerun, mixed one-position and 512-position spans | same bound, model 14,736 | 13,120 (26,240 lane cycles) | 13,080 (26,160 lane cycles) |
-| rerun, mixed sector in clustered orders (`make bench-mixed-clusters`, simulator, 6,030 runs) | 30,000 lane cycles and the stepped-position model at 2, 3 and 4 lanes | 538 runs fail (RTL of b51c6f8): at two lanes order A above the model (14,779 against 14,736) and one random order at 15,129, 31 runs at three lanes, 505 at four (up to 9,167) | 145 runs fail, all at four lanes and within the model: order A 7,619, random orders up to 7,806 against 7,500, **known limit** |
-| rerun, mixed sector in eight orders at four lanes (`make bench-mixed-orders`, simulator) | 7,500 | 6,726 to 7,368 | 6,777 to 7,169 |
+| rerun, mixed sector in clustered orders (`make bench-mixed-clusters`, simulator, 6,030 runs) | 30,000 lane cycles and the stepped-position model at 2, 3 and 4 lanes | 538 runs fail (RTL of b51c6f8): at two lanes order A above the model (14,779 against 14,736) and one random order at 15,129, 31 runs at three lanes, 505 at four (up to 9,167) | 1.5: 145 runs fail, all at four lanes and within the model, order A 7,619, random orders up to 7,806 against 7,500; 1.6 (5bfe5ed): 24 runs fail, all random orders at four lanes within the model, 7,512 to 7,728, order A 7,017, **known limit** |
+| rerun, mixed sector in eight orders at four lanes (`make bench-mixed-orders`, simulator) | 7,500 | 6,726 to 7,368 | 1.5: 6,777 to 7,169; 1.6: 6,777 to 7,265 |
 | rerun, spans 1 to 7 between pinned runs of four | same bound | 10,096 | 10,096 |
 | rerun, spans 45 to 60 | same bound | 9,355 | 9,340 |
 | rerun, lane choice at a rerun start | stepped-position model, 897 | 646 | 646 |
@@ -83,19 +95,22 @@ figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 
 ## Known limits and open items
 
-- With four lanes the mixed sector exceeds 30,000 / 4 = 7,500 cycles in order A (7,619) and in
-  144 of 2,000 random clustered orders (7,503 to 7,806), within the stepped-position model of
-  7,824 (`make bench-mixed-clusters`, which fails on these runs). A long span is handed only once
-  the scan has read to its end, one row a cycle, so the lanes drain while the scan reads a
-  cluster of long spans, and long spans near the sector end leave the other lanes idle. Two and
-  three lanes pass every run. Listed as `four_lane_clustered_orders`.
+- With four lanes the mixed sector exceeds 30,000 / 4 = 7,500 cycles in 24 of 2,000 random
+  clustered orders (7,512 to 7,728), within the stepped-position model of 7,824 (`make
+  bench-mixed-clusters`, which fails on these runs). Each has a stretch of at least 1,932
+  one-position spans between two clusters. The merger falls behind there while the scan takes
+  its turns at the mask port, reads those rows back while the scan has about a quarter of the
+  port, and a cluster late in the sector leaves the other lanes idle. Every named order and two
+  and three lanes pass every run. Listed as `four_lane_clustered_orders`.
 - The requirement's rerun bound is read as a sector whose spans hold half its positions. A
   sector half disputed in spans of up to 512 but with single pinned positions inside them (the
   long-span sector) needs 36,576 trellis steps, and at one step a cycle it takes 18,684 cycles
   with two lanes against 15,000. No lane count meets the literal bound on it.
 - The corrected rerun model bounds the testbench's sectors but not every sector. Four shapes
-  outside the bench exceed it at two or three lanes, and the pinned-head and short-then-long
-  shapes also at four (specification, section "Throughput", `make probe-model-outside`). A pinned
+  outside the bench exceed it at two or three lanes, and the pinned-head, long-then-sparse and
+  short-then-long shapes also at four (specification, section "Throughput", `make
+  probe-model-outside`). The long-then-sparse shape takes 6,370 cycles at four lanes against its
+  corrected limit of 6,229. A pinned
   stretch that ends one row before the sector end is not skipped: 7,858 cycles against the
   stepped-position limit of 7,191, within the corrected 8,357 (`make probe-short-tail`).
 - Mutants 18, 92 and 104 survive and move transfers in time only: 104 holds the row arbiter's
@@ -112,8 +127,8 @@ figure that rests on it (SRAM paths, power, IR drop) is an estimate.
   run has that one more APB transfer, and one of its APB responses now comes before an output
   beat that it used to follow. Every other run sends the same transfers, most in other cycles
   since the rerun scheduler of release 1.5.
-- The four-lane configuration is simulated, not laid out. Its synthesis estimate puts the
-  scheduler's worst paths at +22.9 ps.
+- The four-lane configuration is simulated, not laid out. Its synthesis (87,199 cells) estimates
+  the clock missed by 27 ps, at the output stream's valid and in the lanes' metric paths.
 - The row fetch of each lane is about 3,800 cells against the planned 1,000. A lane with its
   tail is about 11,500 cells against 12,000.
 - The clock tree is the tree builder's balanced tree from the mid-west pin, not a spine.
@@ -130,6 +145,7 @@ figure that rests on it (SRAM paths, power, IR drop) is an estimate.
 | 1.3 | 6b11ff0 | SIGNOFF PASS (`prd-eco`), release run PASS; mutant port comparison fails on survivor 103 | functional ECO on 1.2's layout for the pinned tail; its scripts run at 7f42c40 |
 | 1.4 | ceaa578 | SIGNOFF PASS, release run PASS; mutant port comparison open on listed survivor 104 | full layout with framing recovery, the four-lane hand-off and the presetn budget; `make release` passed again in a clean checkout of cc4b1be |
 | 1.5 | d07b866 | SIGNOFF PASS, release run PASS, every project check passes | full layout with the rerun scheduler for clustered long spans; `make release` passed again in a clean checkout of a466e52 |
+| 1.6 | 6338e71 | SIGNOFF PASS, release run PASS, every project check passes | four-lane port turns; the two-lane netlist and layout are release 1.5's |
 
 ## Using the block
 
