@@ -600,7 +600,10 @@ module prd_scheduler
   // A lane steps its spans in order, so a span handed behind a long span waits for all of its
   // steps. A lane with a long span in a place takes a short span only once it has asked for
   // every row of the long one, which leaves at most TASKS rows to step, and lanes without a long
-  // span come first. A long span waits for a lane without one.
+  // span come first. A long span waits for a lane without one, unless every lane holds one. It
+  // then goes to a lane that has asked for every row, so that the lane fetches its first rows
+  // while it steps the last ones. rows_asked falls only a cycle after span_valid, so a lane is
+  // not taken as asked in the cycle after a hand-off to it.
   localparam int LONG_ROWS = 8;
 
   logic [COUNT_BITS-1:0] long_releases [LANES];
@@ -621,7 +624,7 @@ module prd_scheduler
     least = {1'b1, COUNT_BITS'(PLACES)};
     for (int i = 0; i < LANES; i++) begin
       load = {lane_long[i], lane_count[i] - COUNT_BITS'(place_done[i])};
-      if ((~lane_long[i] | (rows_asked[i] & ~pend_long)) & (load < least)
+      if ((~lane_long[i] | (rows_asked[i] & ~span_valid[i] & (~pend_long | (&lane_long)))) & (load < least)
           & (lane_count[i] - COUNT_BITS'(place_done[i]) < COUNT_BITS'(PLACES))
           & (list_count[i] - LIST_COUNT_BITS'(span_done[i]) < LIST_COUNT_BITS'(SPANS))) begin
         least = load;
