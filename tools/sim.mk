@@ -113,10 +113,10 @@ bench-mixed-orders: sim-files
 
 # mixed sector with its spans of 512 in clusters
 # Every order runs at each lane count, the named ones first and then CLUSTER_SEEDS random clustered
-# orders, 6,030 runs in about 11 minutes. poppy keeps an output thread busy beside its one
+# orders, 6,039 runs in about 11 minutes. poppy keeps an output thread busy beside its one
 # simulation thread, so a run takes about two cores and only six run at once. Each run leaves its
 # exit status beside its log, and the results are read back in list order once all are done.
-CLUSTER_ORDERS := A B C long_first long_last even,3 even,6 even,7 even,8 even,9
+CLUSTER_ORDERS := A B C D E F long_first long_last even,3 even,6 even,7 even,8 even,9
 CLUSTER_SEEDS ?= 2000
 CLUSTER_JOBS := 6
 CLUSTER_DIR := $(SIM_DIR)/mixed_clusters
