@@ -6,6 +6,8 @@ module prd_merger #(
   input  logic        scan_en,
   input  logic        start,
   input  logic [11:0] rows,
+  input  logic [11:0] scan_left,
+  input  logic        short_only,
   input  logic [11:0] bound_row,
   input  logic        row_open,
   output logic [11:0] read_next,
@@ -89,25 +91,27 @@ module prd_merger #(
 
   // written rows
   // With four lanes the mask port is short of turns on rows of short spans, which take a scan
-  // read, a write and a merger read each. A row written within eight rows of the next one to
-  // read is therefore kept from the write, and taken from there instead of the port, once no
-  // read of the port is still on its way. Every row is written at most once in a rerun, so a
-  // kept row is final.
+  // read, a write and a merger read each. A row written within KEPT rows of the next one to read
+  // is therefore kept from the write, and taken from there instead of the port, once no read of
+  // the port is still on its way. Every row is written at most once in a rerun, so a kept row is
+  // final.
   if (LANES > 3) begin : g_kept
-    localparam int KEPT = 8;
+    localparam int KEPT = 64;
+    localparam int SLOT_BITS = $clog2(KEPT);
 
     logic [KEPT-1:0] kept_valid;
     logic [10:0]     kept_row  [KEPT];
     logic [35:0]     kept_word [KEPT];
     logic [11:0]     write_ahead;
     logic            keep;
-    logic [2:0]      read_slot;
-    logic [2:0]      write_slot;
+    logic [SLOT_BITS-1:0] read_slot;
+    logic [SLOT_BITS-1:0] write_slot;
+    logic [11:0]     lag;
 
     assign write_ahead = {1'b0, write_row} - read_row;
     assign keep = running & write_grant & ({1'b0, write_row} >= read_row) & (write_ahead < 12'(KEPT));
-    assign read_slot = read_row[2:0];
-    assign write_slot = write_row[2:0];
+    assign read_slot = read_row[SLOT_BITS-1:0];
+    assign write_slot = write_row[SLOT_BITS-1:0];
     assign kept_hit = kept_valid[read_slot] & (kept_row[read_slot] == read_row[10:0]);
     assign kept_go = running & below & slot_free & kept_hit & (reads_held == fifo_count);
     assign fill = mask_rvalid | kept_go;
@@ -120,9 +124,9 @@ module prd_merger #(
         kept_valid <= '0;
       end else begin
         for (int k = 0; k < KEPT; k++) begin
-          if (keep & (write_slot == 3'(k))) begin
+          if (keep & (write_slot == SLOT_BITS'(k))) begin
             kept_valid[k] <= 1'b1;
-          end else if (kept_go & (read_slot == 3'(k))) begin
+          end else if (kept_go & (read_slot == SLOT_BITS'(k))) begin
             kept_valid[k] <= 1'b0;
           end
         end
@@ -136,7 +140,7 @@ module prd_merger #(
 
       prd_clock_gate u_gate (
         .clk         (clk),
-        .enable      (clock_on & keep & (write_slot == 3'(k))),
+        .enable      (clock_on & keep & (write_slot == SLOT_BITS'(k))),
         .test_enable (scan_en),
         .gated_clk   (kept_clk)
       );
@@ -150,15 +154,23 @@ module prd_merger #(
       assign kept_word[k] = word;
     end
 
-    // Far behind the bound, the merger would miss every write it could keep, so it asks the
-    // port to serve it ahead of the scan until it is close again.
+    // Far behind the bound, the merger misses every write it could keep, and it can catch up
+    // only on port cycles that the scan would otherwise take. It asks to go ahead of the scan
+    // once it is behind by more than 13/8 of the rows left to scan, since the output takes 9/8
+    // cycles a row and four lanes step a row of short spans in about 2.7 cycles, so that it would
+    // otherwise end well after the lanes. Before that, the rows are read in the port's idle
+    // cycles under the next long spans. A rerun without long spans has none, so there the merger
+    // catches up as soon as short_only is set.
+    assign lag = bound_row - read_ahead;
+
     always_ff @(posedge gated_clk) begin
       if (unit_rst) begin
         behind <= 1'b0;
       end else if (start) begin
         behind <= 1'b0;
       end else begin
-        behind <= bound_row > read_ahead + 12'(KEPT / 2);
+        behind <= (bound_row > read_ahead + 12'(KEPT / 2))
+                  & (short_only | ({1'b0, lag, 3'b000} > 16'(scan_left) * 16'd13));
       end
     end
   end else begin : g_read

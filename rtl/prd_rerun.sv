@@ -44,7 +44,8 @@ module prd_rerun
   span_t            span;
   span_t            span_second;
   logic [LANES-1:0] span_which;
-  logic             long_clear;
+  logic             short_only;
+  logic [11:0]      scan_left;
   logic [LANES-1:0] place_done;
   logic [LANES-1:0] span_done;
   logic [10:0]      lane_oldest [LANES];
@@ -80,7 +81,8 @@ module prd_rerun
     .span         (span),
     .span_second  (span_second),
     .span_which   (span_which),
-    .long_clear   (long_clear),
+    .short_only   (short_only),
+    .scan_left    (scan_left),
     .place_done   (place_done),
     .span_done    (span_done),
     .lane_oldest  (lane_oldest),
@@ -278,6 +280,8 @@ module prd_rerun
     .scan_en     (scan_en),
     .start       (start),
     .rows        (rows),
+    .scan_left   (scan_left),
+    .short_only  (short_only),
     .bound_row   (bound_row),
     .row_open    (row_open),
     .read_next   (merge_next),
@@ -325,7 +329,6 @@ module prd_rerun
     .write_grant  (write_grant),
     .merge_req    (merge_req),
     .merge_behind (merge_behind),
-    .long_clear   (long_clear),
     .merge_row    (merge_row),
     .merge_grant  (merge_grant),
     .merge_rvalid (merge_rvalid),

@@ -19,7 +19,6 @@ module prd_rerun_mask_arbiter #(
   output logic        write_grant,
   input  logic        merge_req,
   input  logic        merge_behind,
-  input  logic        long_clear,
   input  logic [10:0] merge_row,
   output logic        merge_grant,
   output logic        merge_rvalid,
@@ -71,20 +70,16 @@ module prd_rerun_mask_arbiter #(
   assign borrow = spans_listed & (lent != 5'(LENT_MAX)) & turn & request[0] & request[2];
   assign repay = grant[2] & ~request[0] & (lent != '0);
 
-  // On a long run of short spans with four lanes the port is short of turns, and the merger
-  // can save its reads only while it keeps close to the bound (prd_merger). A merger far behind
-  // therefore goes ahead of the scan once no lane has held a long span for a while. A long span
-  // would hold the bound and throw it back again, and catching up costs the scan its turns.
-  // It does not go ahead while the scan goes first. While lanes have held long spans lately, the
-  // scan also takes the merger's turn whenever some lane without a long span has a free place
-  // (lane_room, from prd_scheduler): the port, not the lanes, then sets the rate, and the rows
-  // that the merger waits for can be read in the idle cycles of the next long spans.
+  // With four lanes the port is short of turns on rows of short spans, so the scan goes first
+  // whenever some lane without a long span has a free place (lane_room, from prd_scheduler). A
+  // merger far behind goes ahead of the scan only when it asks to catch up (prd_merger), and
+  // never while the scan goes first.
   if (LANES > 3) begin : g_behind
     always_comb begin
       grant = '0;
       if (request[1]) begin
         grant = 3'b010;
-      end else if (request[2] & merge_behind & long_clear & ~scan_first) begin
+      end else if (request[2] & merge_behind & ~scan_first) begin
         grant = 3'b100;
       end else if (request[0] & (~turn | ~request[2] | borrow | scan_first | lane_room)) begin
         grant = 3'b001;

@@ -25,7 +25,8 @@ module prd_scheduler
   output span_t            span,
   output span_t            span_second,
   output logic [LANES-1:0] span_which,
-  output logic             long_clear,
+  output logic             short_only,
+  output logic [11:0]      scan_left,
   input  logic [LANES-1:0] place_done,
   input  logic [LANES-1:0] span_done,
   input  logic [10:0]      lane_oldest [LANES],
@@ -635,49 +636,48 @@ module prd_scheduler
     end
   end
 
-  // cycles since a lane last held a long span, for the mask port's turns
-  // With four lanes the mask port binds on rows of short spans, where each row takes a scan
-  // read, a write and a merger read. While lanes have held long spans in the last LONG_CLEAR
-  // cycles, the scan goes before the merger as long as some lane without a long span has a free
-  // place (lane_room), because the rows that the merger is behind on can be read in the idle
-  // port cycles of the next long spans. After LONG_CLEAR cycles without one, or START_CLEAR
-  // cycles into a rerun that has had none, a merger far behind catches up first
-  // (prd_rerun_mask_arbiter).
-  if (LANES > 3) begin : g_long_clear
+  // rerun progress, for the mask port's turns
+  // With four lanes the mask port binds on rows of short spans, where each row takes a scan read,
+  // a write and a merger read. The scan goes before the merger as long as some lane without a long
+  // span has a free place (lane_room), and the merger reads the rows that it is behind on in the
+  // idle port cycles of the next long spans. It catches up first only once the rows left to scan
+  // (scan_left) are few for its lag, or START_CLEAR cycles into a rerun that has had no long
+  // span (short_only), where no idle cycles will come (prd_merger).
+  if (LANES > 3) begin : g_progress
     localparam int START_CLEAR = 512;
-    localparam int LONG_CLEAR = 1023;
 
-    logic [9:0] clear_count;
+    logic [9:0] start_count;
     logic       long_seen;
 
     always_ff @(posedge gated_clk) begin
       if (unit_rst) begin
-        clear_count <= '0;
+        start_count <= '0;
         long_seen <= 1'b0;
       end else if (start) begin
-        clear_count <= '0;
+        start_count <= '0;
         long_seen <= 1'b0;
       end else begin
         if (|lane_long) begin
-          clear_count <= '0;
           long_seen <= 1'b1;
-        end else if (clear_count != 10'(LONG_CLEAR)) begin
-          clear_count <= clear_count + 10'd1;
+        end
+        if (start_count != 10'(START_CLEAR)) begin
+          start_count <= start_count + 10'd1;
         end
       end
     end
 
-    assign long_clear = long_seen ? (clear_count == 10'(LONG_CLEAR)) : (clear_count >= 10'(START_CLEAR));
+    assign short_only = ~long_seen & (start_count == 10'(START_CLEAR));
+    assign scan_left = rows_q - scan_row;
 
     always_comb begin
       lane_room = 1'b0;
       for (int i = 0; i < LANES; i++) begin
-        lane_room |= (open_valid | spans_listed) & long_seen & ~long_clear & ~lane_long[i]
-                     & (lane_count[i] < COUNT_BITS'(PLACES));
+        lane_room |= (open_valid | spans_listed) & ~lane_long[i] & (lane_count[i] < COUNT_BITS'(PLACES));
       end
     end
-  end else begin : g_long_held
-    assign long_clear = 1'b0;
+  end else begin : g_turns
+    assign short_only = 1'b0;
+    assign scan_left = '0;
     assign lane_room = 1'b0;
   end
 
