@@ -20,13 +20,17 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
 set_propagated_clock [all_clocks]
 
 # sram clock pins onto the nearest leaf of their own clock
+# Each SRAM takes a leaf of its own. Two SRAMs whose clock pins face each other across the
+# column gap once took the same leaf, and its edges reached 78 ps at the typical corner.
+set sram_leaves {}
 foreach entry $sram_clock_pins {
   lassign $entry pin root_net
   set pin_box [$pin getBBox]
   set best_net NULL
   set best_distance inf
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getName] eq [$root_net getName]} {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] eq [$root_net getName] ||
+        [lsearch -exact $sram_leaves [$net getName]] >= 0} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -57,6 +61,7 @@ foreach entry $sram_clock_pins {
     error "no clock leaf for [[$pin getInst] getName]"
   }
   $pin connect $best_net
+  lappend sram_leaves [$best_net getName]
 
   # An SRAM clock pin loads about 25 fF, as much as the rest of a leaf, and slowed the edges
   # of that leaf's flops past 60 ps at the typical corner, so the leaf driver is upsized.
