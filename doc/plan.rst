@@ -109,11 +109,14 @@ in their span lists (below). A place freed in the same cycle counts as free. A l
 next spans while the current one is still running and fetches ahead.
 
 A lane steps its spans in order, so a span handed behind a long span (eight rows or more) waits
-for all of its steps. A lane that holds a long span in a place therefore takes no long span, and
-takes a short one only once its fetch has asked for every row of the long span, which leaves at
-most six rows to step. Lanes without a long span are chosen first. When more long spans arrive
-together than there are lanes, the next one waits until a lane has stepped its long span, and
-the spans behind it wait with it, while every lane steps a long span.
+for all of its steps. A lane that holds a long span in a place therefore takes a short span only
+once its fetch has asked for every row of the long span, which leaves at most six rows to step,
+and lanes without a long span are chosen first. A long span goes to a lane without one. When
+every lane holds a long span, it goes to a lane whose fetch has asked for every row of its own,
+so that the lane fetches the new span's first rows while it steps the last six rows of the old
+one, and the spans behind it wait with it until then. The fetch's flag for every row asked
+falls only a cycle after a hand-off, so a lane handed a span in the cycle before is not taken as
+done asking.
 
 The scheduler keeps up to six mask rows that it has requested and not yet decoded. A row's slot
 is held at least six cycles from its grant, so six rows let the scan read a row every cycle
@@ -141,14 +144,15 @@ Four lanes
    run of short rows the mask port then sets the rate, since each row takes a scan read, a
    write and a merger read, so the merger keeps recent rows (below). Behind long spans the
    merger falls behind, and the rows that it must read back can wait for the idle port cycles
-   of the next long spans. While a lane has held a long span in the last 1,023 cycles, the scan
-   therefore also takes the merger's turn whenever some lane without a long span has a free
-   place. A merger far behind its bound goes ahead of the scan once no lane has held a long span
-   for 1,023 cycles, or from cycle 512 of a rerun in which none has, unless the scan goes first
-   (above). The queue, the second bus, the counter, the combiner's lane masks,
-   the merger's rows and a fourth sample row in each lane add about 1,150 registers and 17 clock
-   gates at four lanes, where synthesis gives 87,199 cells. Two and three lanes have none of
-   this.
+   of the next long spans. The scan therefore also takes the merger's turn whenever some lane
+   without a long span has a free place. A merger more than 32 rows behind its bound goes ahead
+   of the scan, unless the scan goes first (above), once its lag exceeds 13/8 of the rows that
+   the scan has still to read, or from cycle 512 of a rerun in which no lane has held a long
+   span. The output takes 9/8 cycles a row and four lanes step a row of one-position spans in
+   about 2.7 cycles, so a larger lag would leave the merger sending well after the lanes' last
+   steps. The queue, the second bus, the counter, the combiner's lane masks, the merger's rows
+   and a fourth sample row in each lane add about 3,840 registers and 73 clock gates at four
+   lanes, where synthesis gives 88,792 cells. Two and three lanes have none of this.
 
 The scan holds one pending span, so it stops while no lane can take that span. On a sector whose
 spans end well before the sector end, it then reaches the pinned rows behind the last span only
@@ -386,7 +390,7 @@ cycle and the output sends a beat every cycle, nine beats for each eight rows. W
 freed a cycle later, the merger read two rows in three cycles behind the last span. The fifth
 row adds 36 registers and a clock gate, and the two slot pointers a bit each.
 
-With four lanes the merger also keeps every row written within eight rows of its next read, as
+With four lanes the merger also keeps every row written within 64 rows of its next read, as
 the write is granted, and takes it from there instead of from the mask port once no read of the
 port is still on its way. Every row is written at most once in a rerun, so a kept row is final.
 
@@ -726,10 +730,10 @@ The last two shapes are dense one-position spans (a disputed position every sixt
 position 4; and eight spans of 480 after runs of four, then a disputed position every fifth). With
 one span handed a cycle they took 7,208 and 7,679 cycles at four lanes against 6,544 and 6,793 (the
 same probe at commit f7966eb). The four-lane scheduler hands two spans a cycle, and they are now
-within the model, as is the second shape at four lanes. The third and fourth shapes exceed it at
-four lanes as well, the fourth in both layouts. The third shape has its long spans first. At
-four lanes the scan takes the merger's turns for 1,023 cycles after them (see Scheduler), and
-the merger then reads back the rows that it fell behind on while the scan has fewer turns.
+within the model, as are the second and fourth shapes at four lanes. The third shape exceeds it
+at four lanes as well. It has its long spans first, and at four lanes the merger catches up on
+the rows that it fell behind on under them only late in the rerun (see Scheduler), as it does on
+the last shape, which stays 158 cycles within its limit at four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -748,22 +752,22 @@ the merger then reads back the rows that it fell behind on while the scan has fe
      - 5,291 / 47 / 115 / 306
      - 5,813 / 5,166
      - 4,978 / 4,802
-     - 4,524 / 4,802
+     - 4,385 / 4,802
    * - long, then sparse
      - 8,291 / 1,372 / 408 / 1,733
-     - 8,069 / 6,328
-     - 6,886 / 6,229
-     - 6,370 / 6,229
+     - 8,021 / 6,328
+     - 6,863 / 6,229
+     - 6,307 / 6,229
    * - short, then long last
      - 13,377 / 1,030 / 503 / 1,636
-     - 9,279 / 8,929
-     - 7,279 / 6,356
-     - 6,303 / 6,132
+     - 9,181 / 8,929
+     - 7,218 / 6,356
+     - 6,118 / 6,132
    * - short, then long last, second layout
      - 13,377 / 1,030 / 503 / 1,636
-     - 9,300 / 8,929
-     - 7,281 / 6,356
-     - 6,234 / 6,132
+     - 9,206 / 8,929
+     - 7,225 / 6,356
+     - 6,101 / 6,132
    * - every sixth position
      - 6,145 / 6,144 / 2 / 2,048
      - 9,263 / 9,618
@@ -771,12 +775,12 @@ the merger then reads back the rows that it fell behind on while the scan has fe
      - 4,545 / 6,544
    * - eight spans of 480, then every fifth
      - 10,440 / 6,606 / 480 / 2,048
-     - 11,929 / 12,706
-     - 7,938 / 8,764
-     - 5,981 / 6,793
+     - 11,908 / 12,706
+     - 7,937 / 8,764
+     - 6,635 / 6,793
 
 Each cell gives the rerun cycles and the corrected limit (``make probe-model-outside`` at commit
-5bfe5ed, on the simulator). None of the seven is a judged sector, and the requirement's bound is
+b207771, on the simulator). None of the seven is a judged sector, and the requirement's bound is
 read on sectors whose spans hold half the positions (see below).
 
 Because every span is bounded by at least four pinned positions, a sector whose spans hold
@@ -807,19 +811,18 @@ fetch of one row a span sets the rate. At four lanes the mask port binds as well
 one-position spans takes a scan read, a write and, unless the merger keeps it, a merger read,
 and the merger falls behind while lanes step long spans. The scan therefore takes the merger's
 turns while lanes have room, and the merger reads its rows back in the idle port cycles of the
-next long spans, or catches up 1,023 cycles after the last one. The orders that still exceed
-7,500 cycles at four lanes have a stretch of at least 1,932 one-position spans between two
-clusters. In the slowest of them the merger falls 436 rows behind before its catch-up and
-reads them back while the scan has about a quarter of the port, and a cluster late in the
-sector leaves the other lanes idle after their own last steps.
+next long spans. It goes first only when its lag is large against the rows left to scan (see
+Scheduler), since reads ahead of the scan leave lanes without spans. Long spans first is the
+slowest named order at four lanes (7,452 cycles). There the merger is 110 rows behind when the
+last long span ends and no idle port cycles follow, so its lag grows to about 630 rows over the
+one-position spans. It catches up over the last quarter of the rerun, in which the lanes wait
+for about an eighth of their cycles.
 
 ``make bench-mixed-orders`` runs the sector with its long spans first, last and in six random
 orders at two, three and four lanes, and ``make bench-mixed-clusters`` with its long spans in
-clusters: three given orders (A, B and C, of nine, twelve and four clusters, see Bench patch),
-even clusters and 2,000 random clustered orders at each lane count. Each run is held to the
-stepped-position model and to rerun_cycles x LANES <= 30,000. Every run meets the model and, at
-two and three lanes, the bound. At four lanes 24 of the 2,000 random clustered orders exceed
-7,500 cycles, by up to 228, and every named order meets it. The figures are in the
+clusters: six given orders (A to F, see Bench patch), even clusters and 2,000 random clustered
+orders at each lane count. Each run is held to the stepped-position model and to
+rerun_cycles x LANES <= 30,000, and every run meets both. The figures are in the
 Lilacwood-PRD integration notes, section "Rerun throughput".
 
 Test sectors
@@ -1480,8 +1483,11 @@ configuration, the simulator runs and the probes read that copy. The patch adds:
 - 70 framing cases at the end of the framing run: a one-unit read cut at beat 1 to 35 by a beat
   with ``tuser`` and ``tlast``, once as a sector's first read and once as a later read, each
   followed by the new sector's read and a later read of it,
+- the long-span sector held to its listed figure for the lane count, 18,456 cycles with two
+  lanes, 12,393 with three and 9,386 with four, since it is a listed miss of the lane-cycle
+  budget (Lilacwood-PRD integration notes, section "Known limits"),
 - the order of the mixed sector's spans in the mixed-span test (``+mixed_order=long_first``,
-  ``long_last``, ``A``, ``B``, ``C``, ``even,N`` or ``clusters``, random otherwise). A, B and C
+  ``long_last``, ``A`` to ``F``, ``even,N`` or ``clusters``, random otherwise). A to F
   place the spans of 512 in the clusters of the table below, each cluster after the given count
   of one-position spans, and the span of 28 at the given index of the 4,608 spans. ``even,N``
   makes N clusters as equal as possible, the smaller first, cluster i after
@@ -1508,3 +1514,12 @@ configuration, the simulator runs and the probes read that copy. The patch adds:
    * - C
      - 6 @ 572, 7 @ 1,717, 7 @ 2,862, 7 @ 4,007
      - 4,607 (last)
+   * - D
+     - 7 @ 158, 3 @ 3,308, 4 @ 4,151, 5 @ 4,423, 8 @ 4,515
+     - 2,126
+   * - E
+     - 9 @ 130, 10 @ 516, 8 @ 4,202
+     - 1,640
+   * - F
+     - 11 @ 30, 7 @ 3,411, 9 @ 3,834
+     - 4,198

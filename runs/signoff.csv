@@ -2,30 +2,30 @@ name,figure,value
 prd,bench_four_span_rerun_cycles,9266
 prd,bench_lane_choice_rerun_cycles,646
 prd,bench_lanes,2
-prd,bench_long_span_rerun_cycles,18684
-prd,bench_mixed_span_rerun_cycles,13080
+prd,bench_long_span_rerun_cycles,18451
+prd,bench_mixed_span_rerun_cycles,13085
 prd,bench_one_to_seven_rerun_cycles,10096
-prd,bench_pinned_end_512_rerun_cycles,5658
-prd,bench_pinned_end_mixed_rerun_cycles,6978
-prd,bench_rerun_cycles,10009
+prd,bench_pinned_end_512_rerun_cycles,5620
+prd,bench_pinned_end_mixed_rerun_cycles,6967
+prd,bench_rerun_cycles,9876
 prd,bench_short_span_rerun_cycles,9442
 prd,bench_tail_span_rerun_cycles,9340
-prd,cell_area_um2,8239.04
+prd,cell_area_um2,8212.72
 prd,core_area_um2,51002.6
 prd,die_area_um2,52482.8
 prd,excepted_endpoints,714
 prd,exceptions,24
-prd,hold_slack_ns,0.011832
+prd,hold_slack_ns,0.011976
 prd,max_delays_ns,1
 prd,period_ns,1
-prd,power_mw,52.7766
-prd,rerun_lane_cycles,20018
-prd,rerun_mixed_lane_cycles,26160
+prd,power_mw,52.5801
+prd,rerun_lane_cycles,19752
+prd,rerun_mixed_lane_cycles,26170
 prd,rerun_worst_lane_cycles,18532
-prd,setup_slack_ns,0.025712
-prd,synth_cells,44359
+prd,setup_slack_ns,0.031144
+prd,synth_cells,44201
 prd,timed_endpoints,42714
-prd,wire_length_um,398933
+prd,wire_length_um,401429
 prd-eco,bench_four_span_rerun_cycles,9266
 prd-eco,bench_lane_choice_rerun_cycles,646
 prd-eco,bench_lanes,2
