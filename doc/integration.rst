@@ -10,7 +10,7 @@ configured over APB on ``pclk``. What the block computes is defined in the Lilac
 specification, and its ports and registers in the Lilacwood-PRD interface. This document gives what
 the SoC needs to place, supply, clock, reset, test and time the block.
 
-The block handed off is release 1.5, a full layout of the RTL from synthesis to the routed
+The block handed off is release 1.7, a full layout of the RTL from synthesis to the routed
 database. Its sign-off run and release run ended in SIGNOFF PASS. One sector still misses the
 requirement's literal rerun bound (see Known limits). Every table names the run that its figures
 come from, and the runs are listed under Sources.
@@ -22,7 +22,7 @@ Outline and orientation
    :width: 96px
    :align: right
 
-   The layout of release 1.5, north up.
+   The layout of release 1.7, north up.
 
 The block is a strip in the read-channel row, with the primary detector to its west and the LDPC
 decoder to its east. Its outline is 7:1 with the long axis north to south, and it is placed
@@ -43,11 +43,11 @@ Figures from the sign-off run.
    * - core
      - 85.32 um by 597.78 um, 1.08 um inside every die edge
    * - placed cells
-     - 53,855, tap, fill and decap cells aside
+     - 53,510, tap, fill and decap cells aside
    * - standard-cell area
-     - 8,239 um2, tap cells aside (172 um2)
+     - 8,213 um2, tap cells aside (172 um2)
    * - utilization, cells and SRAMs over the core
-     - 56.0%, or 56.3% with the tap cells (52.9% at the start)
+     - 55.9%, or 56.3% with the tap cells (52.9% at the start)
    * - signal routing
      - M2 to M7
    * - supply routing
@@ -120,7 +120,7 @@ Figures from the routed layout.
      - ``clk``, ``rst_n``, ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser``, ``s_axis_tready``
      - M6
-     - y 280.080 to 284.688, ``s_axis_tdata[15]`` at 317.968, ``clk`` at 282.000
+     - y 280.080 to 285.072, ``clk`` at 283.664
      - 0.069 x 0.032
    * - east
      - output stream
@@ -145,18 +145,18 @@ Figures from the routed layout.
      - scan outputs
      - ``scan_out[16:0]``
      - M5, M7
-     - x 31.980 to 33.420
+     - x 38.032 to 39.568
      - see below
    * - north
      - APB, bus clock and reset, scan enable
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:2]``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``, ``scan_en``
      - M5, M7
-     - x 34.192 to 47.504, ``pclk`` at 39.824
+     - x 39.900 to 53.776, ``scan_en`` at 38.800, ``pclk`` at 46.236
      - see below
 
-North pins are on M5 (0.024 um by 0.084 um) or M7 (0.032 um by 0.069 um). ``pclk``,
-``presetn`` and ``scan_en`` are on M7. The block has 192 signal pins and the two supply
+North pins are on M5 (0.024 um by 0.084 um) or M7 (0.032 um by 0.069 um). ``scan_en`` is on
+M7, and ``pclk`` and ``presetn`` are on M5. The block has 192 signal pins and the two supply
 pins.
 
 Power
@@ -247,15 +247,15 @@ Figures from the sign-off run. All three are estimates (see Estimates).
      - limit
      - worst point (um)
    * - VDD
-     - 0.65% (4.55 mV)
+     - 0.54% (3.81 mV)
      - 2%
-     - 23.95, 311.31
+     - 24.33, 116.91
    * - VSS
-     - 0.64% (4.47 mV)
+     - 0.60% (4.17 mV)
      - 2%
-     - 23.95, 311.04
+     - 24.49, 322.92
    * - power, workload, TT
-     - 52.8 mW
+     - 52.6 mW
      -
      -
 
@@ -305,36 +305,36 @@ clock pin at each corner on the router's extraction (10,363 pins on ``clk``).
      - mean from the pin (ps)
    * - ``clk``
      - SS
-     - 275.9
-     - 298.4
-     - 318.9
-     - 43.0
-     - 20.1
-     - 284.9
+     - 292.3
+     - 310.6
+     - 335.8
+     - 43.5
+     - 10.8
+     - 295.4
    * - ``clk``
      - FF
-     - 155.3
-     - 164.9
-     - 175.5
-     - 20.2
-     - 6.6
-     - 157.7
+     - 162.3
+     - 171.8
+     - 185.4
+     - 23.1
+     - 6.0
+     - 163.9
    * - ``pclk``
      - SS
-     - 67.9
-     - 68.5
-     - 69.1
-     - 1.2
-     - 0.6
-     - 63.2
+     - 72.0
+     - 72.6
+     - 73.7
+     - 1.7
+     - 1.1
+     - 67.6
    * - ``pclk``
      - FF
-     - 36.6
-     - 37.3
-     - 38.0
-     - 1.4
-     - 0.7
-     - 34.5
+     - 38.5
+     - 39.1
+     - 40.0
+     - 1.5
+     - 0.9
+     - 36.4
 
 The port budgets of the specification (section "Timing budgets") count from the mean arrival at
 the block's registers. The SoC must balance ``clk`` so that the registers of the primary detector
@@ -542,9 +542,9 @@ The views check passes on the abstract, both SPEF files, the LVS section and the
 and on the Liberty comparison, which allows 3 ps on each arc of the stream ports. The router
 times the inputs of a gate that share one net as switching together unless told otherwise,
 where static timing in the SoC takes each input alone, and the models are written with each
-input timed alone so that they agree with it. Every arc lies within 0.69 ps of static timing of
-the routed layout with the SPEF, at both corners, in the views check of release 1.5. The worst is
-the slow corner's maximum clock-to-output arc of ``m_axis_tdata[29]``. The LVS section of the
+input timed alone so that they agree with it. Every arc lies within 0.64 ps of static timing of
+the routed layout with the SPEF, at both corners, in the views check of release 1.7. The worst is
+the slow corner's minimum clock-to-output arc of ``m_axis_tdata[24]``. The LVS section of the
 check takes over the result of the LVS check of the release run, which passed.
 
 Both SPEF files come from one set of the platform's extraction rules and differ only in node
@@ -593,7 +593,7 @@ Figures from the sign-off run, two lanes.
      - rerun cycles
    * - workload
      - 15,000
-     - 10,009
+     - 9,876
    * - short spans
      - 15,000
      - 9,442
@@ -602,7 +602,7 @@ Figures from the sign-off run, two lanes.
      - 9,266
    * - mixed
      - 15,000, model 14,736
-     - 13,080
+     - 13,085
    * - one to seven
      - 15,000
      - 10,096
@@ -614,13 +614,13 @@ Figures from the sign-off run, two lanes.
      - 646
    * - long spans
      - model, 19,268
-     - 18,684, a miss against 15,000
+     - 18,451, a miss against 15,000, within its listed 18,456
    * - pinned end, long and one-position spans
      - model, 7,190
-     - 6,978
+     - 6,967
    * - pinned end, spans of 512
      - corrected model, 6,399
-     - 5,658
+     - 5,620
 
 The mixed sector holds 4,580 spans of one position, one of 28 and 27 of 512, each after four
 pinned positions, and is the limiting case for the cost of a span. Every order of its spans must
@@ -643,44 +643,44 @@ Figures from the mixed-order runs (``make bench-mixed-orders``).
      - 10,000
      - 7,500
    * - long spans first
-     - 13,875
-     - 9,350
-     - 7,265
+     - 13,810
+     - 9,294
+     - 7,452
    * - long spans last
-     - 14,240
-     - 9,446
-     - 6,777
+     - 14,169
+     - 9,390
+     - 6,703
    * - random, seed 1
      - 13,422
-     - 8,999
-     - 6,971
+     - 8,985
+     - 6,995
    * - random, seed 2
-     - 13,316
-     - 8,921
-     - 6,913
+     - 13,321
+     - 8,925
+     - 6,882
    * - random, seed 3
-     - 13,370
-     - 9,166
-     - 7,159
+     - 13,362
+     - 9,172
+     - 7,158
    * - random, seed 4
-     - 13,151
-     - 8,917
-     - 6,939
+     - 13,157
+     - 8,938
+     - 6,933
    * - random, seed 5
-     - 13,044
+     - 13,045
      - 8,977
-     - 6,931
+     - 6,932
    * - random, seed 6
-     - 13,841
-     - 9,148
-     - 7,003
+     - 13,832
+     - 9,151
+     - 6,994
 
 With its long spans in clusters the sector costs more, since a long span is handed only once the
 scan has read to its end, and the lanes drain while the scan reads a cluster. At four lanes the
 mask port binds too, since the merger falls behind while lanes step long spans (specification,
-section "Throughput"). In the orders A and
-B the clusters follow the given counts of one-position spans (specification, section
-"Bench patch"), and even clusters lie in the middle of equal shares of them, the smaller first.
+section "Throughput"). In the orders A, B, D, E and F the clusters follow the given counts of
+one-position spans (specification, section "Bench patch"), and even clusters lie in the middle
+of equal shares of them, the smaller first.
 
 Figures from the clustered runs (``make bench-mixed-clusters``).
 
@@ -697,61 +697,67 @@ Figures from the clustered runs (``make bench-mixed-clusters``).
      - 10,000
      - 7,500
    * - A, nine clusters
-     - 14,030
-     - 9,574
-     - 7,017
+     - 14,002
+     - 9,561
+     - 6,950
    * - B, twelve clusters
-     - 13,825
-     - 9,318
-     - 7,139
+     - 13,808
+     - 9,307
+     - 7,092
    * - C, four even clusters
-     - 13,794
-     - 9,330
-     - 6,936
+     - 13,752
+     - 9,299
+     - 6,862
+   * - D, five clusters
+     - 13,880
+     - 9,463
+     - 7,000
+   * - E, three clusters
+     - 13,877
+     - 9,352
+     - 7,116
+   * - F, three clusters
+     - 13,691
+     - 9,262
+     - 6,978
    * - three even clusters
-     - 13,763
-     - 9,472
-     - 6,864
+     - 13,706
+     - 9,431
+     - 6,803
    * - six even clusters
-     - 13,855
-     - 9,226
-     - 7,108
+     - 13,818
+     - 9,210
+     - 7,091
    * - seven even clusters
-     - 14,069
-     - 9,266
-     - 7,140
+     - 14,029
+     - 9,251
+     - 7,103
    * - eight even clusters
-     - 13,735
-     - 9,638
-     - 7,122
+     - 13,704
+     - 9,631
+     - 7,085
    * - nine even clusters
-     - 13,464
-     - 9,769
-     - 7,093
+     - 13,447
+     - 9,768
+     - 7,094
 
 Over 2,000 random clustered orders at each lane count, of 1 to 14 clusters placed at random, the
-sector takes 13,285 to 14,296 cycles at two lanes, 8,879 to 9,814 at three and 6,692 to 7,728 at
-four. Every run meets the stepped-position model (14,736, 10,128 and 7,824 cycles). At four lanes
-24 of the random orders exceed 7,500 cycles, and they are listed as a known limit.
+sector takes 13,264 to 14,239 cycles at two lanes, 8,847 to 9,803 at three and 6,613 to 7,454 at
+four. Every run meets the bound and the stepped-position model (14,736, 10,128 and 7,824
+cycles).
 
 Known limits
 ------------
 
 The long-span sector is half disputed in spans of up to 512, yet its spans hold 36,576
 positions. No design that steps one position a cycle can meet the requirement's literal bound
-on it, so it is held to the stepped-position model instead. It meets that model (18,684
-cycles against 19,268) and is listed as a miss against 15,000 cycles.
+on it, so it is held to the stepped-position model instead. It meets that model (18,451
+cycles against 19,268) and is listed as a miss against 15,000 cycles, held by the bench to its
+listed 18,456 cycles with two lanes.
 
 The corrected rerun model bounds the testbench's sectors but not every sector. The
 specification (section "Throughput") gives shapes that exceed it at two or three lanes, and two
 that also exceed it at four, with their figures.
-
-With four lanes the mixed sector exceeds 7,500 cycles in 24 of 2,000 random clustered orders
-(7,512 to 7,728), all within the stepped-position model of 7,824 (``make bench-mixed-clusters``,
-simulator). Each of them has a stretch of at least 1,932 one-position spans between two
-clusters, which 230 orders that meet the bound have as well. The merger falls behind in that
-stretch while the scan takes its turns, and reads the rows back while the scan has about a
-quarter of the mask port, and a cluster late in the sector leaves the other lanes idle.
 
 A pinned stretch that ends one row before the sector end is not skipped. It takes 7,858 cycles
 against the stepped-position limit of 7,191 and stays within the corrected limit of 8,357
@@ -767,7 +773,7 @@ The sign-off checks also have these limits:
 Sources
 -------
 
-The runs of the routed layout were made on commit d07b866.
+The runs of the routed layout were made on commit 937353b.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +798,7 @@ The runs of the routed layout were made on commit d07b866.
      - ``make clock_arrivals`` on the routed layout, which times every register and SRAM clock
        pin at both corners on the router's extraction.
    * - mixed-order runs
-     - ``make bench-mixed-orders`` at commit 5bfe5ed, on the simulator, whose random sequence
+     - ``make bench-mixed-orders`` at commit b207771, on the simulator, whose random sequence
        differs from the sign-off's.
    * - clustered runs
-     - ``make bench-mixed-clusters`` at commit 5bfe5ed, on the simulator.
+     - ``make bench-mixed-clusters`` at commit b207771, on the simulator.

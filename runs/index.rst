@@ -308,6 +308,37 @@ standard-cell area reported at placement.
      - 0 router, 0 judged
      - 7,853 (55.2%)
      - Four-lane port turns
+   * - release 1.7, full layout, SRAM leaves shared
+     - 585297f
+     - ECO round; sign-off slack and electrical PASS, the whole sign-off stopped once its clocks
+       check failed (77.6 ps clock slew at two flops of a leaf that clocked two SRAMs)
+     - placed -44.4, route -15.3, ECO -7.1, sign-off +24.9
+     - placed -123
+     - route +4.4, ECO +3.3, sign-off +12.1
+     - 1 track on 1 edge after global route
+     - 0 router
+     - 7,842 (55.2%)
+     - Release 1.7
+   * - release 1.7, full layout from the clock tree, signoff run --record
+     - 0e969bb
+     - ECO round, sign-off PASS (record written)
+     - placed -44.4, route -14.5, ECO -6.8, sign-off +31.1
+     - placed -123
+     - route +5.0, ECO +3.8, sign-off +12.0
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,842 (55.2%)
+     - Release 1.7
+   * - release 1.7, make release
+     - 937353b
+     - ECO round, sign-off PASS, release run PASS, views, project and bad-input checks pass
+     - sign-off +31.1
+     - 0
+     - sign-off +12.0
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,842 (55.2%)
+     - Release 1.7
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.
@@ -326,3 +357,6 @@ Release 1.5.
 
 Release 1.6, the mask port's turns at four lanes with the two-lane netlist and layout of release
 1.5, is recorded under Four-lane port turns.
+
+Release 1.7, the long-span hand-off mended, the four-lane catch-up rule and its full layout, is
+recorded under Release 1.7.
