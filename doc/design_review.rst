@@ -445,8 +445,8 @@ as in the testbench.
        (Scheduler); the RTL restarts them on the start pulse.
      - a probe outside the judged bench, ``make probe-tail-unpinned``: three reads of one
        sector, the third unpinning position 5 of row 1,500 inside the tail that the second
-       rerun skipped; every beat bit-exact, 5,869 cycles against the corrected 6,118 (simulator,
-       commit 80748b1). On a copy whose start does not reset the tail's first row (``make
+       rerun skipped; every beat bit-exact, 5,815 cycles against the corrected 6,118 (simulator,
+       commit b207771). On a copy whose start does not reset the tail's first row (``make
        probe-tail-unpinned-bad``) the pinned-head run fails from its second result on (beat 56),
        ahead of the probe's third, and the judged ``random`` run fails too
    * - E7
@@ -489,10 +489,10 @@ as in the testbench.
        if the lanes beat the model.
      - medium
      - The specification states that only a pinned run that reaches row R-1 is skipped. Both
-       cases run as probes outside the bench: the first takes 7,858 cycles against the
+       cases run as probes outside the bench: the first takes 7,842 cycles against the
        stepped-position 7,191 and the corrected 8,357; the second 6,690 against the
        stepped-position 7,317 and the corrected 8,466 (serial term 8,066), so the lanes beat the
-       model there (simulator, commit 80748b1).
+       model there (simulator, commit b207771).
      - ``make probe-short-tail`` and ``make probe-four-half``, not in the judged bench
    * - E12
      - Figures of the draft: R_w of the mixed pinned-end sector is 1,010, its corrected limit 8,357

@@ -339,6 +339,16 @@ standard-cell area reported at placement.
      - 0 router, 0 judged
      - 7,842 (55.2%)
      - Release 1.7
+   * - clean checkout, make release
+     - 653e4b8
+     - the same, with the same routed DEF
+     - sign-off +31.1
+     - 0
+     - sign-off +12.0
+     - 1 track on 1 edge after global route
+     - 0 router, 0 judged
+     - 7,842 (55.2%)
+     - Release 1.7
 
 The four-position span measurement of the first release is recorded under Four-position
 spans, and the change that covers it under Rerun throughput change.

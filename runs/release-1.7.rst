@@ -93,8 +93,9 @@ release 1.6 (155 runs in all) or of the first full runs of these variants (163):
      - 7,244
 
 Without the catch-up from cycle 512 in reruns with no long span, the short-span and tail sectors
-took 5,593 and 5,602 cycles at four lanes instead of 4,722 and 4,876. A found-span queue of 8
-instead of 4 gained up to 58 cycles on order D, and one of 16 failed the bench, so the queue is
+took 5,593 and 5,602 cycles at four lanes instead of 4,722 and 4,876. With release 1.6's port
+turns, a found-span queue of 8 instead of 4 gained up to 58 cycles on order D, and one of 16
+failed the bench on a decision for a row that the stepper had not left, so the queue is
 unchanged.
 
 Results
@@ -284,7 +285,9 @@ follows, the recorded figures compared:
    SIGNOFF PASS prd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The views check passed, every arc within 0.64 ps of the layout's timing, and so did every project
-check and every bad-input check. The routed DEF has the SHA-256 f32f6f53…. The pins of the west
+check and every bad-input check. The routed DEF has the SHA-256 f32f6f53…. A clean checkout of
+653e4b8 beside the working tree, with an empty build folder, passed ``make release`` in 79
+minutes with the same results and the same routed DEF. The pins of the west
 and north edges were placed again with the new netlist, and the integration notes give their new
 positions (section "Pins"). ``pclk`` and ``presetn`` are now on M5.
 

@@ -39,7 +39,9 @@ SIGNOFF PASS prd (29 passed, the lock and the recorded figures compared), and th
 every bad-input check and every project check passed, the mutant port comparison included. The
 routed layout is new, so its figures were recorded by a whole sign-off run of the same layout
 before the release. Its routed DEF has the SHA-256 f32f6f53…. The pins on the west and north
-edges lie at other positions than in release 1.5 (integration notes, section "Pins").
+edges lie at other positions than in release 1.5 (integration notes, section "Pins"). In a clean
+checkout of 653e4b8 beside the working tree, with an empty build folder, `make release` passed
+again in 79 minutes with the same results, and its routed DEF has the same SHA-256.
 
 ## Targets and results
 
@@ -105,7 +107,7 @@ power, IR drop) is an estimate.
   cycles of a result's beats. `make mutant_ports` passes.
 - Design review E6 (a reread that unpins a position inside the earlier pinned tail) and the second
   case of E11 (four-position spans in the first half, a span at P-1) pass only as probes outside
-  the judged bench, at two lanes: every beat bit-exact, 5,869 cycles against the corrected 6,118
+  the judged bench, at two lanes: every beat bit-exact, 5,815 cycles against the corrected 6,118
   and 6,690 against 8,466 (`make probe-tail-unpinned`, `make probe-four-half`).
 - At an APB reset `pready` is cleared by the first `pclk` edge that samples `presetn` low, one
   edge later than the gate at the port used to clear it, and is unknown at power-up up to that
@@ -132,7 +134,7 @@ power, IR drop) is an estimate.
 | 1.4 | ceaa578 | SIGNOFF PASS, release run PASS; mutant port comparison open on listed survivor 104 | full layout with framing recovery, the four-lane hand-off and the presetn budget; `make release` passed again in a clean checkout of cc4b1be |
 | 1.5 | d07b866 | SIGNOFF PASS, release run PASS, every project check passes | full layout with the rerun scheduler for clustered long spans; `make release` passed again in a clean checkout of a466e52 |
 | 1.6 | 6338e71 | SIGNOFF PASS, release run PASS, every project check passes | four-lane port turns; the two-lane netlist and layout are release 1.5's |
-| 1.7 | 937353b | SIGNOFF PASS, release run PASS, every project check passes | full layout with the long-span hand-off mended and the four-lane catch-up rule; the west and north pins moved |
+| 1.7 | 937353b | SIGNOFF PASS, release run PASS, every project check passes | full layout with the long-span hand-off mended and the four-lane catch-up rule; the west and north pins moved; `make release` passed again in a clean checkout of 653e4b8 |
 
 ## Using the block
 
